@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed against the block owner's requirements before any RTL
+was written, by readers who had no part in it. Each finding below was shown
+with a failing case. The table gives the fix that is now in the specification
+and the bench run or sign-off check that covers it. Findings from later
+reviews are appended in the same form.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With delta 16, a source whose first 400 edges land in bucket 12 and
+       whose last lands in bucket 1 leaves the first bucket-1 entry far down
+       the future list, so the first pop comes about 100 cycles after the
+       last idle flag. Rescan mode also had no bound.
+     - high
+     - A head register per slice keeps one vertex of the lowest pending
+       bucket, updated on every append and move, dropped appends included.
+       The first pop after an advance comes from it in cycle 7, in list and
+       rescan mode.
+     - bench ``test=latency`` and ``test=overflow``, with the RTL assertion
+       on the pop cycle
+   * - R2
+     - In rescan mode a light update lowers a vertex whose word the scan has
+       already passed, and its append is dropped because the list is full.
+       The vertex is never popped at its new distance.
+     - high
+     - A pass over bucket ``j`` repeats while any append to ``j`` was
+       dropped since the pass began, and a slice reports idle only after a
+       pass with no drop. One more pass after the heavy phase fills the head
+       register.
+     - bench ``test=overflow``, distances checked against the model
+   * - R3
+     - The start-of-run clear had the lowest bank priority. A remote update
+       to slice 0 vertex 0x3FC could compare against the previous run's
+       distance, or the clear could erase the source's 0.
+     - high
+     - Every slice clears first and the tile waits for quiet. Only then is
+       the source written and bucket 0 started.
+     - bench ``test=random`` (back-to-back runs with a new source)
+   * - R4
+     - With one-entry crossbar inputs the credit loop allowed about 0.2
+       updates per slice per cycle. Head-of-line blocking holds saturated
+       uniform traffic near 0.62.
+     - high
+     - Input FIFOs of 6 entries cover the credit loop, landing FIFOs have 8
+       entries. The peak workload is conflict-free and the specification
+       states the uniform rate.
+     - bench ``test=workload`` (``relax_per_cycle``) and ``test=uniform``
+   * - R5
+     - Every vertex also costs a row-offset burst and up to one alignment
+       burst, so at degree 16 the memory side allows about 13.5 relaxations
+       a cycle and 15.0 cannot be shown on an ordinary graph.
+     - high
+     - Whole aligned 32-byte bursts, the last offset burst kept, the rate
+       derived by degree, and the sustained workload defined.
+     - bench ``test=workload``
+   * - R6
+     - A core reset alone cleared the request state while the HBM controller
+       still returned beats of old requests, and a run started right after
+       reset took them as its own edges.
+     - high
+     - The core reset lasts at least 256 cycles, longer than the 192-cycle
+       longest round trip, and the response port drops every beat during
+       reset.
+     - bench ``test=reset_core``
+   * - R7
+     - A lockup latch between ``ring_clk`` and ``clk`` flops had no timing
+       check in ``shift`` because the clocks were asynchronous there too.
+     - high
+     - In ``shift`` both clocks come from one tester source in phase and are
+       timed as related clocks.
+     - shift-mode timing at SS and FF, scan shift simulation
+   * - R8
+     - The BIST enable was held constant in both ``func`` and ``bist``, so
+       its paths were timed in no mode. A BIST start during a run overwrote
+       the banks.
+     - high
+     - ``func`` leaves the enable free with a two-cycle multicycle path from
+       its register, backed by the sequencer's two quiet cycles and an RTL
+       assertion. ``bist`` holds it at 1. A BIST start is refused unless the
+       tile is quiet and no run is active.
+     - bench ``test=bist_conflict``, the assertion, timing in ``func`` and
+       ``bist``
+   * - R9
+     - The 100 ps skew split spent all of it on nominal spread, while the 5%
+       derate on about 440 ps of unshared clock path adds about 44 ps.
+     - high
+     - Skew planned at 25 ps in a slice, 15 ps between slice pins and 15 ps
+       for the top's sinks, with 45 ps kept for the derate. Insertion
+       planned at 240 plus 280 ps nominal.
+     - the project's insertion and skew script on flat timing
+   * - R10
+     - Scaled from measured ASAP7 drops, the tile grid would lose about 2.4%
+       with point bumps, over a 2% share.
+     - medium
+     - The 3% limit is split as 0.5% in a slice and 2.5% in the tile, with
+       each bump modelled as points on the M9 straps under its pad.
+     - ``signoff`` ir at both levels
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The distances of a finished run had no way out of the tile, since no
+       ring access reached a distance bank, and a bench that compared the
+       SRAM models from inside would still pass.
+     - high
+     - A ring read of ``0x8000 + V`` returns the distance of tile vertex
+       ``V`` through the slice's ring node and the bank's pop-read port. It
+       is refused with an error response during a run or BIST.
+     - every bench run that checks distances reads them this way
+   * - S2
+     - The kept row-offset burst survived into the next run, so a new graph
+       at the same addresses was fetched with the old offsets.
+     - high
+     - ``CLEAR`` invalidates the kept burst in every slice.
+     - bench ``test=random``, which loads a new graph at the same addresses
+       between runs
+   * - S3
+     - Nothing refused a run start during BIST, so the clear and the source
+       write never reached the banks and the run read March data.
+     - high
+     - A run start is refused from the acceptance of the BIST command until
+       4 cycles after BIST ends.
+     - bench ``test=bist_conflict``

@@ -1,0 +1,239 @@
+# Slice floorplan: outline from the measured area, macros, pins and taps
+
+source $::env(ROOT)/flow/common/platform.tcl
+source $::env(ROOT)/flow/common/plan.tcl
+set out_dir $::env(OUT)
+
+read_physical
+read_corner ss
+read_verilog $::env(NETLIST)
+link_design sssp_slice
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc master_area {master} {
+  global dbu
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# measured area
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  } else {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[string match DFF* [$master getName]]} {
+      incr flops
+    }
+  }
+}
+
+# Every plain flop becomes an SDFHx1 when scan is inserted after this stage,
+# so the outline is sized for the scan netlist.
+set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+set plain_flop [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
+set scan_growth [expr {$flops * ([master_area $scan_flop] - [master_area $plain_flop])}]
+set placed_area [expr {($cell_area + $scan_growth) * $slice_repair_growth}]
+
+# Core outline
+#
+# The tile stacks two rows of four slices around the band, and it must be a
+# 2:1 rectangle. With slice die width W and height H:
+#   4 W + 3 channel + 2 side = 2 (2 H + band + 2 strip)
+# so the slice must be wider than tall by
+#   W - H = (2 band + 4 strip - 3 channel - 2 side) / 4
+#         = (60.48 + 24.84 - 34.992 - 10) / 4 = 10.08 um
+# The core (w = h + 10.08) is then sized so that cells, taps and macros fill
+# 52% of it:
+#   w h = (placed cells + taps + macros) / 0.52
+# Taps are one TAPCELL (0.0292 um2) every 25 um of each row plus two
+# endcaps, which takes two rounds to settle.
+#
+# With the netlist of this writing (82,200 cells, 10,058 um2, 10,767 flops):
+#   scan adds 10,767 x 0.0729 = 785 um2, repair 5%: 11,385 um2 of cells
+#   taps 210 um2, macros 8,006 um2
+#   w h = 19,601 / 0.52 = 37,694 um2, so h = 189.2 and w = 199.3
+#   die 201.96 x 191.16 um (w snapped up to a multiple of 0.432 um)
+set aspect_offset [expr {(2 * $tile_band + 4 * $tile_strip - 3 * $tile_channel - 2 * $tile_side_target) / 4.0}]
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_area 0.0
+for {set round 0} {$round < 2} {incr round} {
+  set core_area [expr {($placed_area + $tap_area + $macro_area) / $slice_utilization}]
+  set core_height [expr {(-$aspect_offset + sqrt($aspect_offset * $aspect_offset + 4.0 * $core_area)) / 2.0}]
+  set core_width [expr {$core_height + $aspect_offset}]
+  set rows [expr {int($core_height / $row_height)}]
+  set tap_area [expr {$rows * ($core_width / 25.0 + 2) * [master_area $tap_master]}]
+}
+
+set die_height [expr {round(($core_height + 2 * $slice_margin) / $row_height) * $row_height}]
+set die_width [expr {ceil(($core_width + 2 * $slice_margin) / $slice_grid_x) * $slice_grid_x}]
+set core_x0 $slice_margin
+set core_y0 $slice_margin
+set core_x1 [expr {$die_width - $slice_margin}]
+set core_y1 [expr {$die_height - $slice_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Macros
+#
+# The slice is drawn with its pins on the north edge. The four distance banks
+# stand on the south edge as two facing pairs, banks 1 and 2 back to back in
+# the middle, and each pair's update pipelines fill the channel between them.
+# The lists and the staging SRAM stand in the north corners next to the bucket
+# and fetch logic: L0 over L1 on the west, the staging SRAM over L2 on the
+# east. The macro pins are on the west edge of the LEF, so macros whose pins
+# must face east are mirrored (MY).
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    if {![regexp {^u_(bank[0-3]|list[0-2]|stage)\W} [$inst getName] -> role]} {
+      utl::error FLW 10 "unexpected macro [$inst getName]"
+    }
+    dict set macros $role $inst
+  }
+}
+if {[dict size $macros] != 8} {
+  utl::error FLW 11 "expected 8 macros, found [dict size $macros]"
+}
+
+proc macro_size {role} {
+  global macros dbu
+  set master [[dict get $macros $role] getMaster]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# Offsets from the core origin are rounded down to the site grid, so a
+# macro flush with the east or north edge stands less than a site or a row
+# inside it.
+proc place_slice_macro {role x y orientation} {
+  global macros core_x0 core_y0 site_width row_height
+  set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
+  set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}]
+  set inst [dict get $macros $role]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  return $y
+}
+
+lassign [macro_size bank0] bank_width bank_height
+lassign [macro_size list0] list_width list_height
+lassign [macro_size stage] stage_width stage_height
+set middle [expr {$core_x0 + floor(($core_x1 - $core_x0) / 2.0 / $site_width) * $site_width}]
+
+place_slice_macro bank0 $core_x0 $core_y0 MY
+place_slice_macro bank1 [expr {$middle - $bank_width}] $core_y0 R0
+place_slice_macro bank2 $middle $core_y0 MY
+place_slice_macro bank3 [expr {$core_x1 - $bank_width}] $core_y0 R0
+set list0_y [place_slice_macro list0 $core_x0 [expr {$core_y1 - $list_height}] MY]
+place_slice_macro list1 $core_x0 [expr {$list0_y - $list_height}] MY
+set stage_y [place_slice_macro stage [expr {$core_x1 - $stage_width}] [expr {$core_y1 - $stage_height}] R0]
+place_slice_macro list2 [expr {$core_x1 - $list_width}] [expr {$stage_y - $list_height}] R0
+
+# Pins
+#
+# Every port is on M5 along the north edge, between the two corner groups of
+# macros, in the order of the tile's band: memory, crossbar out and in, clock
+# and reset, bucket, ring, BIST and scan. M5 is the lowest vertical layer
+# above the macros' obstructions, so the tile reaches the pins from its band
+# without a via stack.
+set pin_groups {
+  {mem_req_* mem_rsp_*}
+  {xbar_out_*}
+  {xbar_in_*}
+  {clk rst_n slice_id*}
+  {bucket_*}
+  {ring_in_* ring_out_*}
+  {bist_*}
+  {scan_en test_mode scan_in* scan_out*}
+}
+set ordered_pins {}
+set placed_names {}
+foreach group $pin_groups {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $group {
+      if {[string match $pattern $name] && [lsearch -exact $placed_names $name] < 0} {
+        lappend names $name
+        lappend placed_names $name
+      }
+    }
+  }
+  lappend ordered_pins [lsort -dictionary $names]
+}
+if {[llength $placed_names] != [llength [$block getBTerms]]} {
+  utl::error FLW 12 "[expr {[llength [$block getBTerms]] - [llength $placed_names]}] ports are in no pin group"
+}
+
+# Pins are spread evenly with a gap of four pitches between groups, on the
+# M5 tracks (offset 0.012, pitch 0.048).
+set track_pitch 0.048
+set track_offset 0.012
+set group_gap 4
+set span_x0 [expr {$core_x0 + $list_width + $macro_halo + 2.0}]
+set span_x1 [expr {$core_x1 - $list_width - $macro_halo - 2.0}]
+set slots [expr {[llength $placed_names] + $group_gap * ([llength $pin_groups] - 1)}]
+set pin_tracks [expr {int(($span_x1 - $span_x0) / $slots / $track_pitch)}]
+if {$pin_tracks < 2} {
+  utl::error FLW 13 "the north edge holds too few tracks for [llength $placed_names] pins"
+}
+set pin_pitch [expr {$pin_tracks * $track_pitch}]
+set pin_start [expr {($span_x0 + $span_x1 - ($slots - 1) * $pin_pitch) / 2.0}]
+set pin_start [expr {$track_offset + round(($pin_start - $track_offset) / $track_pitch) * $track_pitch}]
+
+set slot 0
+foreach names $ordered_pins {
+  foreach name $names {
+    set x [expr {$pin_start + $slot * $pin_pitch}]
+    place_pin -pin_name $name -layer M5 -location [list $x [expr {$die_height - 0.144}]] -pin_size {0.024 0.288} -force_to_die_boundary
+    incr slot
+  }
+  incr slot $group_gap
+}
+
+# Taps, with rows cut around every macro
+tapcell -distance 25 \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# Scan replacement, ahead of the power grid
+set scan_replace $::env(ROOT)/flow/scan/scan_replace.tcl
+if {[file exists $scan_replace]} {
+  source $scan_replace
+} else {
+  puts "note: $scan_replace is not there yet, flops stay without scan"
+}
+
+check_macros [dict values $macros] {R0 MY}
+
+# Derivation record
+set report [open $out_dir/reports/floorplan.txt w]
+puts $report [format "synthesized cells      %d" [llength [$block getInsts]]]
+puts $report [format "cell area              %.1f um2" $cell_area]
+puts $report [format "plain flops            %d" $flops]
+puts $report [format "scan growth            %.1f um2" $scan_growth]
+puts $report [format "cells after placement  %.1f um2 (estimate)" $placed_area]
+puts $report [format "taps                   %.1f um2 (estimate)" $tap_area]
+puts $report [format "macros                 %.1f um2" $macro_area]
+puts $report [format "core target            %.1f um2 at %.0f%%" $core_area [expr {100 * $slice_utilization}]]
+puts $report [format "core                   %.3f x %.3f um" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+puts $report [format "die                    %.3f x %.3f um" $die_width $die_height]
+puts $report [format "pin pitch              %.3f um" $pin_pitch]
+dict for {role inst} $macros {
+  lassign [$inst getLocation] x y
+  puts $report [format "%-6s %-20s %-3s %8.3f %8.3f" $role [[$inst getMaster] getName] [$inst getOrient] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $report
+puts [exec cat $out_dir/reports/floorplan.txt]
+
+write_db $out_dir/1_floorplan.odb

@@ -1,0 +1,34 @@
+# Slice power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
+
+source $::env(ROOT)/flow/common/platform.tcl
+set out_dir $::env(OUT)
+
+read_db $out_dir/1_floorplan.odb
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The tile joins the M6 straps from M7, so they are the slice's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The SRAMs' supply pins are M4 bars across the whole macro. The core grid's
+# M5 straps pass over them and drop a via onto every bar.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2 2 2 2}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out_dir/2_pdn.odb

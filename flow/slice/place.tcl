@@ -1,0 +1,43 @@
+# Slice placement: global placement, scan stitching, repair, legalization
+
+source $::env(ROOT)/flow/common/platform.tcl
+set out_dir $::env(OUT)
+
+read_db $out_dir/2_pdn.odb
+read_corner ss
+read_constraints $::env(SDC)
+set_parasitics
+set_variation
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+check_timing_setup
+check_supplies
+
+global_placement -timing_driven -routability_driven -density 0.60
+estimate_parasitics -placement
+
+# CI stops here, after the checks that can fail it.
+if {[info exists ::env(GLOBAL_ONLY)]} {
+  report_stage global
+  write_db $out_dir/3_global.odb
+  exit
+}
+
+set scan_stitch $::env(ROOT)/flow/scan/scan_stitch.tcl
+if {[file exists $scan_stitch]} {
+  source $scan_stitch
+} else {
+  puts "note: $scan_stitch is not there yet, chains stay open"
+}
+
+repair_design
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -placement
+report_stage place
+write_db $out_dir/3_place.odb
+save_picture $out_dir/reports/3_place.png

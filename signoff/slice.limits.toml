@@ -1,0 +1,28 @@
+# Soldotna-SSSP slice partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 50000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeregfile_128x64 = 2.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]

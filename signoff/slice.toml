@@ -1,0 +1,39 @@
+# Slice partition: sign-off configuration
+include = "signoff/slice.limits.toml"
+design = "designs/slice.json"
+patience = 3
+
+[files]
+synth = "build/slice/synth/synth.v"
+odb = "build/slice/6_final.odb"
+gds = "build/slice/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slice_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/slice_bist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; the RTL ties scan_out low"
