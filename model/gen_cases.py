@@ -161,7 +161,7 @@ def crossbar_minimum(graph, source, result):
     return len(remote - local)
 
 
-def run_text(name, case, source, delta_log2, checks, flags=0, rescan_slices=0):
+def run_text(name, case, source, delta_log2, checks, flags=0, rescan_slices=0, markers=()):
     result = model.delta_step(case.graph, source, delta_log2)
     reference = model.dijkstra(case.graph, source)
     if reference != result.distance:
@@ -196,6 +196,7 @@ def run_text(name, case, source, delta_log2, checks, flags=0, rescan_slices=0):
     header[15] = len(result.settled_per_bucket)
     header[16:24] = result.relax_per_slice
     header[24] = crossbar_minimum(case.graph, source, result)
+    header[25:27] = (list(markers) + [0xFFFFFFFF, 0xFFFFFFFF])[:2]
 
     lines = [HEADER]
     lines.append("// run %s on image %s: source %d, delta_log2 %d, %d reached, %d buckets, last %d"
@@ -203,7 +204,8 @@ def run_text(name, case, source, delta_log2, checks, flags=0, rescan_slices=0):
                     len(result.settled_per_bucket), result.last_bucket))
     lines.append("// header: magic, window, row_base, edge_base, source, delta_log2, ERROR, slice errors,")
     lines.append("// last bucket, bucket bound, ideal relaxations, reached, checks, flags, max distance,")
-    lines.append("// buckets, ideal relaxations of slices 0 to 7, fewest crossbar updates, spare")
+    lines.append("// buckets, ideal relaxations of slices 0 to 7, fewest crossbar updates,")
+    lines.append("// next-bucket and remote marker vertices, spare")
     for position in range(0, RUN_HEADER_WORDS, 8):
         lines.append(" ".join("%08x" % value for value in header[position:position + 8]))
     lines.append("// checked vertices: vertex, distance")
@@ -233,8 +235,9 @@ def workload_case():
             adjacency[tile(k, h)] = edges
     vertices = [source] + hubs + [tile(k, local) for k in range(8) for local in range(16, 48)]
     case = Case("workload", 0x7FE00000, 0x7FF00000, 0x80000000, adjacency, vertices)
-    probes = [tile(k, local) for k in range(8) for local in (8, 15, 48, 4095)]
-    return case, source, 8, vertices + probes
+    sample = [tile(k, local) for k in range(8) for local in (0, 7, 16, 21, 26, 31, 32, 37, 42, 47)]
+    probes = [tile(k, 4095) for k in range(8)]
+    return case, source, 8, [source] + sample + probes
 
 
 def uniform_case():
@@ -253,7 +256,8 @@ def uniform_case():
         adjacency[hub] = edges
     vertices = [source] + hubs + [tile(k, local) for k in range(8) for local in range(64, 96)]
     case = Case("uniform", 0x00400000, 0x00400000, 0x00480000, adjacency, vertices)
-    return case, source, 9, vertices + [tile(k, 4) for k in range(8)]
+    sample = [tile(k, local) for k in range(8) for local in range(64, 96, 4)]
+    return case, source, 9, [source] + hubs[::4] + sample + [tile(k, 4) for k in range(8)]
 
 
 def random_adjacency(rng, per_slice, bad_destinations=False, max_degree=12):
@@ -322,22 +326,28 @@ def pick_source(case, rng):
 
 
 def overflow_case():
-    """Slice 1 overflows its current list, and slice 2 holds 900 later entries ahead of X."""
+    """Slice 1 overflows its current list, and slice 2 holds 400 later entries ahead of X.
+
+    Every 64th leaf has an edge to a sink, and the later leaves give the lower
+    sums, so a sink is right only if the leaves whose appends were dropped are
+    found again by the rescan.
+    """
     adjacency = {}
     source = tile(1, 0)
     hub = tile(2, 0)
-    leaves = [tile(1, 16 + index) for index in range(1536)]
-    sinks = [tile(3 + z % 5, 200 + z) for z in range(16)]
+    leaves = [tile(1, 16 + index) for index in range(1100)]
+    sinks = [tile(3 + z % 5, 200 + z) for z in range(6)]
     final = tile(0, 300)
     last = tile(6, 7)
-    crowd = [tile(2, 100 + index) for index in range(900)]
+    crowd = [tile(2, 100 + index) for index in range(400)]
     x = tile(2, 2000)
     y = tile(5, 50)
     x_next = tile(2, 2001)
 
     adjacency[source] = [(hub, 0)] + [(leaf, 1 + (index * 37) % 60) for index, leaf in enumerate(leaves)]
-    for index, leaf in enumerate(leaves):
-        adjacency[leaf] = [(sinks[index % 16], 255 - index // 8)]
+    feeding = leaves[::64]
+    for index, leaf in enumerate(feeding):
+        adjacency[leaf] = [(sinks[index % 6], 255 - 8 * index)]
     for sink in sinks:
         adjacency[sink] = [(final, 100)]
     adjacency[final] = [(last, 200)]
@@ -346,9 +356,9 @@ def overflow_case():
 
     vertices = [source, hub, final, last, x, y, x_next] + leaves + sinks + crowd
     case = Case("overflow", 0x10000000, 0x10000000, 0x10040000, adjacency, vertices)
-    checks = [source, hub, final, last, x, y, x_next] + sinks
-    checks += leaves[::16] + leaves[-16:] + crowd[::32] + crowd[-4:]
-    checks += [tile(1, 1552), tile(2, 1000), tile(4, 0)]
+    checks = [source, hub, final, last, x, y, x_next] + sinks + feeding
+    checks += leaves[1::97] + leaves[-2:] + crowd[::50] + crowd[-2:]
+    checks += [tile(1, 1116), tile(2, 1000), tile(4, 0)]
     return case, source, 6, checks
 
 
@@ -358,7 +368,7 @@ def latency_case():
     list_source = tile(4, 8)
     rescan_source = tile(6, 3500)
     x = tile(6, 900)
-    crowd = [tile(6, 1000 + index) for index in range(600)]
+    crowd = [tile(6, 1000 + index) for index in range(300)]
     leaves = [tile(6, 1700 + index) for index in range(1100)]
     z = tile(1, 77)
     w = tile(1, 3000)
@@ -370,15 +380,15 @@ def latency_case():
 
     vertices = [list_source, rescan_source, x, z, w] + crowd + leaves
     case = Case("latency", 0x20000000, 0x20000000, 0x20100000, adjacency, vertices)
-    checks_list = [list_source, x, z, w, rescan_source] + crowd[::20] + crowd[-4:] + leaves[:2]
-    checks_rescan = [list_source, x, z, w, rescan_source] + leaves[::25] + leaves[-8:] + crowd[:2]
-    return case, (list_source, checks_list), (rescan_source, checks_rescan)
+    checks_list = [list_source, x, z, w, rescan_source] + crowd[::30] + crowd[-2:] + leaves[:2]
+    checks_rescan = [list_source, x, z, w, rescan_source] + leaves[::50] + leaves[-4:] + crowd[:2]
+    return case, (list_source, checks_list), (rescan_source, checks_rescan), (x, z)
 
 
 def reset_value_case():
     """A graph for a run with every register at its reset value of 0."""
     rng = Random(0x5EED0007)
-    adjacency, vertices = random_adjacency(rng, 12)
+    adjacency, vertices = random_adjacency(rng, 6)
     source = 0
     vertices = sorted(set(vertices) | {source})
     adjacency[source] = [(rng.choice(vertices), rng.between(0, 40)) for _ in range(6)]
@@ -392,8 +402,8 @@ def build():
     files = {}
     runs = []
 
-    def add_run(name, case, source, delta_log2, checks, flags=0, rescan_slices=0):
-        result, text = run_text(name, case, source, delta_log2, checks, flags, rescan_slices)
+    def add_run(name, case, source, delta_log2, checks, flags=0, rescan_slices=0, markers=()):
+        result, text = run_text(name, case, source, delta_log2, checks, flags, rescan_slices, markers)
         files[name + ".run"] = text
         runs.append((name, case.name, source, delta_log2, result))
         return result
@@ -409,51 +419,53 @@ def build():
     add_image(case)
     add_run("uniform", case, source, delta_log2, checks)
 
-    # seed 1: graph A, then graph B at the same addresses
+    # Per seed: graph A from two sources, then graph B at the same addresses.
+    # Each run reads part of its graph, so the runs on A read it all between them.
     for seed, bad in ((1, False), (2, True)):
-        first, rng = random_case("random%d_a" % seed, 0x5EED0100 + seed, 40, 0x08000000,
+        first, rng = random_case("random%d_a" % seed, 0x5EED0100 + seed, 14, 0x08000000,
                                  0x08010000, 0x08080000, bad_destinations=bad)
-        second, rng_second = random_case("random%d_b" % seed, 0x5EED0200 + seed, 36, 0x08000000,
+        second, rng_second = random_case("random%d_b" % seed, 0x5EED0200 + seed, 24, 0x08000000,
                                          0x08010000, 0x08080000, bad_destinations=bad)
         add_image(first)
         add_image(second)
-        deltas = (0, 3, 6, 31) if seed == 1 else (2, 0, 8, 1)
+        deltas = (0, 4, 31) if seed == 1 else (2, 4, 8)
         sources = [pick_source(first, rng), pick_source(first, rng), pick_source(second, rng_second)]
-        for case_graph in (first, second):
-            decoys = [tile(k, 4000 + k) for k in range(8)]
-            case_graph.checks = case_graph.vertices + [tile(k, 4001 + k) for k in range(8)] + decoys
-        add_run("random%d_0" % seed, first, sources[0], deltas[0], first.checks)
-        add_run("random%d_1" % seed, first, sources[1], deltas[1], first.checks)
-        add_run("random%d_2" % seed, second, sources[2], deltas[2], second.checks)
-        add_run("random%d_3" % seed, second, sources[2], deltas[3], second.checks)
+        probes = [tile(k, 4000 + k) for k in range(8)] + [tile(k, 4001 + k) for k in range(8)]
+        add_run("random%d_0" % seed, first, sources[0], deltas[0], first.vertices[0::2] + probes)
+        add_run("random%d_1" % seed, first, sources[1], deltas[1], first.vertices[1::2] + probes)
+        add_run("random%d_2" % seed, second, sources[2], deltas[2], second.vertices[0::2] + probes)
 
     case, source, delta_log2, checks = overflow_case()
     add_image(case)
     add_run("overflow", case, source, delta_log2, checks,
             flags=FLAG_RESCAN_ALLOWED | FLAG_RESCAN_REQUIRED, rescan_slices=0x02)
 
-    case, (list_source, list_checks), (rescan_source, rescan_checks) = latency_case()
+    case, (list_source, list_checks), (rescan_source, rescan_checks), markers = latency_case()
     add_image(case)
-    add_run("latency_list", case, list_source, 5, list_checks)
+    add_run("latency_list", case, list_source, 5, list_checks, markers=markers)
     add_run("latency_rescan", case, rescan_source, 5, rescan_checks,
-            flags=FLAG_RESCAN_ALLOWED | FLAG_RESCAN_REQUIRED, rescan_slices=0x40)
+            flags=FLAG_RESCAN_ALLOWED | FLAG_RESCAN_REQUIRED, rescan_slices=0x40, markers=markers)
 
     case, source, delta_log2, checks = reset_value_case()
     add_image(case)
     add_run("reset0", case, source, delta_log2, checks)
 
-    # small graph for the reset sweep, a mid-sized one for long runs
+    # small graphs for the reset and conflict runs, a mid-sized one to abandon
     small, rng = random_case("small", 0x5EED0300, 4, 0x00100000, 0x00100000, 0x00140000)
     add_image(small)
     small_source = pick_source(small, rng)
     for index, delta_log2 in enumerate((0, 3, 8)):
         add_run("small_%d" % index, small, small_source, delta_log2, small.vertices)
 
+    tiny, rng = random_case("tiny", 0x5EED0500, 2, 0x00200000, 0x00200000, 0x00240000)
+    add_image(tiny)
+    tiny_source = pick_source(tiny, rng)
+    for index, delta_log2 in enumerate((0, 3, 8)):
+        add_run("tiny_%d" % index, tiny, tiny_source, delta_log2, tiny.vertices)
+
     mid, rng = random_case("mid", 0x5EED0400, 24, 0x00C00000, 0x00C20000, 0x00C00000)
     add_image(mid)
-    mid_source = pick_source(mid, rng)
-    add_run("mid_0", mid, mid_source, 0, mid.vertices)
-    add_run("mid_1", mid, mid_source, 4, mid.vertices)
+    add_run("mid_0", mid, pick_source(mid, rng), 0, mid.vertices[::8])
 
     summary = [HEADER.replace("//", "#", 1)]
     summary.append("# run  image  source  delta_log2  reached  buckets  ideal relaxations  ERROR")

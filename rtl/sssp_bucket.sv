@@ -264,10 +264,10 @@ module sssp_bucket (
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < 4; i++) begin
-        list_push_valid[k][i] = incoming_valid[i] && ((incoming_current[i] == current_list) == (k == 1));
+        list_push_valid[k][i] = incoming_valid[i] && (incoming_current[i] == (current_index == 2'(k)));
         list_push_entry[k][i] = {incoming_bucket[i][3:0], incoming_vertex[i]};
       end
-      list_push_valid[k][4] = move_valid && (current_list != (k == 1));
+      list_push_valid[k][4] = move_valid && (current_index != 2'(k));
       list_push_entry[k][4] = {move_tag, move_vertex};
     end
   end

@@ -1,12 +1,12 @@
 // Bucket list: a FIFO of 16-bit entries in one 256x64 list SRAM
 //
-// Pushes collect in a write buffer, and the cycle after it holds four entries
-// they are written as one word, so writes take the SRAM port ahead of reads and
-// a push never waits. Words come back into a read word, which is the head. When
+// Pushes collect in a 16-entry write buffer. Once it holds four, the oldest
+// four go to the SRAM as one word in the next cycle, ahead of any read, so a
+// push never waits. Words come back into a read word, which is the head. When
 // the SRAM holds no word and the read word is empty, a remainder of one to
 // three buffered entries moves to the read word instead, so a short list can
-// still be drained. Pushes are refused as a group while the buffer is nearly
-// full, and the caller counts them as dropped.
+// still be drained. Pushes are refused as a group while the buffer could not
+// take all inputs at once, and the caller counts them as dropped.
 module sssp_bucket_list #(
   parameter int INPUTS = 5
 ) (
@@ -34,8 +34,10 @@ module sssp_bucket_list #(
   logic [4:0]              fill;
   logic [4:0]              fill_next;
   logic                    room;
-  logic [8:0]              write_pointer;
-  logic [8:0]              read_pointer;
+  logic [7:0]              write_pointer;
+  logic [7:0]              read_pointer;
+  logic [8:0]              words;
+  logic [8:0]              words_next;
   logic [3:0][15:0]        read_word;
   logic [2:0]              read_count;
   logic [1:0]              read_index;
@@ -50,24 +52,21 @@ module sssp_bucket_list #(
   logic [INPUTS-1:0][4:0]  slot;
   logic [4:0]              taken_count;
 
-  // SRAM occupancy in words
-  assign ram_empty = (write_pointer == read_pointer);
-  assign ram_full  = (write_pointer[8] != read_pointer[8]) && (write_pointer[7:0] == read_pointer[7:0]);
-
   // head
   assign head_valid = (read_count != 3'd0);
   assign head_entry = read_word[read_index];
   assign empty      = (read_count == 3'd0) && (read_wait == 2'b00) && ram_empty && (fill == 5'd0);
 
   // SRAM port, decided from registers only: write a full word, else read one,
-  // else move a short remainder from the buffer to the read word
-  assign write      = !clear && (fill >= 5'd4) && !ram_full;
-  assign read_issue = !clear && !write && !ram_empty && (read_wait == 2'b00) && (read_count == 3'd0);
-  assign transfer   = !clear && ram_empty && (read_wait == 2'b00) && (read_count == 3'd0) && (fill != 5'd0) && (fill < 5'd4);
+  // else move a short remainder from the buffer to the read word. An access in
+  // the cycle of a clear is harmless, because the pointers restart.
+  assign write      = (fill >= 5'd4) && !ram_full;
+  assign read_issue = !write && !ram_empty && (read_wait == 2'b00) && (read_count == 3'd0);
+  assign transfer   = ram_empty && (read_wait == 2'b00) && (read_count == 3'd0) && (fill != 5'd0) && (fill < 5'd4);
 
   assign ram_ce    = write || read_issue;
   assign ram_we    = write;
-  assign ram_addr  = write ? write_pointer[7:0] : read_pointer[7:0];
+  assign ram_addr  = write ? write_pointer : read_pointer;
   assign ram_wdata = {buffer[3], buffer[2], buffer[1], buffer[0]};
 
   // entries that stay, then the pushes in input order
@@ -105,7 +104,8 @@ module sssp_bucket_list #(
     end
   end
 
-  assign fill_next = base + taken_count;
+  assign fill_next  = base + taken_count;
+  assign words_next = words + 9'(write) - 9'(read_issue);
 
   // pointers and counts
   always_ff @(posedge clk) begin
@@ -114,6 +114,9 @@ module sssp_bucket_list #(
       room          <= 1'b1;
       write_pointer <= '0;
       read_pointer  <= '0;
+      words         <= '0;
+      ram_empty     <= 1'b1;
+      ram_full      <= 1'b0;
       read_count    <= '0;
       read_index    <= '0;
       read_wait     <= '0;
@@ -122,6 +125,9 @@ module sssp_bucket_list #(
       room          <= 1'b1;
       write_pointer <= '0;
       read_pointer  <= '0;
+      words         <= '0;
+      ram_empty     <= 1'b1;
+      ram_full      <= 1'b0;
       read_count    <= '0;
       read_index    <= '0;
       read_wait     <= '0;
@@ -129,11 +135,14 @@ module sssp_bucket_list #(
       fill      <= fill_next;
       room      <= (fill_next <= 5'(BUFFER - INPUTS));
       read_wait <= {read_wait[0], read_issue};
+      words     <= words_next;
+      ram_empty <= (words_next == 9'd0);
+      ram_full  <= (words_next == 9'd256);
       if (write) begin
-        write_pointer <= write_pointer + 9'd1;
+        write_pointer <= write_pointer + 8'd1;
       end
       if (read_issue) begin
-        read_pointer <= read_pointer + 9'd1;
+        read_pointer <= read_pointer + 8'd1;
       end
       if (read_wait[1]) begin
         read_count <= 3'd4;

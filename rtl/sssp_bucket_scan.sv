@@ -31,8 +31,12 @@ module sssp_bucket_scan (
   output logic [31:0]  fill_distance
 );
 
-  localparam int          KEEP      = 4;
+  localparam int          KEEP      = 2;
   localparam logic [31:0] UNREACHED = 32'hFFFF_FFFF;
+
+  function automatic logic at_most_one(input logic [15:0] bits);
+    return (bits & (bits - 16'd1)) == 16'd0;
+  endfunction
 
   logic                    issuing;
   logic                    fill_pass;
@@ -51,12 +55,12 @@ module sssp_bucket_scan (
   logic [15:0]             match;
   logic                    keep_push;
   logic                    keep_pop;
-  logic [2:0]              write_slot;
+  logic [KEEP-1:0]         write_slot;
 
   // pop pass
-  logic [15:0]             taken;
   logic [15:0]             remaining;
   logic [3:0]              first;
+  logic [15:0]             rest;
   logic                    last;
   logic                    output_push;
   logic                    output_full;
@@ -144,8 +148,13 @@ module sssp_bucket_scan (
   // Every returning word is written to the first free slot, and the count
   // moves on only for a word worth keeping, so the match does not gate the
   // wide write enable.
-  assign keep_push  = response && !flushing && (fill_pass || (match != 16'd0));
-  assign write_slot = keep_count - 3'(keep_pop);
+  assign keep_push = response && !flushing && (fill_pass || (match != 16'd0));
+
+  always_comb begin
+    for (int s = 0; s < KEEP; s++) begin
+      write_slot[s] = keep_pop ? (keep_count == 3'(s + 1)) : (keep_count == 3'(s));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,18 +164,34 @@ module sssp_bucket_scan (
     end
   end
 
+  // Whether slot 0 holds one match at most is kept in a register, so the pop
+  // that shifts the whole store starts from registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last <= 1'b1;
+    end else if (response && write_slot[0]) begin
+      last <= at_most_one(match);
+    end else if (keep_pop) begin
+      last <= at_most_one(keep_match[1]);
+    end else if (output_push) begin
+      last <= at_most_one(rest);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       keep_match <= '0;
       keep_word  <= '0;
     end else begin
       for (int s = 0; s < KEEP; s++) begin
-        if (response && (write_slot == 3'(s))) begin
+        if (response && write_slot[s]) begin
           keep_match[s] <= match;
           keep_word[s]  <= return_word;
         end else if (keep_pop && (s + 1 < KEEP)) begin
           keep_match[s] <= keep_match[s+1];
           keep_word[s]  <= keep_word[s+1];
+        end else if ((s == 0) && output_push) begin
+          keep_match[s] <= rest;
         end
       end
     end
@@ -175,7 +200,7 @@ module sssp_bucket_scan (
   // storage, no reset
   always_ff @(posedge clk) begin
     for (int s = 0; s < KEEP; s++) begin
-      if (response && (write_slot == 3'(s))) begin
+      if (response && write_slot[s]) begin
         keep_data[s] <= scan_rd_data;
       end else if (keep_pop && (s + 1 < KEEP)) begin
         keep_data[s] <= keep_data[s+1];
@@ -183,8 +208,8 @@ module sssp_bucket_scan (
     end
   end
 
-  // hand out the matches of the oldest word, lowest slot first
-  assign remaining = keep_match[0] & ~taken;
+  // hand out the matches of the oldest word, lowest slot first, clearing each
+  assign remaining = keep_match[0];
 
   always_comb begin
     first = '0;
@@ -195,20 +220,10 @@ module sssp_bucket_scan (
     end
   end
 
-  assign last        = (remaining & (remaining - 16'd1)) == 16'd0;
+  assign rest        = remaining & ~(16'd1 << first);
   assign output_push = !fill_pass && !flushing && (keep_count != 3'd0) && !output_full;
   assign fill_take   = fill_pass && (keep_count != 3'd0);
   assign keep_pop    = (output_push && last) || fill_take || (flushing && (keep_count != 3'd0));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      taken <= '0;
-    end else if (keep_pop) begin
-      taken <= '0;
-    end else if (output_push) begin
-      taken <= taken | (16'd1 << first);
-    end
-  end
 
   sssp_fifo #(
     .WIDTH (44),

@@ -3,7 +3,7 @@
 // Every port passes through one register. Remote updates wait in the landing FIFO,
 // which is bypassed when empty, and SOURCE enters the update unit on the same input.
 module sssp_slice #(
-  parameter int RELAX_QUEUE_DEPTH = 8
+  parameter int RELAX_QUEUE_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

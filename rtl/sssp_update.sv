@@ -4,7 +4,7 @@
 // read, compare and write pipeline. The unit also clears the banks for CLEAR
 // and serves the single-distance and whole-word reads of the bucket unit.
 module sssp_update #(
-  parameter int RELAX_QUEUE_DEPTH = 8
+  parameter int RELAX_QUEUE_DEPTH = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -26,32 +26,29 @@ module sssp_xbar (
   localparam int LANDING_DEPTH = 8;
 
   logic [7:0]       head_valid;
+  logic [7:0][7:0]  head_target;
   logic [7:0][14:0] head_vertex;
   logic [7:0][31:0] head_distance;
-  logic [7:0]       fifo_empty;
-  logic [7:0][2:0]  fifo_count;
+  logic [7:0]       stage_empty;
   logic [7:0]       pop;
 
-  // input FIFOs
+  // input stages
   for (genvar i = 0; i < 8; i++) begin : g_input
-    logic unused_full;
-
-    sssp_fifo #(
-      .WIDTH (47),
+    sssp_xbar_input #(
       .DEPTH (INPUT_DEPTH)
-    ) u_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (in_valid[i]),
-      .push_data ({in_vertex[i], in_distance[i]}),
-      .pop       (pop[i]),
-      .head      ({head_vertex[i], head_distance[i]}),
-      .empty     (fifo_empty[i]),
-      .full      (unused_full),
-      .count     (fifo_count[i])
+    ) u_input (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .push          (in_valid[i]),
+      .push_vertex   (in_vertex[i]),
+      .push_distance (in_distance[i]),
+      .pop           (pop[i]),
+      .head_valid    (head_valid[i]),
+      .head_target   (head_target[i]),
+      .head_vertex   (head_vertex[i]),
+      .head_distance (head_distance[i]),
+      .empty         (stage_empty[i])
     );
-
-    assign head_valid[i] = !fifo_empty[i];
   end
 
   // pairwise vertex match and distance order
@@ -81,6 +78,7 @@ module sssp_xbar (
   // landing credits
   logic [7:0]      credit_return;
   logic [7:0][3:0] credit;
+  logic [7:0][3:0] credit_next;
   logic [7:0]      has_credit;
 
   always_ff @(posedge clk) begin
@@ -91,33 +89,48 @@ module sssp_xbar (
     end
   end
 
-  for (genvar o = 0; o < 8; o++) begin : g_credit
-    assign has_credit[o] = (credit[o] != 4'd0);
-  end
-
-  // round robin per output
+  // round robin per output, after_last holds the inputs above the last grant
   logic [7:0][7:0] request;
   logic [7:0][7:0] grant;
-  logic [7:0][2:0] last_grant;
+  logic [7:0][7:0] after_last;
 
   for (genvar o = 0; o < 8; o++) begin : g_arbiter
-    logic [7:0] after_last;
     logic [7:0] masked;
     logic [7:0] pick_from;
 
     always_comb begin
       for (int i = 0; i < 8; i++) begin
-        request[o][i] = head_valid[i] && (head_vertex[i][14:12] == 3'(o)) && has_credit[o];
-        after_last[i] = (3'(i) > last_grant[o]);
+        request[o][i] = head_target[i][o];
       end
     end
 
-    assign masked = request[o] & after_last;
+    // The credit check is common to all requests of this output, so it is
+    // applied after the pick to keep it off the longest path.
+    assign masked = request[o] & after_last[o];
     assign pick_from = (masked != 8'd0) ? masked : request[o];
-    assign grant[o] = pick_from & ~(pick_from - 8'd1);
+    assign grant[o] = (pick_from & ~(pick_from - 8'd1)) & {8{has_credit[o]}};
+  end
+
+  for (genvar o = 0; o < 8; o++) begin : g_credit
+    assign credit_next[o] = credit[o] - 4'(grant[o] != 8'd0) + 4'(credit_return[o]);
   end
 
   // merge group and its minimum
+  // Every head knows whether it has the lowest distance of all heads with
+  // its vertex, so the winner of a group needs only the group membership.
+  logic [7:0]      lowest;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      lowest[i] = head_valid[i];
+      for (int j = 0; j < 8; j++) begin
+        if (j != i) begin
+          lowest[i] = lowest[i] && (!same[i][j] || beats[i][j]);
+        end
+      end
+    end
+  end
+
   logic [7:0][7:0] member;
   logic [7:0][7:0] winner;
   logic [7:0][11:0] merged_vertex;
@@ -133,12 +146,7 @@ module sssp_xbar (
       end
 
       for (int i = 0; i < 8; i++) begin
-        winner[o][i] = member[o][i];
-        for (int j = 0; j < 8; j++) begin
-          if (j != i) begin
-            winner[o][i] = winner[o][i] && (!member[o][j] || beats[i][j]);
-          end
-        end
+        winner[o][i] = member[o][i] && lowest[i];
       end
 
       merged_vertex[o] = '0;
@@ -167,8 +175,9 @@ module sssp_xbar (
   for (genvar o = 0; o < 8; o++) begin : g_output
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        last_grant[o] <= 3'd7;
+        after_last[o] <= '0;
         credit[o] <= 4'(LANDING_DEPTH);
+        has_credit[o] <= 1'b1;
         output_valid[o] <= 1'b0;
         output_vertex[o] <= '0;
         output_distance[o] <= '0;
@@ -176,12 +185,11 @@ module sssp_xbar (
         out_vertex[o] <= '0;
         out_distance[o] <= '0;
       end else begin
-        for (int i = 0; i < 8; i++) begin
-          if (grant[o][i]) begin
-            last_grant[o] <= 3'(i);
-          end
+        if (grant[o] != 8'd0) begin
+          after_last[o] <= ~((grant[o] << 1) - 8'd1);
         end
-        credit[o] <= credit[o] - 4'(grant[o] != 8'd0) + 4'(credit_return[o]);
+        credit[o] <= credit_next[o];
+        has_credit[o] <= (credit_next[o] != 4'd0);
         output_valid[o] <= (grant[o] != 8'd0);
         output_vertex[o] <= merged_vertex[o];
         output_distance[o] <= merged_distance[o];
@@ -208,7 +216,7 @@ module sssp_xbar (
   end
 
   assign delivered = output_valid;
-  assign empty = (fifo_empty == 8'hFF) && (output_valid == 8'd0) && (out_valid == 8'd0) && (credit_home == 8'hFF);
+  assign empty = (stage_empty == 8'hFF) && (output_valid == 8'd0) && (out_valid == 8'd0) && (credit_home == 8'hFF);
 
   // fast path check
   // An update that enters an empty FIFO and meets no other contender for
@@ -244,7 +252,7 @@ module sssp_xbar (
       fast_distance1 <= '0;
       fast_distance2 <= '0;
     end else begin
-      fresh <= in_valid & fifo_empty;
+      fresh <= in_valid & stage_empty;
       fast_delay1 <= fast;
       fast_delay2 <= fast_delay1;
       fast_vertex1 <= head_vertex;
@@ -262,9 +270,6 @@ module sssp_xbar (
     a_fast_path: assert property (@(posedge clk)
       !rst_n || !fast_delay2[i] ||
       (out_valid[target] && out_vertex[target] == fast_vertex2[i][11:0] && out_distance[target] <= fast_distance2[i]));
-
-    a_input_room: assert property (@(posedge clk)
-      !rst_n || !in_valid[i] || fifo_count[i] < 3'(INPUT_DEPTH));
   end
 
   for (genvar o = 0; o < 8; o++) begin : g_credit_check

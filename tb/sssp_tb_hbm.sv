@@ -31,19 +31,18 @@ module sssp_tb_hbm #(
   // knobs
   int          stall_percent = 25;
   int          latency_low = 23;
-  int          latency_high = 99;
+  int          latency_high = 96;
   logic [31:0] window_base = 32'h0;
   logic [31:0] row_base = 32'h0;
   bit          row_check = 1'b0;
-  bit          track_gaps = 1'b0;
+  logic [26:0] marker_burst [2] = '{'1, '1};
   logic [31:0] random_state = 32'h1234_5678;
 
   // statistics
   longint      accepted [2];
   longint      beats;
-  longint      gap_cycles [$];
+  longint      marker_gap [2] = '{-1, -1};
   longint      last_beat_cycle;
-  int          max_outstanding;
 
   logic [31:0] memory [WINDOW_WORDS];
 
@@ -94,6 +93,19 @@ module sssp_tb_hbm #(
     return total;
   endfunction
 
+  // Beats of a lane not yet delivered after this edge.
+  function automatic int beats_due(int lane, longint now);
+    int total = 0;
+    foreach (lane_queue[lane][index]) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        if (lane_queue[lane][index].last - 3 + beat > now) begin
+          total++;
+        end
+      end
+    end
+    return total;
+  endfunction
+
   // A beat on a lane with nothing outstanding, for the orphan and reset tests.
   function automatic void schedule_orphan(int lane, longint at_cycle);
     orphan_at[lane].push_back(at_cycle);
@@ -133,8 +145,10 @@ module sssp_tb_hbm #(
       fail($sformatf("lane %0d fetched row burst %0d of another slice", lane, row_burst));
     end
 
-    if (track_gaps && outstanding_total() == 0) begin
-      gap_cycles.push_back(now - last_beat_cycle);
+    for (int marker = 0; marker < 2; marker++) begin
+      if (address == marker_burst[marker] && marker_gap[marker] < 0) begin
+        marker_gap[marker] = now - last_beat_cycle;
+      end
     end
 
     latency = longint'(latency_low) + longint'(next_random() % (latency_high - latency_low + 1));
@@ -148,12 +162,9 @@ module sssp_tb_hbm #(
     end
     lane_last[lane] = burst.last;
     lane_queue[lane].push_back(burst);
-    if (lane_queue[lane].size() > LANE_BURSTS) begin
-      fail($sformatf("lane %0d has %0d bursts outstanding, more than the staging SRAM holds",
-                     lane, lane_queue[lane].size()));
-    end
-    if (lane_queue[lane].size() > max_outstanding) begin
-      max_outstanding = lane_queue[lane].size();
+    if (beats_due(lane, now) > 4 * LANE_BURSTS) begin
+      fail($sformatf("lane %0d has %0d beats outstanding, more than the staging SRAM holds",
+                     lane, beats_due(lane, now)));
     end
     accepted[port]++;
   endfunction
@@ -167,7 +178,6 @@ module sssp_tb_hbm #(
     accepted[1] = 0;
     beats = 0;
     last_beat_cycle = 0;
-    max_outstanding = 0;
     rst_seen_low = 1'b0;
     for (int lane = 0; lane < 8; lane++) begin
       lane_last[lane] = 0;

@@ -81,9 +81,15 @@ module sssp_tb_ring (
                      packet.data);
   endfunction
 
+  // Set at the falling edge where wait_response found its response, so the
+  // next request can go out in the very next ring cycle.
+  realtime   response_time = -1.0;
+
   // test program side
   task automatic send(logic [3:0] hop, logic [1:0] cmd, logic [15:0] addr, logic [31:0] data);
-    @(negedge ring_clk);
+    if ($realtime != response_time) begin
+      @(negedge ring_clk);
+    end
     pending.push_back('{hop, cmd, addr, data});
   endtask
 
@@ -123,6 +129,9 @@ module sssp_tb_ring (
         exit_ring = responses[found].exit_ring;
         responses.delete(found);
         got = 1'b1;
+        if (!ring_clk) begin
+          response_time = $realtime;
+        end
       end else begin
         if (ring_cycle >= deadline) begin
           break;
@@ -209,13 +218,13 @@ module sssp_tb_ring (
     if (ring_in_valid) begin
       if (!ring_rst_n || since_release < 3) begin
         dropped++;
+      end else if (sampled.cmd >= 2) begin
+        forward_expected = 1'b1;
+        forward_packet = sampled;
       end else if (sampled.hop != 0) begin
         forward_expected = 1'b1;
         forward_packet = sampled;
         forward_packet.hop = sampled.hop - 1'b1;
-      end else if (sampled.cmd >= 2) begin
-        forward_expected = 1'b1;
-        forward_packet = sampled;
       end else begin
         outstanding.push_back('{sampled.addr, sampled.cmd, ring_cycle, longint'(cycle)});
         last_entry_ring = ring_cycle;

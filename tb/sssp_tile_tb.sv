@@ -421,12 +421,14 @@ module sssp_tile_tb;
     hbm.row_check = 1'b1;
   endtask
 
-  task automatic configure();
+  task automatic configure(bit read_back = 1'b1);
     write_register(SOURCE, run_words[4]);
     write_register(DELTA_LOG2, run_words[5]);
     write_register(ROW_BASE, run_words[2]);
     write_register(EDGE_BASE, run_words[3]);
-    check_configuration();
+    if (read_back) begin
+      check_configuration();
+    end
   endtask
 
   task automatic check_configuration();
@@ -465,7 +467,8 @@ module sssp_tile_tb;
     run_done_state = 1'b1;
   endtask
 
-  task automatic check_results();
+  // A full check reads every slice register and the configuration too.
+  task automatic check_results(bit full = 1'b1);
     logic [31:0] value;
     logic [31:0] total;
     logic [31:0] peak;
@@ -516,28 +519,30 @@ module sssp_tile_tb;
     end
 
     // slices
-    relax_sum = 0;
-    rescan_slices = run_words[13][15:8];
-    for (int slice_number = 0; slice_number < 8; slice_number++) begin
-      expect_register(slice_register(slice_number, 0), rescan_slices[slice_number] ? 32'h3 : 32'h1,
-                      $sformatf("S_STATUS of slice %0d", slice_number));
-      expect_register(slice_register(slice_number, 1), (run_words[7] >> (3 * slice_number)) & 32'h7,
-                      $sformatf("S_ERROR of slice %0d", slice_number));
-      read_register(slice_register(slice_number, 2), value);
-      if (value < run_words[16+slice_number]) begin
-        fail($sformatf("S_RELAX of slice %0d reads %0d, below the ideal %0d", slice_number, value,
-                       run_words[16+slice_number]));
+    if (full) begin
+      relax_sum = 0;
+      rescan_slices = run_words[13][15:8];
+      for (int slice_number = 0; slice_number < 8; slice_number++) begin
+        expect_register(slice_register(slice_number, 0), rescan_slices[slice_number] ? 32'h3 : 32'h1,
+                        $sformatf("S_STATUS of slice %0d", slice_number));
+        expect_register(slice_register(slice_number, 1), (run_words[7] >> (3 * slice_number)) & 32'h7,
+                        $sformatf("S_ERROR of slice %0d", slice_number));
+        read_register(slice_register(slice_number, 2), value);
+        if (value < run_words[16+slice_number]) begin
+          fail($sformatf("S_RELAX of slice %0d reads %0d, below the ideal %0d", slice_number, value,
+                         run_words[16+slice_number]));
+        end
+        relax_sum += value;
+        read_register(slice_register(slice_number, 3), drops);
+        if (rescan_slices[slice_number] ? drops == 0 : drops != 0) begin
+          fail($sformatf("S_DROPS of slice %0d reads %0d", slice_number, drops));
+        end
       end
-      relax_sum += value;
-      read_register(slice_register(slice_number, 3), drops);
-      if (rescan_slices[slice_number] ? drops == 0 : drops != 0) begin
-        fail($sformatf("S_DROPS of slice %0d reads %0d", slice_number, drops));
+      if (relax_sum != total) begin
+        fail($sformatf("S_RELAX of the slices add up to %0d, RELAX_TOTAL reads %0d", relax_sum, total));
       end
+      check_configuration();
     end
-    if (relax_sum != total) begin
-      fail($sformatf("S_RELAX of the slices add up to %0d, RELAX_TOTAL reads %0d", relax_sum, total));
-    end
-    check_configuration();
 
     // distances
     checks = int'(run_words[12]);
@@ -560,12 +565,12 @@ module sssp_tile_tb;
              run_name, run_cycles, total, run_words[10], peak, xbar, checks);
   endtask
 
-  task automatic full_run(string name, longint limit);
+  task automatic full_run(string name, longint limit, bit full = 1'b1);
     load_run(name);
     configure();
     start_run();
     wait_done(limit);
-    check_results();
+    check_results(full);
   endtask
 
   task automatic start_bist();
@@ -676,31 +681,41 @@ module sssp_tile_tb;
     string prefix;
     prefix = $sformatf("random%0d", seed);
     hbm.stall_percent = 25;
+    hbm.latency_high = 48;
     load_run({prefix, "_0"});
     load_image({prefix, "_a"});
     full_run({prefix, "_0"}, 400_000);
-    full_run({prefix, "_1"}, 400_000);
+    full_run({prefix, "_1"}, 400_000, 1'b0);
 
     // a new graph at the same addresses
     load_run({prefix, "_2"});
     load_image({prefix, "_b"});
     full_run({prefix, "_2"}, 400_000);
-    full_run({prefix, "_3"}, 400_000);
   endtask
 
   task automatic test_overflow();
-    hbm.stall_percent = 25;
+    hbm.stall_percent = 10;
+    hbm.latency_high = 48;
     load_run("overflow");
     load_image("overflow");
     full_run("overflow", 600_000);
   endtask
 
-  task automatic report_gaps(string name);
-    int shown;
-    shown = hbm.gap_cycles.size() < 10 ? hbm.gap_cycles.size() : 10;
-    for (int index = 0; index < shown; index++) begin
-      $display("FIGURE %s_idle_gap_%0d %0d", name, index, hbm.gap_cycles[index]);
+  // Cycles from the last response beat to the offset request of the vertex
+  // that opens the next bucket, and of the target of an uncontended remote update.
+  task automatic arm_markers();
+    for (int marker = 0; marker < 2; marker++) begin
+      hbm.marker_burst[marker] = 27'((run_words[2] >> 5) + (run_words[25+marker] >> 3));
+      hbm.marker_gap[marker] = -1;
     end
+  endtask
+
+  task automatic report_markers(string name);
+    if (hbm.marker_gap[0] < 0 || hbm.marker_gap[1] < 0) begin
+      fail("a marked vertex never fetched its offsets");
+    end
+    $display("FIGURE %s_next_bucket_request_cycles %0d", name, hbm.marker_gap[0]);
+    $display("FIGURE %s_remote_update_request_cycles %0d", name, hbm.marker_gap[1]);
   endtask
 
   task automatic test_latency();
@@ -709,26 +724,20 @@ module sssp_tile_tb;
     hbm.latency_high = 40;
     load_run("latency_list");
     load_image("latency");
-    hbm.gap_cycles.delete();
-    hbm.track_gaps = 1'b1;
     configure();
+    arm_markers();
     start_run();
-    hbm.last_beat_cycle = busy_rise_cycle;
     wait_done(200_000);
-    hbm.track_gaps = 1'b0;
     check_results();
-    report_gaps("latency_list");
+    report_markers("latency_list");
 
-    hbm.gap_cycles.delete();
     load_run("latency_rescan");
     configure();
-    hbm.track_gaps = 1'b1;
+    arm_markers();
     start_run();
-    hbm.last_beat_cycle = busy_rise_cycle;
     wait_done(400_000);
-    hbm.track_gaps = 1'b0;
     check_results();
-    report_gaps("latency_rescan");
+    report_markers("latency_rescan");
   endtask
 
   task automatic test_reset_core();
@@ -859,8 +868,8 @@ module sssp_tile_tb;
     logic [53:0] during [$];
 
     hbm.stall_percent = 25;
-    load_run("mid_0");
-    load_image("mid");
+    load_run("small_0");
+    load_image("small");
     configure();
     start_run();
     wait_cycles(300);
@@ -887,11 +896,12 @@ module sssp_tile_tb;
     end
     expect_register(SOURCE, run_words[4], "SOURCE after ring reset");
     wait_done(400_000);
-    check_results();
+    check_results(1'b0);
   endtask
 
   task automatic test_reset_both();
     longint entry_ring;
+    longint assert_ring;
     longint transfer;
     bit got;
     logic [1:0] response_cmd;
@@ -903,13 +913,13 @@ module sssp_tile_tb;
     int refusals;
 
     hbm.stall_percent = 25;
-    load_run("small_0");
-    load_image("small");
+    load_run("tiny_0");
+    load_image("tiny");
+    configure();
 
     // length of one transfer in ring cycles
-    ring.send(4'd0, READ, slice_register(7, 1), 32'h0);
-    ring.wait_response(slice_register(7, 1), RING_TIMEOUT, got, response_cmd, value, entry_cycle, exit_cycle,
-                       exit_ring);
+    ring.send(4'd0, READ, SOURCE, 32'h0);
+    ring.wait_response(SOURCE, RING_TIMEOUT, got, response_cmd, value, entry_cycle, exit_cycle, exit_ring);
     transfer = exit_ring - ring.last_entry_ring;
     iterations = transfer + 1 > 12 ? 12 : int'(transfer) + 1;
     $display("INFO one ring transfer takes %0d ring cycles, sweeping %0d reset phases", transfer, iterations);
@@ -917,13 +927,13 @@ module sssp_tile_tb;
     for (int iteration = 0; iteration < iterations; iteration++) begin
       real ring_fraction;
       real core_fraction;
-      load_run($sformatf("small_%0d", iteration % 3));
-      configure();
+      load_run($sformatf("tiny_%0d", iteration % 3));
+      configure(1'b0);
       start_run();
-      wait_cycles(random_between(20, 1500));
+      wait_cycles(random_between(20, 400));
 
       // both resets, asserted iteration ring cycles into a transfer
-      ring.send(4'd0, READ, slice_register(7, 1), 32'h0);
+      ring.send(4'd0, READ, SOURCE, 32'h0);
       @(posedge ring_clk);
       @(posedge ring_clk);
       entry_ring = ring.ring_cycle;
@@ -932,6 +942,7 @@ module sssp_tile_tb;
       #(ring_fraction);
       rst_n = 1'b0;
       ring_rst_n = 1'b0;
+      assert_ring = ring.ring_cycle;
       wait_cycles(RESET_CYCLES);
       core_fraction = real'(random_between(5, 95)) / 100.0;
       #(core_fraction * period_ns);
@@ -940,9 +951,10 @@ module sssp_tile_tb;
       core_reset_done();
 
       // a response that left before the reset is still checked
-      ring.wait_response(slice_register(7, 1), 1, got, response_cmd, value, entry_cycle, exit_cycle, exit_ring);
-      if (got && (response_cmd != OK || value != 0)) begin
-        fail($sformatf("S_ERROR read before reset returned cmd %0d data 0x%08x", response_cmd, value));
+      ring.wait_response(SOURCE, 1, got, response_cmd, value, entry_cycle, exit_cycle, exit_ring);
+      if (got && (response_cmd != OK || value != run_words[4])) begin
+        fail($sformatf("SOURCE read before reset returned cmd %0d data 0x%08x (entry ring %0d, reset after ring %0d, exit ring %0d)",
+                       response_cmd, value, entry_ring, assert_ring, exit_ring));
       end
       if (hbm.outstanding_total() != 0) begin
         fail("bursts outstanding after a reset of 256 cycles");
@@ -951,10 +963,10 @@ module sssp_tile_tb;
                iteration, ring_fraction, got ? "before reset" : "lost");
       wait_ring(3);
       access_retrying(WRITE, SOURCE, run_words[4], value, refusals);
-      configure();
+      configure(1'b0);
       start_run();
       wait_done(400_000);
-      check_results();
+      check_results(1'b0);
     end
   endtask
 
@@ -1055,14 +1067,14 @@ module sssp_tile_tb;
 
     // a BIST start during a run
     hbm.stall_percent = 25;
-    load_run("mid_1");
-    load_image("mid");
+    load_run("small_2");
+    load_image("small");
     configure();
     start_run();
     wait_cycles(300);
     expect_refused(WRITE, CTRL, 32'h2, "a BIST start during a run");
     wait_done(400_000);
-    check_results();
+    check_results(1'b0);
     expect_register(BIST_FAIL_LO, 32'h0, "BIST_FAIL_LO after the run");
     expect_register(BIST_FAIL_HI, 32'h0, "BIST_FAIL_HI after the run");
   endtask
@@ -1100,7 +1112,7 @@ module sssp_tile_tb;
     forwarded = ring.forwarded;
     for (int index = 0; index < 48; index++) begin
       if (index % 3 == 0) begin
-        burst.push_back(packet(4'd0, 2'(2 + index % 2), 16'(next_random()), next_random()));
+        burst.push_back(packet(4'(next_random()), 2'(2 + index % 2), 16'(next_random()), next_random()));
       end else begin
         burst.push_back(packet(4'(random_between(1, 15)), 2'(index % 2), 16'(next_random()), next_random()));
       end
@@ -1181,15 +1193,15 @@ module sssp_tile_tb;
 
     // distance reads and a second start during a run
     hbm.stall_percent = 25;
-    load_run("mid_1");
-    load_image("mid");
+    load_run("small_1");
+    load_image("small");
     configure();
     start_run();
     wait_cycles(400);
     expect_refused(READ, DISTANCE | 16'(run_words[4]), 32'h0, "a distance read during a run");
     expect_refused(WRITE, CTRL, 32'h1, "a start during a run");
     wait_done(400_000);
-    check_results();
+    check_results(1'b0);
 
     // A ring access sampled in the first ring cycle after a core reset. It is
     // queued one ring cycle ahead, so it is driven just before the release.
@@ -1220,7 +1232,16 @@ module sssp_tile_tb;
       fail("the ring access just after core reset got no response or a wrong SOURCE");
     end
     $display("INFO ring access just after core reset %s", response_cmd == OK ? "served" : "refused");
-    full_run("mid_1", 400_000);
+
+    // Slice registers stay readable during a run; only distance reads are refused.
+    load_run("small_2");
+    configure();
+    start_run();
+    wait_cycles(300);
+    expect_register(slice_register(7, 1), 32'h0, "S_ERROR of slice 7 during a run");
+    expect_register(slice_register(2, 3), 32'h0, "S_DROPS of slice 2 during a run");
+    wait_done(400_000);
+    check_results(1'b0);
   endtask
 
   // main

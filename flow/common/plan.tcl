@@ -21,8 +21,8 @@ set slice_margin 1.08
 set slice_utilization 0.52
 
 # Area that placement adds to the synthesized and scan-replaced cells
-# (repair buffers and resizing)
-set slice_repair_growth 1.05
+# (repair buffers and resizing, 10% on the first netlists)
+set slice_repair_growth 1.10
 
 # Macro keep-out: rows are cut this far around every macro
 set macro_halo 2.0

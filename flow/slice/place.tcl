@@ -14,10 +14,10 @@ check_timing_setup
 check_supplies
 
 global_placement -timing_driven -routability_driven -density 0.60
-estimate_parasitics -placement
 
 # CI stops here, after the checks that can fail it.
 if {[info exists ::env(GLOBAL_ONLY)]} {
+  estimate_parasitics -placement
   report_stage global
   write_db $out_dir/3_global.odb
   exit
@@ -30,6 +30,8 @@ if {[file exists $scan_stitch]} {
   puts "note: $scan_stitch is not there yet, chains stay open"
 }
 
+# Stitching edits the netlist in odb, so parasitics are estimated after it.
+estimate_parasitics -placement
 repair_design
 global_connect
 detailed_placement

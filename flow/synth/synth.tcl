@@ -101,6 +101,14 @@ insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 check -assert -mapped
 
+# The hardened slice is instantiated by its Liberty view, which takes no parameters.
+if {$block eq "tile"} {
+  set dump [tee -q -s result.string dump t:sssp_slice]
+  foreach {match name} [regexp -all -inline {parameter \\(\w+)} $dump] {
+    setparam -unset $name t:sssp_slice
+  }
+}
+
 set stat_libs {}
 foreach lib [concat $cell_libs $macro_libs] {
   lappend stat_libs -liberty $lib

@@ -1,0 +1,3 @@
+# Slice, scan shift mode, 10 ns
+set mode shift
+source [file join [file dirname [info script]] slice_common.sdc]

@@ -1,0 +1,3 @@
+# Tile, BIST mode, at speed with the enable held at 1
+set mode bist
+source [file join [file dirname [info script]] tile_common.sdc]

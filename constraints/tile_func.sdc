@@ -1,0 +1,3 @@
+# Tile, functional mode, 1.111 ns
+set mode func
+source [file join [file dirname [info script]] tile_common.sdc]

@@ -1,0 +1,66 @@
+# Tile power grid: rails, M5 to M9 straps, and M7 drops onto the slices' M6 pins
+
+source $::env(ROOT)/flow/common/platform.tcl
+set out_dir $::env(OUT)
+
+read_db $out_dir/1_floorplan.odb
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bumps stand on a 40 um pitch for each rail, over the M9 straps of their
+# net, so M9 runs a strap of each net every 40 um. M8 takes twice as many to
+# spread the current onto the M7 straps, which feed the band's M6 and the
+# slices' M6 pins.
+#
+# The cut pitches keep pdngen's via arrays within the deck's spacing: V6 needs
+# 45 nm between cuts and V8 arrays fail the GDS check at the default pitch.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The slices: M7 straps drop onto their M6 supply pins
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells sssp_slice
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Bump centres, for the drop analysis. The two rails' bumps alternate along
+# the straps.
+set bump_offset {VDD 20.0 VSS 40.0}
+set report [open $out_dir/reports/bumps.txt w]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] != "M9"} {
+        continue
+      }
+      set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+      for {set y [dict get $bump_offset $net_name]} {$y < [expr {double([$wire yMax]) / $dbu}]} {set y [expr {$y + 40.0}]} {
+        puts $report [format "%s M9 %.3f %.3f" $net_name $x $y]
+      }
+    }
+  }
+}
+close $report
+
+write_db $out_dir/2_pdn.odb

@@ -1,0 +1,41 @@
+# Tile placement on the slices' abstracts
+
+source $::env(ROOT)/flow/common/platform.tcl
+set out_dir $::env(OUT)
+
+read_db $out_dir/2_pdn.odb
+read_corner ss
+read_liberty $::env(SLICE_VIEWS)/sssp_slice_ss.lib
+read_constraints $::env(SDC)
+set_parasitics
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_variation
+
+# Top signals cross the slices on M7 only, since the slices use M1 to M6.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+check_timing_setup
+check_supplies
+
+global_placement -timing_driven -density 0.60
+
+set scan_stitch $::env(ROOT)/flow/scan/scan_stitch.tcl
+if {[file exists $scan_stitch]} {
+  source $scan_stitch
+} else {
+  puts "note: $scan_stitch is not there yet, chains stay open"
+}
+
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -placement
+report_stage place
+write_db $out_dir/3_place.odb
+save_picture $out_dir/reports/3_place.png
