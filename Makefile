@@ -42,13 +42,15 @@ SYNTH := flow/synth/*
 all: place-slice place-tile
 
 # Liberty, decompressed once
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
 $(LIB_DIR)/.done:
 	mkdir -p $(LIB_DIR)
-	for file in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{L,R,SL}VT_{SS,TT,FF}_nldm_211120.lib.gz \
-	    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_{L,R,SL}VT_{SS,TT,FF}_nldm_220122.lib.gz; do \
-	  [ -f $$file ] && gzip -dc $$file > $(LIB_DIR)/$$(basename $$file .gz); \
-	done; true
-	cp $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_{L,R,SL}VT_{SS,TT,FF}_nldm_220123.lib $(LIB_DIR)
+	for file in $(NLDM)/asap7sc7p5t_{AO,OA,SIMPLE}_{L,R,SL}VT_{SS,TT,FF}_nldm_211120.lib.gz \
+	    $(NLDM)/asap7sc7p5t_INVBUF_{L,R,SL}VT_{SS,TT,FF}_nldm_220122.lib.gz; do \
+	  gzip -dc $$file > $(LIB_DIR)/$$(basename $$file .gz) || exit 1; \
+	done
+	cp $(NLDM)/asap7sc7p5t_SEQ_{L,R,SL}VT_{SS,TT,FF}_nldm_220123.lib $(LIB_DIR)
 	touch $@
 
 # ---------------------------------------------------------------- slice

@@ -45,6 +45,7 @@
       "rtl/sssp_sync.sv",
       "rtl/sssp_tile.sv",
       "rtl/sssp_xbar.sv",
+      "rtl/sssp_xbar_input.sv",
       "tb/sssp_tb_hbm.sv",
       "tb/sssp_tb_ring.sv",
       "tb/sssp_tile_tb.sv"

@@ -27,7 +27,8 @@
     "rtl/sssp_run_counters.sv",
     "rtl/sssp_sync.sv",
     "rtl/sssp_tile.sv",
-    "rtl/sssp_xbar.sv"
+    "rtl/sssp_xbar.sv",
+    "rtl/sssp_xbar_input.sv"
   ],
   "inc": [],
   "clocks": [

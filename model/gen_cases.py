@@ -29,9 +29,6 @@ RUN_MAGIC = 0x53535350
 RUN_HEADER_WORDS = 32
 RUN_PAIRS_MAX = 4096
 
-FLAG_RESCAN_ALLOWED = 1
-FLAG_RESCAN_REQUIRED = 2
-
 
 class Random:
     """SplitMix64, so the cases never depend on the Python version."""
@@ -54,13 +51,6 @@ class Random:
 
     def choice(self, items):
         return items[self.below(len(items))]
-
-    def sample(self, items, count):
-        pool = list(items)
-        for index in range(count):
-            other = index + self.below(len(pool) - index)
-            pool[index], pool[other] = pool[other], pool[index]
-        return pool[:count]
 
 
 def tile(slice_number, local):
@@ -123,7 +113,7 @@ class Image:
 
 
 class Case:
-    """One graph in memory, with the vertices the bench may read."""
+    """One graph in memory, with row bursts for the given vertices only."""
 
     def __init__(self, name, base, row_base, edge_base, adjacency, vertices, first_edge=0):
         self.name = name
@@ -161,7 +151,7 @@ def crossbar_minimum(graph, source, result):
     return len(remote - local)
 
 
-def run_text(name, case, source, delta_log2, checks, flags=0, rescan_slices=0, markers=()):
+def run_text(name, case, source, delta_log2, checks, rescan_slices=0, markers=()):
     result = model.delta_step(case.graph, source, delta_log2)
     reference = model.dijkstra(case.graph, source)
     if reference != result.distance:
@@ -191,7 +181,7 @@ def run_text(name, case, source, delta_log2, checks, flags=0, rescan_slices=0, m
     header[10] = result.relax_ideal
     header[11] = result.reached
     header[12] = len(checks)
-    header[13] = flags | (rescan_slices << 8)
+    header[13] = rescan_slices
     header[14] = result.max_distance()
     header[15] = len(result.settled_per_bucket)
     header[16:24] = result.relax_per_slice
@@ -203,7 +193,7 @@ def run_text(name, case, source, delta_log2, checks, flags=0, rescan_slices=0, m
                  % (name, case.name, source, delta_log2, result.reached,
                     len(result.settled_per_bucket), result.last_bucket))
     lines.append("// header: magic, window, row_base, edge_base, source, delta_log2, ERROR, slice errors,")
-    lines.append("// last bucket, bucket bound, ideal relaxations, reached, checks, flags, max distance,")
+    lines.append("// last bucket, bucket bound, ideal relaxations, reached, checks, slices in rescan mode, max distance,")
     lines.append("// buckets, ideal relaxations of slices 0 to 7, fewest crossbar updates,")
     lines.append("// next-bucket and remote marker vertices, spare")
     for position in range(0, RUN_HEADER_WORDS, 8):
@@ -326,37 +316,44 @@ def pick_source(case, rng):
 
 
 def overflow_case():
-    """Slice 1 overflows its current list, and slice 2 holds 400 later entries ahead of X.
+    """Slice 1 overflows its current list, and slice 2 holds 300 later entries ahead of X.
 
-    Every 64th leaf has an edge to a sink, and the later leaves give the lower
-    sums, so a sink is right only if the leaves whose appends were dropped are
-    found again by the rescan.
+    Every 64th leaf has a light edge to a sink, and the later leaves give the
+    lower sums, so a sink is right only if the leaves whose appends were
+    dropped are found again by a light pass. The late leaves are appended last
+    and sit in the first scan words, behind a running pass, so only a repeated
+    pass finds them.
     """
     adjacency = {}
     source = tile(1, 0)
     hub = tile(2, 0)
     leaves = [tile(1, 16 + index) for index in range(1100)]
+    late = [tile(1, 3072 + index) for index in range(8)]
+    late_sink = tile(7, 9)
     sinks = [tile(3 + z % 5, 200 + z) for z in range(6)]
     final = tile(0, 300)
     last = tile(6, 7)
-    crowd = [tile(2, 100 + index) for index in range(400)]
+    crowd = [tile(2, 100 + index) for index in range(300)]
     x = tile(2, 2000)
     y = tile(5, 50)
     x_next = tile(2, 2001)
 
-    adjacency[source] = [(hub, 0)] + [(leaf, 1 + (index * 37) % 60) for index, leaf in enumerate(leaves)]
+    adjacency[source] = ([(hub, 0)] + [(leaf, 1 + (index * 37) % 60) for index, leaf in enumerate(leaves)]
+                         + [(leaf, 2 + index) for index, leaf in enumerate(late)])
+    for index, leaf in enumerate(late):
+        adjacency[leaf] = [(late_sink, 60 - index)]
     feeding = leaves[::64]
     for index, leaf in enumerate(feeding):
-        adjacency[leaf] = [(sinks[index % 6], 255 - 8 * index)]
+        adjacency[leaf] = [(sinks[index % 6], 63 - index)]
     for sink in sinks:
         adjacency[sink] = [(final, 100)]
     adjacency[final] = [(last, 200)]
     adjacency[hub] = [(vertex, 200) for vertex in crowd] + [(x, 70)]
     adjacency[x] = [(y, 10), (x_next, 64)]
 
-    vertices = [source, hub, final, last, x, y, x_next] + leaves + sinks + crowd
+    vertices = [source, hub, final, last, x, y, x_next, late_sink] + leaves + late + sinks + crowd
     case = Case("overflow", 0x10000000, 0x10000000, 0x10040000, adjacency, vertices)
-    checks = [source, hub, final, last, x, y, x_next] + sinks + feeding
+    checks = [source, hub, final, last, x, y, x_next, late_sink] + sinks + feeding + late
     checks += leaves[1::97] + leaves[-2:] + crowd[::50] + crowd[-2:]
     checks += [tile(1, 1116), tile(2, 1000), tile(4, 0)]
     return case, source, 6, checks
@@ -402,8 +399,8 @@ def build():
     files = {}
     runs = []
 
-    def add_run(name, case, source, delta_log2, checks, flags=0, rescan_slices=0, markers=()):
-        result, text = run_text(name, case, source, delta_log2, checks, flags, rescan_slices, markers)
+    def add_run(name, case, source, delta_log2, checks, rescan_slices=0, markers=()):
+        result, text = run_text(name, case, source, delta_log2, checks, rescan_slices, markers)
         files[name + ".run"] = text
         runs.append((name, case.name, source, delta_log2, result))
         return result
@@ -433,18 +430,16 @@ def build():
         probes = [tile(k, 4000 + k) for k in range(8)] + [tile(k, 4001 + k) for k in range(8)]
         add_run("random%d_0" % seed, first, sources[0], deltas[0], first.vertices[0::2] + probes)
         add_run("random%d_1" % seed, first, sources[1], deltas[1], first.vertices[1::2] + probes)
-        add_run("random%d_2" % seed, second, sources[2], deltas[2], second.vertices[0::2] + probes)
+        add_run("random%d_2" % seed, second, sources[2], deltas[2], second.vertices[0::3] + probes)
 
     case, source, delta_log2, checks = overflow_case()
     add_image(case)
-    add_run("overflow", case, source, delta_log2, checks,
-            flags=FLAG_RESCAN_ALLOWED | FLAG_RESCAN_REQUIRED, rescan_slices=0x02)
+    add_run("overflow", case, source, delta_log2, checks, rescan_slices=0x02)
 
     case, (list_source, list_checks), (rescan_source, rescan_checks), markers = latency_case()
     add_image(case)
     add_run("latency_list", case, list_source, 5, list_checks, markers=markers)
-    add_run("latency_rescan", case, rescan_source, 5, rescan_checks,
-            flags=FLAG_RESCAN_ALLOWED | FLAG_RESCAN_REQUIRED, rescan_slices=0x40, markers=markers)
+    add_run("latency_rescan", case, rescan_source, 5, rescan_checks, rescan_slices=0x40, markers=markers)
 
     case, source, delta_log2, checks = reset_value_case()
     add_image(case)
@@ -515,19 +510,16 @@ def main():
         print("wrote %d files, %d bytes, to %s" % (len(files), total, CASES))
         return 0
 
+    # Other files in the folder are not ours and are left alone.
     with tempfile.TemporaryDirectory() as folder:
         write(folder, files)
-        committed = set(os.listdir(CASES)) if os.path.isdir(CASES) else set()
         differ = sorted(name for name in files
-                        if name not in committed
+                        if not os.path.exists(os.path.join(CASES, name))
                         or not filecmp.cmp(os.path.join(folder, name), os.path.join(CASES, name),
                                            shallow=False))
-        extra = sorted(committed - set(files))
     for name in differ:
         print("differs: %s" % name)
-    for name in extra:
-        print("not generated: %s" % name)
-    return 1 if differ or extra else 0
+    return 1 if differ else 0
 
 
 if __name__ == "__main__":

@@ -195,8 +195,9 @@ module sssp_bist_seq (
   assign enable_next = (state == RAISE) || (state == MARCH) || (state == DRAIN) || (state == HOLD);
 
   for (genvar s = 0; s < 8; s++) begin : g_enable
-    (* keep *) logic enable_reg;
+    logic enable_reg;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         enable_reg <= 1'b0;

@@ -157,7 +157,7 @@ module sssp_ring_core (
   assign ctrl_conflict = data[0] && data[1];
   assign start_refused = data[0] && (run_active || start_lockout);
   assign bist_refused = data[1] && (run_active || bist_active || !quiet);
-  assign go_around = (distance && !write && !core_busy) || (slice_register && !core_busy);
+  assign go_around = (distance && !write && !core_busy) || slice_register;
 
   always_comb begin
     case (addr[11:0])

@@ -73,8 +73,9 @@ module sssp_tile (
 
   // one reset register per slice, placed at the slice
   for (genvar k = 0; k < 8; k++) begin : g_slice_reset
-    (* keep *) logic reset_reg;
+    logic reset_reg;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!core_sync_n) begin
         reset_reg <= 1'b0;

@@ -1,9 +1,9 @@
 // Crossbar between the slices' remote update ports.
-// Every slice pushes its updates into its own input FIFO. Each output picks
-// one FIFO head by round robin, merges every other head with the same vertex
-// into it by minimum distance and pops them all in the same cycle. The result
-// goes through an output register and a transport register to the slice,
-// and a credit counter per output keeps the landing FIFO from overflowing.
+// Every slice pushes its updates into its own 6-entry input stage. Each
+// output picks one head by round robin, merges every other head with the
+// same vertex into it by minimum distance and pops them all in the same
+// cycle. The result goes through an output register and a transport register
+// to the slice, and a credit counter per output guards its landing FIFO.
 module sssp_xbar (
   input  logic             clk,
   input  logic             rst_n,
@@ -219,9 +219,9 @@ module sssp_xbar (
   assign empty = (stage_empty == 8'hFF) && (output_valid == 8'd0) && (out_valid == 8'd0) && (credit_home == 8'hFF);
 
   // fast path check
-  // An update that enters an empty FIFO and meets no other contender for
+  // An update that enters an empty input and meets no other contender for
   // its output must sit in the transport register two cycles after it
-  // reaches the FIFO head (cycle 4 of the remote update latency).
+  // reaches the head.
   logic [7:0] fresh;
   logic [7:0] fast;
   logic [7:0] fast_delay1;

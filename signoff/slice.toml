@@ -37,3 +37,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL ties scan_out low"
+
+# Partition budgets, derived in the specification (Slice partition budgets)
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.850]
+output_ns = [0.0, 0.850]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -43,3 +43,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL ties the top's scan_out bits low"
+
+# The HBM and chip-controller budgets also hold in shift, where the SDC keeps them
+[[timing.port]]
+name = "mem_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "term_*"
+modes = ["shift"]
+output_ns = [0.0, 0.610]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

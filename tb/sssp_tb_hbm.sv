@@ -62,7 +62,7 @@ module sssp_tb_hbm #(
   logic [26:0] held_addr [2];
   logic [2:0]  held_lane [2];
 
-  // failure and random helpers
+  // failure and random numbers
   function automatic void fail(string reason);
     $display("BENCH FAIL: %s (memory model, cycle %0d)", reason, cycle);
     $error("%s", reason);

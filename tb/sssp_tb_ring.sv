@@ -50,6 +50,14 @@ module sssp_tb_ring (
   request_t  outstanding [$];
   response_t responses [$];
 
+  // A batch of reads goes out one at a time, each in the ring cycle in which
+  // the response to the one before arrives.
+  logic [15:0] batch [$];
+  logic [1:0]  batch_cmd [$];
+  logic [31:0] batch_data [$];
+  bit          batch_busy = 1'b0;
+  longint      batch_progress = 0;
+
   longint    ring_cycle = 0;
   int        since_release = 0;
   logic      previous_reset_n = 1'b0;
@@ -141,6 +149,25 @@ module sssp_tb_ring (
     end
   endtask
 
+  task automatic read_many(input logic [15:0] addresses [$], input int timeout);
+    logic [15:0] first;
+    batch = addresses;
+    batch_cmd.delete();
+    batch_data.delete();
+    first = batch.pop_front();
+    send(4'd0, 2'd0, first, 32'd0);
+    batch_busy = 1'b1;
+    batch_progress = ring_cycle;
+    while (batch_busy) begin
+      @(negedge ring_clk);
+      if (ring_cycle - batch_progress > timeout) begin
+        fail($sformatf("no response in a batch of reads, %0d of %0d done", batch_data.size(),
+                       addresses.size()));
+      end
+    end
+    response_time = $realtime;
+  endtask
+
   function automatic bit idle();
     return pending.size() == 0 && outstanding.size() == 0 && responses.size() == 0;
   endfunction
@@ -200,9 +227,21 @@ module sssp_tb_ring (
       if (seen.cmd == 2 && outstanding[found].cmd == 1 && seen.data != 0) begin
         fail($sformatf("write response with data %s", show(seen)));
       end
-      responses.push_back('{seen, outstanding[found].cmd, outstanding[found].entry_ring,
-                            outstanding[found].entry_cycle, ring_cycle, longint'(cycle)});
+      if (!batch_busy) begin
+        responses.push_back('{seen, outstanding[found].cmd, outstanding[found].entry_ring,
+                              outstanding[found].entry_cycle, ring_cycle, longint'(cycle)});
+      end
       outstanding.delete(found);
+      if (batch_busy) begin
+        batch_cmd.push_back(seen.cmd);
+        batch_data.push_back(seen.data);
+        batch_progress = ring_cycle;
+        if (batch.size() > 0) begin
+          pending.push_front('{4'd0, 2'd0, batch.pop_front(), 32'd0});
+        end else begin
+          batch_busy = 1'b0;
+        end
+      end
     end
 
     // A ring reset loses every access in progress.

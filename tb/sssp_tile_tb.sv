@@ -344,6 +344,17 @@ module sssp_tile_tb;
     end
   endtask
 
+  // Reads that must all be served, back to back.
+  task automatic read_batch(input logic [15:0] addresses [$], output logic [31:0] values [$]);
+    ring.read_many(addresses, RING_TIMEOUT);
+    foreach (ring.batch_cmd[index]) begin
+      if (ring.batch_cmd[index] != OK) begin
+        fail($sformatf("read of 0x%04x refused", addresses[index]));
+      end
+    end
+    values = ring.batch_data;
+  endtask
+
   task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string name);
     logic [31:0] value;
     read_register(address, value);
@@ -480,6 +491,8 @@ module sssp_tile_tb;
     logic [7:0]  rescan_slices;
     longint      difference;
     int          checks;
+    logic [15:0] addresses [$];
+    logic [31:0] values [$];
 
     if (!term_done || term_busy) begin
       fail("term_done is not 1 or term_busy is not 0 after the run");
@@ -520,20 +533,34 @@ module sssp_tile_tb;
 
     // slices
     if (full) begin
-      relax_sum = 0;
-      rescan_slices = run_words[13][15:8];
+      addresses.delete();
       for (int slice_number = 0; slice_number < 8; slice_number++) begin
-        expect_register(slice_register(slice_number, 0), rescan_slices[slice_number] ? 32'h3 : 32'h1,
-                        $sformatf("S_STATUS of slice %0d", slice_number));
-        expect_register(slice_register(slice_number, 1), (run_words[7] >> (3 * slice_number)) & 32'h7,
-                        $sformatf("S_ERROR of slice %0d", slice_number));
-        read_register(slice_register(slice_number, 2), value);
+        for (int offset = 0; offset < 4; offset++) begin
+          addresses.push_back(slice_register(slice_number, offset));
+        end
+      end
+      read_batch(addresses, values);
+      relax_sum = 0;
+      rescan_slices = run_words[13][7:0];
+      for (int slice_number = 0; slice_number < 8; slice_number++) begin
+        logic [31:0] status;
+        logic [31:0] errors;
+        status = values[4*slice_number];
+        errors = values[4*slice_number+1];
+        value = values[4*slice_number+2];
+        drops = values[4*slice_number+3];
+        if (status !== (rescan_slices[slice_number] ? 32'h3 : 32'h1)) begin
+          fail($sformatf("S_STATUS of slice %0d reads 0x%08x", slice_number, status));
+        end
+        if (errors !== ((run_words[7] >> (3 * slice_number)) & 32'h7)) begin
+          fail($sformatf("S_ERROR of slice %0d reads 0x%08x, expected 0x%08x", slice_number, errors,
+                         (run_words[7] >> (3 * slice_number)) & 32'h7));
+        end
         if (value < run_words[16+slice_number]) begin
           fail($sformatf("S_RELAX of slice %0d reads %0d, below the ideal %0d", slice_number, value,
                          run_words[16+slice_number]));
         end
         relax_sum += value;
-        read_register(slice_register(slice_number, 3), drops);
         if (rescan_slices[slice_number] ? drops == 0 : drops != 0) begin
           fail($sformatf("S_DROPS of slice %0d reads %0d", slice_number, drops));
         end
@@ -546,13 +573,15 @@ module sssp_tile_tb;
 
     // distances
     checks = int'(run_words[12]);
+    addresses.delete();
     for (int index = 0; index < checks; index++) begin
-      logic [31:0] vertex;
-      vertex = run_words[32+2*index];
-      read_register(DISTANCE | 16'(vertex), value);
-      if (value !== run_words[33+2*index]) begin
-        fail($sformatf("distance of vertex %0d reads 0x%08x, expected 0x%08x", vertex, value,
-                       run_words[33+2*index]));
+      addresses.push_back(DISTANCE | 16'(run_words[32+2*index]));
+    end
+    read_batch(addresses, values);
+    for (int index = 0; index < checks; index++) begin
+      if (values[index] !== run_words[33+2*index]) begin
+        fail($sformatf("distance of vertex %0d reads 0x%08x, expected 0x%08x", run_words[32+2*index],
+                       values[index], run_words[33+2*index]));
       end
     end
 
@@ -728,7 +757,7 @@ module sssp_tile_tb;
     arm_markers();
     start_run();
     wait_done(200_000);
-    check_results();
+    check_results(1'b0);
     report_markers("latency_list");
 
     load_run("latency_rescan");
@@ -868,6 +897,7 @@ module sssp_tile_tb;
     logic [53:0] during [$];
 
     hbm.stall_percent = 25;
+    hbm.latency_high = 64;
     load_run("small_0");
     load_image("small");
     configure();
@@ -913,6 +943,7 @@ module sssp_tile_tb;
     int refusals;
 
     hbm.stall_percent = 25;
+    hbm.latency_high = 64;
     load_run("tiny_0");
     load_image("tiny");
     configure();
@@ -1067,6 +1098,7 @@ module sssp_tile_tb;
 
     // a BIST start during a run
     hbm.stall_percent = 25;
+    hbm.latency_high = 64;
     load_run("small_2");
     load_image("small");
     configure();
@@ -1193,6 +1225,7 @@ module sssp_tile_tb;
 
     // distance reads and a second start during a run
     hbm.stall_percent = 25;
+    hbm.latency_high = 64;
     load_run("small_1");
     load_image("small");
     configure();
