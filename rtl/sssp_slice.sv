@@ -59,6 +59,39 @@ module sssp_slice #(
   localparam logic [1:0] CMD_SOURCE = 2'd1;
   localparam logic [1:0] CMD_LIGHT = 2'd2;
 
+  // reset distribution
+  // The reset pin is registered, then copied once per unit, so each unit's
+  // reset tree starts from a flop with a whole cycle to reach its registers.
+  logic reset_pin_n;
+  logic local_rst_n;
+  logic update_rst_n;
+  logic bucket_rst_n;
+  logic fetch_rst_n;
+
+  always_ff @(posedge clk) begin
+    reset_pin_n <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_rst_n <= reset_pin_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    update_rst_n <= reset_pin_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    bucket_rst_n <= reset_pin_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fetch_rst_n <= reset_pin_n;
+  end
+
   // Scan chains are stitched by the flow. test_mode is static and, unlike the other
   // inputs, goes straight to the SRAM bypass muxes without a pin register.
   logic scan_unused;
@@ -72,7 +105,7 @@ module sssp_slice #(
   logic [26:0] edge_base_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       slice_id_q   <= '0;
       delta_log2_q <= '0;
       row_base_q   <= '0;
@@ -92,7 +125,7 @@ module sssp_slice #(
   logic [11:0] source_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       cmd_valid_q <= 1'b0;
       cmd_q       <= '0;
       cmd_index_q <= '0;
@@ -119,7 +152,7 @@ module sssp_slice #(
   logic [63:0] mem_rsp_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       mem_req_valid    <= 1'b0;
       mem_req_addr     <= '0;
       mem_req_credit_q <= 1'b0;
@@ -145,7 +178,7 @@ module sssp_slice #(
   logic        landing_credit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       xbar_out_valid     <= 1'b0;
       xbar_out_vertex    <= '0;
       xbar_out_distance  <= '0;
@@ -186,7 +219,7 @@ module sssp_slice #(
     .DEPTH (8)
   ) u_landing (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (local_rst_n),
     .push      (landing_push),
     .push_data ({xbar_in_vertex_q, xbar_in_distance_q}),
     .pop       (landing_pop),
@@ -219,7 +252,7 @@ module sssp_slice #(
   assign land_valid = source_now || !landing_empty || xbar_in_valid_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       source_hold <= 1'b0;
     end else begin
       source_hold <= source_now && !land_ready;
@@ -310,7 +343,7 @@ module sssp_slice #(
     .RELAX_QUEUE_DEPTH (RELAX_QUEUE_DEPTH)
   ) u_update (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (update_rst_n),
     .cmd_valid       (cmd_valid_q),
     .cmd             (cmd_q),
     .lane_valid      (lane_valid),
@@ -346,7 +379,7 @@ module sssp_slice #(
 
   sssp_bucket u_bucket (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (bucket_rst_n),
     .cmd_valid       (cmd_valid_q),
     .cmd             (cmd_q),
     .cmd_index       (cmd_index_q),
@@ -386,7 +419,7 @@ module sssp_slice #(
 
   sssp_fetch u_fetch (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (fetch_rst_n),
     .cmd_valid         (cmd_valid_q),
     .cmd               (cmd_q),
     .slice_id          (slice_id_q),
@@ -426,7 +459,7 @@ module sssp_slice #(
 
   // bucket control pin registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       bucket_idle          <= 1'b0;
       bucket_pending_valid <= 1'b0;
       bucket_pending       <= '0;
@@ -446,7 +479,7 @@ module sssp_slice #(
   assign error_clear = clear_command || ring_error_clear;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       bucket_error <= '0;
       relax_count  <= '0;
     end else begin
@@ -457,7 +490,7 @@ module sssp_slice #(
 
   sssp_slice_ring u_ring (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .slice_id       (slice_id_q),
     .ring_in_valid  (ring_in_valid),
     .ring_in_cmd    (ring_in_cmd),
@@ -492,7 +525,7 @@ module sssp_slice #(
   logic [7:0] macro_fail;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       bist_enable_q  <= 1'b0;
       bist_valid_q   <= 1'b0;
       bist_write_q   <= 1'b0;
@@ -516,7 +549,7 @@ module sssp_slice #(
   // distance banks
   sssp_sram_256x128 u_bank0 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .test_mode    (test_mode),
     .ce           (bank_ce[0]),
     .we           (bank_we[0]),
@@ -535,7 +568,7 @@ module sssp_slice #(
 
   sssp_sram_256x128 u_bank1 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .test_mode    (test_mode),
     .ce           (bank_ce[1]),
     .we           (bank_we[1]),
@@ -554,7 +587,7 @@ module sssp_slice #(
 
   sssp_sram_256x128 u_bank2 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .test_mode    (test_mode),
     .ce           (bank_ce[2]),
     .we           (bank_we[2]),
@@ -573,7 +606,7 @@ module sssp_slice #(
 
   sssp_sram_256x128 u_bank3 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .test_mode    (test_mode),
     .ce           (bank_ce[3]),
     .we           (bank_we[3]),
@@ -593,7 +626,7 @@ module sssp_slice #(
   // lists L0, L1 and the settled list L2
   sssp_sram_256x64 u_list0 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .test_mode    (test_mode),
     .ce           (list_ce[0]),
     .we           (list_we[0]),
@@ -612,7 +645,7 @@ module sssp_slice #(
 
   sssp_sram_256x64 u_list1 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .test_mode    (test_mode),
     .ce           (list_ce[1]),
     .we           (list_we[1]),
@@ -631,7 +664,7 @@ module sssp_slice #(
 
   sssp_sram_256x64 u_list2 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .test_mode    (test_mode),
     .ce           (list_ce[2]),
     .we           (list_we[2]),
@@ -651,7 +684,7 @@ module sssp_slice #(
   // edge staging
   sssp_sram_128x64 u_stage (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .test_mode    (test_mode),
     .wen          (stage_wen),
     .waddr        (stage_waddr),
@@ -682,7 +715,7 @@ module sssp_slice #(
 
   // flops for the assertions only
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       enable_previous   <= 1'b0;
       enable_switched_q <= 1'b0;
       enable_history    <= '0;
@@ -698,21 +731,21 @@ module sssp_slice #(
   // No functional chip enable in the two cycles before and the two cycles after a
   // change of bist_enable_q, which is what its two-cycle path relies on.
   always_ff @(posedge clk) begin
-    if (rst_n && enable_switched_q) begin
+    if (local_rst_n && enable_switched_q) begin
       assert (!functional_enable && enable_history == 3'b000);
     end
   end
 
   // The crossbar's eight credits keep the landing FIFO from overflowing.
   always_ff @(posedge clk) begin
-    if (rst_n && landing_push && !landing_pop) begin
+    if (local_rst_n && landing_push && !landing_pop) begin
       assert (!landing_full);
     end
   end
 
   // next-bucket latency: the head vertex reaches the fetch unit in the cycle after the command
   always_ff @(posedge clk) begin
-    if (rst_n && light_hit_q) begin
+    if (local_rst_n && light_hit_q) begin
       assert (pop_valid);
     end
   end

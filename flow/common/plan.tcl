@@ -20,9 +20,10 @@ set slice_margin 1.08
 # macros, over the core
 set slice_utilization 0.52
 
-# Area that placement adds to the synthesized and scan-replaced cells
-# (repair buffers and resizing, 10% on the first netlists)
-set slice_repair_growth 1.10
+# Placed cell area over the synthesized and scan-replaced cells. On the first
+# netlists the timing-driven placer's resizing took back 2.7% and repair_design
+# added 0.1%.
+set slice_repair_growth 0.98
 
 # Macro keep-out: rows are cut this far around every macro
 set macro_halo 2.0

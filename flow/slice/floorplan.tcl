@@ -51,8 +51,9 @@ set placed_area [expr {($cell_area + $scan_growth) * $slice_repair_growth}]
 # The core (w = h + 10.08) is then sized so that cells, taps and macros fill
 # 52% of it:
 #   w h = (placed cells + taps + macros) / 0.52
-# Taps are one TAPCELL (0.0292 um2) every 25 um of each row plus two
-# endcaps, which takes two rounds to settle.
+# Taps stand 25 um apart in every other row, so they come to one TAPCELL
+# (0.0292 um2) every 50 um of each row plus two endcaps. That takes two rounds
+# to settle.
 #
 # With the netlist of this writing (82,200 cells, 10,058 um2, 10,767 flops):
 #   scan adds 10,767 x 0.0729 = 785 um2, repair 5%: 11,385 um2 of cells
@@ -67,7 +68,7 @@ for {set round 0} {$round < 2} {incr round} {
   set core_height [expr {(-$aspect_offset + sqrt($aspect_offset * $aspect_offset + 4.0 * $core_area)) / 2.0}]
   set core_width [expr {$core_height + $aspect_offset}]
   set rows [expr {int($core_height / $row_height)}]
-  set tap_area [expr {$rows * ($core_width / 25.0 + 2) * [master_area $tap_master]}]
+  set tap_area [expr {$rows * ($core_width / 50.0 + 2) * [master_area $tap_master]}]
 }
 
 set die_height [expr {round(($core_height + 2 * $slice_margin) / $row_height) * $row_height}]
