@@ -316,13 +316,17 @@ def pick_source(case, rng):
 
 
 def overflow_case():
-    """Slice 1 overflows its current list, and slice 2 holds 300 later entries ahead of X.
+    """Slices 1 and 4 overflow their current lists, and slice 2 holds 300 later entries ahead of X.
 
-    Every 64th leaf has a light edge to a sink, and the later leaves give the
-    lower sums, so a sink is right only if the leaves whose appends were
-    dropped are found again by a light pass. The late leaves are appended last
-    and sit in the first scan words, behind a running pass, so only a repeated
-    pass finds them.
+    Every 64th leaf of slice 1 has a light edge to a sink, and the later leaves
+    give the lower sums, so a sink is right only if the leaves whose appends
+    were dropped are found again by a light pass. The late leaves are appended
+    last and sit in the first scan words, behind a running pass, so only a
+    repeated pass finds them. Their heavy edges and those of a few leaves of
+    slice 4 are relaxed by the heavy scan pass alone, so each heavy sink checks
+    that the scan handed out the right vertex with the right distance. The late
+    leaves fill slot 3 of scan words 0 and 1, which follow each other through
+    the two-word scan store.
     """
     adjacency = {}
     source = tile(1, 0)
@@ -338,10 +342,25 @@ def overflow_case():
     y = tile(5, 50)
     x_next = tile(2, 2001)
 
-    adjacency[source] = ([(hub, 0)] + [(leaf, 1 + (index * 37) % 60) for index, leaf in enumerate(leaves)]
+    # slice 4 overflows from its own hub, reached from the source at distance 0
+    hub4 = tile(4, 0)
+    leaves4 = [tile(4, 16 + index) for index in range(1100)]
+    late4 = [tile(4, 3072 + index) for index in range(8)]
+
+    adjacency[source] = ([(hub, 0), (hub4, 0)]
+                         + [(leaf, 1 + (index * 37) % 60) for index, leaf in enumerate(leaves)]
                          + [(leaf, 2 + index) for index, leaf in enumerate(late)])
+    adjacency[hub4] = ([(leaf, 1 + (index * 41) % 60) for index, leaf in enumerate(leaves4)]
+                       + [(leaf, 3 + index) for index, leaf in enumerate(late4)])
+
+    # heavy edges, each to a sink of its own
+    heavy_tails = late + late4 + [tile(4, local) for local in (21, 150, 1030, 1077, 2100, 40, 1090)]
+    heavy_sinks = [tile(index % 8, 600 + index) for index in range(len(heavy_tails))]
     for index, leaf in enumerate(late):
         adjacency[leaf] = [(late_sink, 60 - index)]
+    for index, leaf in enumerate(heavy_tails):
+        adjacency.setdefault(leaf, []).append((heavy_sinks[index], 64 + 9 * index))
+
     feeding = leaves[::64]
     for index, leaf in enumerate(feeding):
         adjacency[leaf] = [(sinks[index % 6], 63 - index)]
@@ -351,11 +370,13 @@ def overflow_case():
     adjacency[hub] = [(vertex, 200) for vertex in crowd] + [(x, 70)]
     adjacency[x] = [(y, 10), (x_next, 64)]
 
-    vertices = [source, hub, final, last, x, y, x_next, late_sink] + leaves + late + sinks + crowd
+    vertices = ([source, hub, hub4, final, last, x, y, x_next, late_sink] + leaves + late + sinks + crowd
+                + leaves4 + late4 + heavy_sinks)
     case = Case("overflow", 0x10000000, 0x10000000, 0x10040000, adjacency, vertices)
-    checks = [source, hub, final, last, x, y, x_next, late_sink] + sinks + feeding + late
+    checks = [source, hub, hub4, final, last, x, y, x_next, late_sink] + sinks + feeding + late
     checks += leaves[1::97] + leaves[-2:] + crowd[::50] + crowd[-2:]
-    checks += [tile(1, 1116), tile(2, 1000), tile(4, 0)]
+    checks += heavy_tails + heavy_sinks + leaves4[::157] + late4
+    checks += [tile(1, 1116), tile(2, 1000), tile(4, 0), tile(4, 1116)]
     return case, source, 6, checks
 
 
@@ -434,7 +455,7 @@ def build():
 
     case, source, delta_log2, checks = overflow_case()
     add_image(case)
-    add_run("overflow", case, source, delta_log2, checks, rescan_slices=0x02)
+    add_run("overflow", case, source, delta_log2, checks, rescan_slices=0x12)
 
     case, (list_source, list_checks), (rescan_source, rescan_checks), markers = latency_case()
     add_image(case)

@@ -55,11 +55,11 @@ set placed_area [expr {($cell_area + $scan_growth) * $slice_repair_growth}]
 # (0.0292 um2) every 50 um of each row plus two endcaps. That takes two rounds
 # to settle.
 #
-# With the netlist of this writing (82,200 cells, 10,058 um2, 10,767 flops):
-#   scan adds 10,767 x 0.0729 = 785 um2, repair 5%: 11,385 um2 of cells
-#   taps 210 um2, macros 8,006 um2
-#   w h = 19,601 / 0.52 = 37,694 um2, so h = 189.2 and w = 199.3
-#   die 201.96 x 191.16 um (w snapped up to a multiple of 0.432 um)
+# With the netlist of this writing (78,735 cells, 9,043 um2, 10,031 flops):
+#   scan adds 10,031 x 0.0729 = 731 um2, so 9,578 um2 of placed cells at 0.98
+#   taps 112 um2, macros 8,006 um2
+#   w h = 17,696 / 0.52 = 34,030 um2, so h = 179.5 and w = 189.6
+#   die 191.808 x 181.710 um (w snapped up to a multiple of 0.432 um)
 set aspect_offset [expr {(2 * $tile_band + 4 * $tile_strip - 3 * $tile_channel - 2 * $tile_side_target) / 4.0}]
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_area 0.0

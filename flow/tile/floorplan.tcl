@@ -28,10 +28,10 @@ set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 # The side margin takes up whatever keeps the outline at 2:1, rounded to
 # 0.432 um so that every slice stands on a site and on an M5 track.
 #
-# With the slice of this writing (203.04 x 192.51 um die):
-#   height = 2 x 0.54 + 2 x 6.21 + 2 x 192.51 + 30.24 = 428.76 um
-#   side   = (2 x 428.76 - 4 x 203.04 - 3 x 11.664) / 2 = 5.17, so 5.184 um
-#   width  = 2 x 5.184 + 4 x 203.04 + 3 x 11.664 = 857.52 um (ratio 2.0000)
+# With the slice of this writing (191.808 x 181.710 um die):
+#   height = 2 x 0.54 + 2 x 6.21 + 2 x 181.71 + 30.24 = 407.16 um
+#   side   = (2 x 407.16 - 4 x 191.808 - 3 x 11.664) / 2 = 6.048 um
+#   width  = 2 x 6.048 + 4 x 191.808 + 3 x 11.664 = 814.32 um (ratio 2.0000)
 set tile_margin 0.54
 set tile_height [expr {2 * $tile_margin + 2 * $tile_strip + 2 * $slice_height + $tile_band}]
 set side [expr {(2 * $tile_height - 4 * $slice_width - 3 * $tile_channel) / 2.0}]

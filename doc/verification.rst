@@ -1,0 +1,194 @@
+Soldotna-SSSP verification
+==========================
+
+The tile is verified by one self-checking testbench, ``sssp_tile_tb`` in
+``tb/``, written from the specification (Soldotna-SSSP specification) and the
+interface document (Soldotna-SSSP interface). It instantiates the whole tile
+with its eight slices, plays the HBM controller (``tb/sssp_tb_hbm.sv``) and
+the chip's register ring (``tb/sssp_tb_ring.sv``), and sees the design only
+through the tile's ports. Every distance and register it checks is read over
+the register ring. Each run is chosen with ``+test=<name>`` and ends by
+printing ``BENCH PASS`` or ``BENCH FAIL`` with the reason.
+
+Model and cases
+---------------
+
+``model/sssp_model.py`` is a functional model of delta-stepping on the tile's
+graph format, with no notion of cycles. For a graph, a source and
+``delta_log2`` it gives the final distances, the vertices settled per bucket,
+the ideal relaxation count (the sum of the out-degrees of all reached
+vertices) and the error bits a run must raise.
+
+``model/gen_cases.py`` builds the graphs, runs the model and writes the case
+files in ``tests/cases/``: memory images (``*.mem``), run files (``*.run``)
+with the configuration and the expected results, ``runs.txt`` with the
+plusargs of every run and ``summary.txt``. All files are generated and say so
+in their first line. They are rebuilt and compared with the committed ones
+by::
+
+    python3 model/gen_cases.py          # write tests/cases/
+    python3 model/gen_cases.py --check  # exit 1 on any difference
+
+After each run the bench reads ``STATUS``, ``ERROR``, the counters, every
+slice's ``S_STATUS``, ``S_ERROR``, ``S_RELAX`` and ``S_DROPS`` and the
+distances listed in the run file, and compares them with the model. A
+``RELAX_TOTAL`` below the ideal count fails, and so does a slice relaxation
+sum that differs from ``RELAX_TOTAL``. ``S_DROPS`` must be zero exactly in the
+slices that the case expects to enter rescan mode.
+
+On every cycle the bench also checks the port rules: no unknown on the
+``term_*`` outputs or on a valid request, ``term_*`` at 0 during core reset,
+``term_busy`` and ``term_done`` never both 1, ``term_busy`` rising only after
+an accepted start and falling only as ``term_done`` rises. The HBM model
+checks every request: none during core reset, each lane on its own
+pseudo-channel, every burst inside the memory image, no request changed before
+it is taken, and never more beats outstanding on a lane than the staging SRAM
+holds. It returns the four beats of a burst in request order per lane, the
+last 23 to 96 cycles after acceptance by default (192 at most), with a per-run
+share of stall cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Run
+     - What it checks
+   * - ``+test=workload``
+     - the sustained workload (degree 1,024, every edge light, no output
+       conflicts), distances and counters, and the ``relax_per_cycle``
+       figure
+   * - ``+test=uniform``
+     - uniform remote traffic with 20% memory stalls, and the
+       ``xbar_per_slice_cycle`` figure
+   * - ``+test=random +seed=1``
+     - a random graph at ``delta_log2`` 0 and 4 with a new source, then a
+       new graph at the same addresses at ``delta_log2`` 31 (the kept burst
+       must not survive ``CLEAR``), all checked against the model
+   * - ``+test=random +seed=2``
+     - the same with ``delta_log2`` 2, 4 and 8 and out-of-range
+       destinations, so ``ERROR.dest_range`` is expected
+   * - ``+test=overflow``
+     - a graph that overflows the lists, so rescan mode, repeated passes and
+       the fill pass are exercised, with distances checked
+   * - ``+test=latency``
+     - the next-bucket and remote-update latencies in list mode and in rescan
+       mode, as cycles from the last response beat to the marked offset
+       request
+   * - ``+test=reset_core``
+     - a core reset with bursts outstanding and a ring access in flight,
+       ring accesses refused during reset, a run right after the reset, every
+       register at its reset value, an orphan beat after release, and the
+       clearing write to ``S_ERROR``
+   * - ``+test=reset_ring``
+     - a ring reset in the middle of an access during a run, packets during
+       the reset and in the first ring cycles after it, and the run finishing
+       unharmed
+   * - ``+test=reset_both +seed=3``
+     - both resets together at up to 12 phases across one ring transfer,
+       each followed by a run
+   * - ``+test=bist +sram_fault=... +sram_fault_addr=... +sram_fault_bit=5``
+     - BIST with one stuck bit planted in bank 2 of slice 3, the pass bit, the
+       exact fail bit and the ``bist_cycles`` figure
+   * - ``+test=bist_conflict``
+     - a clean BIST, a run start and a distance read during BIST (both
+       refused), and a BIST start during a run (refused, run and fail bits
+       unharmed)
+   * - ``+test=ports``
+     - ring forwarding, the wait for a free ring cycle, unmapped addresses,
+       read-only and writable fields, a request during another, distance reads
+       and a second start during a run, a ring access in the first cycle after
+       a core reset, and slice registers read during a run
+
+Figures
+-------
+
+All twelve runs pass, in 31 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figure
+     - Value
+     - Note
+   * - ``relax_per_cycle``
+     - 16.000
+     - ``RELAX_PEAK`` 16,384, goal at least 15.0
+   * - ``bist_cycles``
+     - 5,239
+     - ring port to ring port, limit 20,000
+   * - ``xbar_per_slice_cycle``
+     - 0.180
+     - uniform traffic, over the whole run including the clear and idle
+       cycles, so it is not the saturated rate
+
+The latency run also prints the cycles from the last response beat to the
+offset request of a marked vertex. These include the memory latency of the HBM
+model (23 to 40 cycles in this run) and the fetch of the vertex's offsets, so
+they are a record and not the 12-cycle limit. The fixed stages of both
+latencies are checked by RTL assertions instead: ``a_next_bucket`` in
+``sssp_bucket_ctrl`` (advance to the slice pins in 2 cycles), the head-pop
+check in ``sssp_slice`` (pop register in the cycle after ``LIGHT``) and
+``a_fast_path`` in ``sssp_xbar`` (input head to transport register in 2
+cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - List mode
+     - Rescan mode
+   * - ``*_next_bucket_request_cycles``
+     - 182
+     - 283
+   * - ``*_remote_update_request_cycles``
+     - 33
+     - 22
+
+Sign-off
+--------
+
+The sign-off configuration (``signoff/tile.toml`` and ``designs/tile.json``)
+builds the bench with the tile RTL and the SRAM models in ``tb/models/``,
+runs it once for each plusargs line of ``designs/tile.json`` with a 40 s limit,
+and takes the ``FIGURE`` lines as the figures it compares with the goals in
+``signoff/tile.limits.toml``. The slice's configuration (``designs/slice.json``)
+runs the same bench with slice 0 (``dut.g_slice[0].u_slice``) as the design
+under test, so the slice is verified where it stands in the tile.
+
+What is not checked
+-------------------
+
+* The two-cycle rule for the BIST enable (no chip enable within two cycles of
+  a change) is checked only by the RTL assertion in ``sssp_slice``, because
+  the bench has no access inside the tile.
+* ``ERROR.sum_overflow`` is never raised. No graph of this tile can reach it,
+  so it stays a guard only.
+* ``RELAX_PEAK`` is only bounded, not checked against an exact value. It must
+  not exceed ``RELAX_TOTAL`` or 16,384, must not be 0 after relaxations, and
+  must be large enough for ``RELAX_TOTAL`` to fit in the run's windows.
+* The 4-cycle refusal of a run start after BIST cannot be hit from the ring,
+  because a ring access takes longer than that. Only the refusal during BIST
+  is tested.
+* Verilator simulates in two states, so the bench's checks for unknown values
+  on the outputs cannot fire there.
+* The gate-level scan shift was simulated once on the first placement and is
+  not part of the bench.
+
+Known weaknesses
+----------------
+
+* Pop reads and scan reads of a bank can wait without bound while that bank
+  keeps receiving updates, because updates have priority on the bank port.
+  This follows the priority order, and no bound is given.
+* The lanes lose rate when the memory round trip grows beyond the cover of
+  the staging SRAM (about 118 cycles). At a fixed 140-cycle latency they are
+  busy 0.86 of the time at degree 1,024, and less at the 192-cycle worst
+  case. The workload figure is measured with the HBM model's default
+  latencies of 23 to 96 cycles and no stalls.
+* At degree 64 the lanes are busy only about half the time, well below the
+  memory bound of 12.8 relaxations a cycle per tile.
