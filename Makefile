@@ -24,7 +24,7 @@ stale = $(if $(and $(wildcard $(1)),$(filter $(2),$(shell cat $(1).sha256 2>/dev
 
 # $(1) script, $(2) log, $(3) environment
 define openroad
-	@mkdir -p $(dir $(2)) $(dir $@)reports
+	@mkdir -p $(dir $(2)) $(dir $(2))../reports
 	@echo "openroad $(1) > $(2)"
 	@start=$$(date +%s); \
 	$(3) $(OPENROAD) -exit -no_splash $(1) > $(2) 2>&1; status=$$?; \
@@ -160,3 +160,10 @@ check-floorplan: $(SLICE)/3_place.odb $(TILE)/3_place.odb
 check-floorplan-selftest:
 	! $(PYTHON) scripts/check_floorplan.py --block slice --report tests/cases/floorplan_bad.json \
 	    --settings tests/cases/floorplan_bad.tcl
+
+# ---------------------------------------------------------------- CI
+
+.PHONY: ci
+ci:
+	mkdir -p build
+	scripts/ci.sh

@@ -113,8 +113,8 @@ if {$mode in {func flow}} {
   # change of the BIST enable, so the wrapper registers behind its select are
   # never used in the cycle after a change. The slice asserts this on every
   # change of bist_enable_q.
-  set_multicycle_path -setup 2 -from [get_cells bist_enable_q_reg]
-  set_multicycle_path -hold 1 -from [get_cells bist_enable_q_reg]
+  set_multicycle_path -setup 2 -from [get_cells bist_enable_q_reg] -to [all_registers]
+  set_multicycle_path -hold 1 -from [get_cells bist_enable_q_reg] -to [all_registers]
 }
 
 # scan ports outside shift

@@ -77,7 +77,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both +seed=3",
-      "+test=bist +sram_fault=g_slice[3].u_slice.u_bank2 +sram_fault_addr=77 +sram_fault_bit=5",
+      "+test=bist +sram_fault=g_slice[3].u_slice.u_bank2 +sram_fault_addr=17 +sram_fault_bit=5",
       "+test=bist_conflict",
       "+test=ports"
     ]

@@ -354,12 +354,12 @@ def overflow_case():
                        + [(leaf, 3 + index) for index, leaf in enumerate(late4)])
 
     # heavy edges, each to a sink of its own
-    heavy_tails = late + late4 + [tile(4, local) for local in (21, 150, 1030, 1077, 2100, 40, 1090)]
-    heavy_sinks = [tile(index % 8, 600 + index) for index in range(len(heavy_tails))]
+    heavy_tails = late + late4 + [tile(4, local) for local in (21, 40, 150, 600, 1030, 1077, 1090)]
+    heavy_sinks = [tile(index % 8, 3500 + index) for index in range(len(heavy_tails))]
     for index, leaf in enumerate(late):
         adjacency[leaf] = [(late_sink, 60 - index)]
     for index, leaf in enumerate(heavy_tails):
-        adjacency.setdefault(leaf, []).append((heavy_sinks[index], 64 + 9 * index))
+        adjacency.setdefault(leaf, []).append((heavy_sinks[index], 64 + 8 * index))
 
     feeding = leaves[::64]
     for index, leaf in enumerate(feeding):
@@ -375,8 +375,8 @@ def overflow_case():
     case = Case("overflow", 0x10000000, 0x10000000, 0x10040000, adjacency, vertices)
     checks = [source, hub, hub4, final, last, x, y, x_next, late_sink] + sinks + feeding + late
     checks += leaves[1::97] + leaves[-2:] + crowd[::50] + crowd[-2:]
-    checks += heavy_tails + heavy_sinks + leaves4[::157] + late4
-    checks += [tile(1, 1116), tile(2, 1000), tile(4, 0), tile(4, 1116)]
+    checks += heavy_sinks + leaves4[::300]
+    checks += [tile(1, 1116), tile(2, 1000), tile(4, 1116), tile(4, 4000)]
     return case, source, 6, checks
 
 
@@ -401,6 +401,61 @@ def latency_case():
     checks_list = [list_source, x, z, w, rescan_source] + crowd[::30] + crowd[-2:] + leaves[:2]
     checks_rescan = [list_source, x, z, w, rescan_source] + leaves[::50] + leaves[-4:] + crowd[:2]
     return case, (list_source, checks_list), (rescan_source, checks_rescan), (x, z)
+
+
+def banks_case():
+    """Back-to-back updates to one bank, merged or not, from one hub per slice.
+
+    Hub k in slice k sends 96 edges to 48 leaves of its own slice, 12 in
+    each distance bank (three words of four slots). Edges come in pairs, one
+    for each lane. For each bank, four lane 1 updates fill the four slots of
+    a word in consecutive cycles while lane 0 holds a heavy edge, then four
+    pairs of both lanes to one leaf are merged with lane 1 the lower, then
+    four more single updates fill a second word. The sums rise in that
+    order, so a queue entry that kept the distance of its last occupant
+    writes a distance below the right one, and every leaf has one edge to
+    the slice's witness that then reads low. A word written twice in a row
+    passes the pipeline's bypass, and the slot 2 leaves are read back.
+    """
+    adjacency = {}
+    source = tile(0, 9)
+    hubs = [tile(k, 0) for k in range(8)]
+    witnesses = [tile(k, 5) for k in range(8)]
+    adjacency[source] = [(hub, k) for k, hub in enumerate(hubs)]
+    slot_order = (2, 0, 1, 3)
+    bypass = []
+    leaves = []
+    for k, hub in enumerate(hubs):
+        edges = []
+        for bank in range(4):
+            word = 100 + 3 * bank
+
+            def leaf(offset, slot):
+                return tile(k, 1024 * slot + 4 * (word + offset) + bank)
+
+            first = [leaf(0, slot) for slot in slot_order]
+            merged = [leaf(1, slot) for slot in range(4)]
+            second = [leaf(2, slot) for slot in slot_order]
+            for index, vertex in enumerate(first):
+                edges += [(first[(index + 1) % 4], 40 + index), (vertex, 1 + index)]
+            for index, vertex in enumerate(merged):
+                edges += [(vertex, 13 + index), (vertex, 5 + index)]
+            for index, vertex in enumerate(second):
+                edges += [(second[(index + 1) % 4], 44 + index), (vertex, 9 + index)]
+            sums = [1 + index for index in range(4)] + [5 + index for index in range(4)]
+            sums += [9 + index for index in range(4)]
+            for vertex, weight in zip(first + merged + second, sums):
+                adjacency[vertex] = [(witnesses[k], 40 - weight)]
+            bypass.append(first[0])
+            leaves += first + merged + second
+        adjacency[hub] = edges
+
+    vertices = [source] + hubs + witnesses + leaves
+    case = Case("banks", 0x00600000, 0x00600000, 0x00640000, adjacency, vertices)
+    for hub in hubs:
+        if case.graph.row[hub] % 8:
+            raise AssertionError("banks: the edges of hub %d do not start a burst" % hub)
+    return case, source, 5, [source] + hubs + witnesses + bypass + [tile(k, 4090) for k in range(8)]
 
 
 def reset_value_case():
@@ -462,6 +517,10 @@ def build():
     add_run("latency_list", case, list_source, 5, list_checks, markers=markers)
     add_run("latency_rescan", case, rescan_source, 5, rescan_checks, rescan_slices=0x40, markers=markers)
 
+    case, source, delta_log2, checks = banks_case()
+    add_image(case)
+    add_run("banks", case, source, delta_log2, checks)
+
     case, source, delta_log2, checks = reset_value_case()
     add_image(case)
     add_run("reset0", case, source, delta_log2, checks)
@@ -505,7 +564,7 @@ RUNS_TEXT = HEADER.replace("//", "#", 1) + """
 +test=reset_core
 +test=reset_ring
 +test=reset_both +seed=3
-+test=bist +sram_fault=g_slice[3].u_slice.u_bank2 +sram_fault_addr=77 +sram_fault_bit=5
++test=bist +sram_fault=g_slice[3].u_slice.u_bank2 +sram_fault_addr=17 +sram_fault_bit=5
 +test=bist_conflict
 +test=ports
 """

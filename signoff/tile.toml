@@ -10,9 +10,9 @@ gds = "build/tile/6_final.gds"
 
 [[macro]]
 name = "sssp_slice"
-lef = "build/slice/views/sssp_slice.lef"
+lef = "build/slice/abstract/sssp_slice.lef"
 gds = "build/slice/6_final.gds"
-lib = { slow = "build/slice/views/sssp_slice_ss.lib", typical = "build/slice/views/sssp_slice_tt.lib", fast = "build/slice/views/sssp_slice_ff.lib" }
+lib = { slow = "build/slice/abstract/sssp_slice_ss.lib", typical = "build/slice/abstract/sssp_slice_tt.lib", fast = "build/slice/abstract/sssp_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -45,22 +45,21 @@ module sssp_tile_tb;
   // clocks
   real period_ns = 1.111;
   real clock_period_ns = 1.111;
+  int  period_ps = 1111;
   bit  running = 1'b1;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic [63:0] cycle = '0;
 
+  // A test may change period_ps for a while, and the clock follows from its next cycle.
   initial begin
-    int period_ps;
-    int low_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    low_ps = period_ps / 2;
     clock_period_ns = real'(period_ps) / 1000.0;
     while (running) begin
-      #(real'(low_ps) / 1000.0);
+      #(real'(period_ps / 2) / 1000.0);
       clk = 1'b1;
-      #(real'(period_ps - low_ps) / 1000.0);
+      #(real'(period_ps - period_ps / 2) / 1000.0);
       clk = 1'b0;
     end
   end
@@ -355,6 +354,17 @@ module sssp_tile_tb;
     values = ring.batch_data;
   endtask
 
+  task automatic expect_batch(input logic [15:0] addresses [$], input logic [31:0] expected [$], input string what);
+    logic [31:0] values [$];
+    read_batch(addresses, values);
+    foreach (addresses[index]) begin
+      if (values[index] !== expected[index]) begin
+        fail($sformatf("0x%04x reads 0x%08x %s, expected 0x%08x", addresses[index], values[index], what,
+                       expected[index]));
+      end
+    end
+  endtask
+
   task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string name);
     logic [31:0] value;
     read_register(address, value);
@@ -443,10 +453,9 @@ module sssp_tile_tb;
   endtask
 
   task automatic check_configuration();
-    expect_register(SOURCE, run_words[4] & 32'h7FFF, "SOURCE");
-    expect_register(DELTA_LOG2, run_words[5] & 32'h1F, "DELTA_LOG2");
-    expect_register(ROW_BASE, run_words[2] & 32'hFFFF_FFE0, "ROW_BASE");
-    expect_register(EDGE_BASE, run_words[3] & 32'hFFFF_FFE0, "EDGE_BASE");
+    expect_batch('{SOURCE, DELTA_LOG2, ROW_BASE, EDGE_BASE},
+                 '{run_words[4] & 32'h7FFF, run_words[5] & 32'h1F, run_words[2] & 32'hFFFF_FFE0,
+                   run_words[3] & 32'hFFFF_FFE0}, "in the configuration");
   endtask
 
   task automatic arm_start();
@@ -497,8 +506,16 @@ module sssp_tile_tb;
     if (!term_done || term_busy) begin
       fail("term_done is not 1 or term_busy is not 0 after the run");
     end
-    expect_register(STATUS, expected_status(), "STATUS");
-    read_register(ERROR, value);
+    read_batch('{STATUS, ERROR, BUCKET, RELAX_TOTAL, RUN_CYCLES, RELAX_PEAK, XBAR_TOTAL}, values);
+    value = values[1];
+    bucket = values[2];
+    total = values[3];
+    run_cycles = values[4];
+    peak = values[5];
+    xbar = values[6];
+    if (values[0] !== expected_status()) begin
+      fail($sformatf("STATUS reads 0x%08x, expected 0x%08x", values[0], expected_status()));
+    end
     if (value !== run_words[6]) begin
       fail($sformatf("ERROR reads 0x%08x, expected 0x%08x", value, run_words[6]));
     end
@@ -506,27 +523,22 @@ module sssp_tile_tb;
       fail($sformatf("term_error is %0d with ERROR 0x%08x", term_error, value));
     end
 
-    read_register(BUCKET, bucket);
     if (bucket < run_words[8] || bucket > run_words[9]) begin
       fail($sformatf("BUCKET reads %0d, expected %0d to %0d", bucket, run_words[8], run_words[9]));
     end
 
-    read_register(RELAX_TOTAL, total);
     if (total < run_words[10]) begin
       fail($sformatf("RELAX_TOTAL reads %0d, below the ideal %0d", total, run_words[10]));
     end
-    read_register(RUN_CYCLES, run_cycles);
     difference = longint'(run_cycles) - measured_run_cycles;
     if (difference < -1 || difference > 1) begin
       fail($sformatf("RUN_CYCLES reads %0d, term_busy to term_done took %0d", run_cycles,
                      measured_run_cycles));
     end
-    read_register(RELAX_PEAK, peak);
     if (peak > total || peak > 16 * 1024 || (total > 0 && peak == 0)
         || 64'(peak) * 64'(run_cycles / 1024 + 2) < 64'(total)) begin
       fail($sformatf("RELAX_PEAK reads %0d with RELAX_TOTAL %0d over %0d cycles", peak, total, run_cycles));
     end
-    read_register(XBAR_TOTAL, xbar);
     if (xbar > total || xbar < run_words[24]) begin
       fail($sformatf("XBAR_TOTAL reads %0d, expected %0d to %0d", xbar, run_words[24], total));
     end
@@ -563,6 +575,9 @@ module sssp_tile_tb;
         relax_sum += value;
         if (rescan_slices[slice_number] ? drops == 0 : drops != 0) begin
           fail($sformatf("S_DROPS of slice %0d reads %0d", slice_number, drops));
+        end
+        if (drops != 0) begin
+          $display("INFO slice %0d dropped %0d appends and rescanned", slice_number, drops);
         end
       end
       if (relax_sum != total) begin
@@ -640,7 +655,7 @@ module sssp_tile_tb;
   // resets
   task automatic edge_phase(real fraction);
     @(posedge clk);
-    #(fraction * period_ns);
+    #(fraction * clock_period_ns);
   endtask
 
   // Core reset for exactly length edges, asserted and released 0.3 cycle after an edge.
@@ -653,6 +668,12 @@ module sssp_tile_tb;
     end
     rst_n = 1'b1;
     core_reset_done();
+  endtask
+
+  task automatic set_core_period(int picoseconds);
+    @(posedge clk);
+    period_ps = picoseconds;
+    clock_period_ns = real'(picoseconds) / 1000.0;
   endtask
 
   task automatic core_reset_done();
@@ -772,6 +793,8 @@ module sssp_tile_tb;
   endtask
 
   task automatic test_reset_core();
+    logic [15:0] addresses [$];
+    logic [31:0] expected [$];
     longint release_edge;
     longint deadline;
     bit got;
@@ -861,25 +884,16 @@ module sssp_tile_tb;
     if (value !== 32'h4) begin
       fail($sformatf("ERROR reads 0x%08x after an orphan beat 4 cycles after reset, expected 0x4", value));
     end
-    expect_register(STATUS, 32'h20, "STATUS after reset");
-    expect_register(SOURCE, 32'h0, "SOURCE after reset");
-    expect_register(DELTA_LOG2, 32'h0, "DELTA_LOG2 after reset");
-    expect_register(ROW_BASE, 32'h0, "ROW_BASE after reset");
-    expect_register(EDGE_BASE, 32'h0, "EDGE_BASE after reset");
-    expect_register(BUCKET, 32'h0, "BUCKET after reset");
-    expect_register(BIST_FAIL_LO, 32'h0, "BIST_FAIL_LO after reset");
-    expect_register(BIST_FAIL_HI, 32'h0, "BIST_FAIL_HI after reset");
-    expect_register(RELAX_TOTAL, 32'h0, "RELAX_TOTAL after reset");
-    expect_register(RELAX_PEAK, 32'h0, "RELAX_PEAK after reset");
-    expect_register(RUN_CYCLES, 32'h0, "RUN_CYCLES after reset");
-    expect_register(XBAR_TOTAL, 32'h0, "XBAR_TOTAL after reset");
+    addresses = '{STATUS, SOURCE, DELTA_LOG2, ROW_BASE, EDGE_BASE, BUCKET, BIST_FAIL_LO, BIST_FAIL_HI, RELAX_TOTAL,
+                  RELAX_PEAK, RUN_CYCLES, XBAR_TOTAL};
+    expected = '{32'h20, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
     for (int slice_number = 0; slice_number < 8; slice_number++) begin
-      expect_register(slice_register(slice_number, 0), 32'h1, $sformatf("S_STATUS %0d after reset", slice_number));
-      expect_register(slice_register(slice_number, 1), slice_number == 5 ? 32'h4 : 32'h0,
-                      $sformatf("S_ERROR %0d after reset", slice_number));
-      expect_register(slice_register(slice_number, 2), 32'h0, $sformatf("S_RELAX %0d after reset", slice_number));
-      expect_register(slice_register(slice_number, 3), 32'h0, $sformatf("S_DROPS %0d after reset", slice_number));
+      for (int offset = 0; offset < 4; offset++) begin
+        addresses.push_back(slice_register(slice_number, offset));
+        expected.push_back(offset == 0 ? 32'h1 : (offset == 1 && slice_number == 5) ? 32'h4 : 32'h0);
+      end
     end
+    expect_batch(addresses, expected, "after reset");
     if (term_error !== 1'b1) begin
       fail("term_error is 0 with ERROR set");
     end
@@ -979,7 +993,7 @@ module sssp_tile_tb;
       assert_ring = ring.ring_cycle;
       wait_cycles(RESET_CYCLES);
       core_fraction = real'(random_between(5, 95)) / 100.0;
-      #(core_fraction * period_ns);
+      #(core_fraction * clock_period_ns);
       rst_n = 1'b1;
       ring_rst_n = 1'b1;
       core_reset_done();
@@ -1100,11 +1114,11 @@ module sssp_tile_tb;
     expect_register(STATUS, expected_status(), "STATUS after BIST");
     expect_register(BIST_FAIL_LO, 32'h0, "BIST_FAIL_LO");
 
-    // a BIST start during a run
-    hbm.stall_percent = 25;
-    hbm.latency_high = 64;
-    load_run("small_2");
-    load_image("small");
+    // a BIST start during a run, on a graph whose updates meet in the relax queues
+    hbm.stall_percent = 10;
+    hbm.latency_high = 48;
+    load_run("banks");
+    load_image("banks");
     configure();
     start_run();
     wait_cycles(300);
@@ -1120,6 +1134,7 @@ module sssp_tile_tb;
     logic [53:0] early [$];
     logic [15:0] unmapped [$];
     logic [15:0] read_only [$];
+    int slow_periods [4] = '{2900, 4300, 5300, 7700};
     bit got;
     logic [1:0] response_cmd;
     logic [31:0] value;
@@ -1209,6 +1224,23 @@ module sssp_tile_tb;
     expect_register(ROW_BASE, 32'h1234_5660, "ROW_BASE with ignored bits written");
     write_register(EDGE_BASE, 32'h8765_433F);
     expect_register(EDGE_BASE, 32'h8765_4320, "EDGE_BASE with ignored bits written");
+
+    // Writes read back with the core clock slowed, so that the core takes a
+    // request up to two ring cycles after the one in which req rose. The ring
+    // side must hold the request fields until the acknowledge.
+    foreach (slow_periods[index]) begin
+      logic [31:0] written;
+      set_core_period(slow_periods[index]);
+      written = next_random();
+      write_register(SOURCE, written);
+      expect_register(SOURCE, written & 32'h7FFF, $sformatf("SOURCE with a %0d ps core clock", slow_periods[index]));
+      write_register(slice_register(index, 1), written);
+      expect_register(slice_register(index, 1), 32'h0,
+                      $sformatf("S_ERROR of slice %0d with a %0d ps core clock", index, slow_periods[index]));
+      expect_register(slice_register(7 - index, 0), 32'h1,
+                      $sformatf("S_STATUS of slice %0d with a %0d ps core clock", 7 - index, slow_periods[index]));
+    end
+    set_core_period($rtoi(period_ns * 1000.0 + 0.5));
 
     // a request while one is in progress
     burst.delete();
@@ -1320,7 +1352,7 @@ module sssp_tile_tb;
     endcase
 
     // nothing may be left over on the ring or at the memory
-    wait_ring(20);
+    wait_ring(8);
     if (!ring.idle()) begin
       fail("ring packets left over at the end");
     end

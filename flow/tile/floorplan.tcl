@@ -170,7 +170,10 @@ tapcell -distance 25 \
 
 # The top's cells belong in the band and the strips. The channels and side
 # margins between the slices are kept for wires, repeaters and the clock
-# trunk, which the clock stage brings in.
+# trunk, which the clock stage brings in with rows of their own. Here they get
+# a hard blockage and lose their rows and taps, since the detailed placer
+# counts a tap under a blockage as out of its row.
+set gaps {}
 set gap_x0 $tile_margin
 foreach column {0 1 2 3 4} {
   set gap_x1 [expr {$side + $column * ($slice_width + $tile_channel)}]
@@ -178,9 +181,33 @@ foreach column {0 1 2 3 4} {
     set gap_x1 [expr {$tile_width - $tile_margin}]
   }
   foreach row_y [list $south_row $north_row] {
-    create_blockage -region [list $gap_x0 $row_y $gap_x1 [expr {$row_y + $slice_height}]]
+    set region [list $gap_x0 $row_y $gap_x1 [expr {$row_y + $slice_height}]]
+    create_blockage -region $region
+    lappend gaps [lmap value $region {expr {round($value * $dbu)}}]
   }
   set gap_x0 [expr {$gap_x1 + $slice_width}]
+}
+
+proc inside_gap {box} {
+  global gaps
+  foreach gap $gaps {
+    lassign $gap x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "CORE_WELLTAP" && [inside_gap [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach row [$block getRows] {
+  if {[inside_gap [$row getBBox]]} {
+    odb::dbRow_destroy $row
+  }
 }
 
 set scan_replace $::env(ROOT)/flow/scan/scan_replace.tcl

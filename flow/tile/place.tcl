@@ -30,7 +30,10 @@ if {[file exists $scan_stitch]} {
 estimate_parasitics -placement
 repair_design
 global_connect
-detailed_placement
+
+# Buffers on the wires that cross a slice land over it, where there are no
+# rows, and move to the nearest band, strip or channel row, up to 91 um away.
+detailed_placement -max_displacement {120 120}
 optimize_mirroring
 check_placement -verbose
 check_supplies

@@ -1,0 +1,34 @@
+#!/bin/bash
+# What CI runs on every landing, from the repository root
+set -u
+status=0
+out=build/signoff
+
+# function checks of both levels, with mutants, beside the slice flow
+signoff run signoff/slice.toml --only lock,design,bench,mutants -j 4 --out $out/ci_slice > build/ci_slice.log 2>&1 &
+slice_job=$!
+signoff run signoff/tile.toml --only lock,design,bench,mutants -j 4 --out $out/ci_tile > build/ci_tile.log 2>&1 &
+tile_job=$!
+
+# slice through placement, then the floorplan and scan targets
+if ! make place-slice THREADS=4; then
+  echo "CI: slice flow failed"
+  status=1
+fi
+if ! make synth-tile; then
+  echo "CI: tile synthesis failed"
+  status=1
+fi
+python3 scripts/check_floorplan.py --block slice --db build/slice/3_place.odb || status=1
+make check-floorplan-selftest || status=1
+python3 model/gen_cases.py --check || status=1
+
+# constraints and taps before routing
+signoff run signoff/slice.toml --early build/slice/3_place.odb -j 2 --out $out/ci_slice_early || status=1
+signoff run signoff/tile.toml --early build/tile/synth/synth.v -j 2 --out $out/ci_tile_early || status=1
+
+wait $slice_job || status=1
+cat build/ci_slice.log
+wait $tile_job || status=1
+cat build/ci_tile.log
+exit $status
