@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow or of a sign-off check that decided something.
+Timing is at SS (0.63 V, 100 C) with 5% OCV and 33 ps of setup uncertainty,
+ideal clocks and placement parasitics unless the row says otherwise. No run
+has reached clock tree synthesis or routing yet, so hold, overflow and DRC
+have no figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 10 10 8 8 8 18
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - synth-1
+     - slice
+     - synthesis, queue depth 8
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 79,257 cells
+   * - synth-2
+     - slice
+     - synthesis, queue depth 4
+     - +108.7 (no wires)
+     - 0
+     - +4.8
+     - 
+     - 
+     - 75,060 cells, 16,885 um2 with macros
+   * - synth-2
+     - tile
+     - synthesis, slices as boxes
+     - +154.4 (no wires)
+     - 0
+     - +4.8
+     - 
+     - 
+     - 35,079 cells, 4,687 um2
+   * - place-0
+     - slice
+     - global placement
+     - -135.7
+     - -3,308.8
+     - 
+     - 
+     - 
+     - 48.3% utilization
+   * - place-1
+     - slice
+     - detailed placement
+     - -43.9
+     - -67.7
+     - 
+     - 
+     - 
+     - 52.0%, core 189.648 x 179.550 um
+
+Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
+exception and the placed figures), ``bench_mutants.rst`` (the bench and its
+mutants).
