@@ -71,8 +71,9 @@ Runs
      - the same with ``delta_log2`` 2, 4 and 8 and out-of-range
        destinations, so ``ERROR.dest_range`` is expected
    * - ``+test=overflow``
-     - a graph that overflows the lists, so rescan mode, repeated passes and
-       the fill pass are exercised, with distances checked
+     - graphs that overflow the lists in slices 1 and 4, so rescan mode,
+       repeated passes and the fill pass are exercised, with heavy edges from
+       the late leaves, distances checked
    * - ``+test=latency``
      - the next-bucket and remote-update latencies in list mode and in rescan
        mode, as cycles from the last response beat to the marked offset
@@ -94,18 +95,20 @@ Runs
        exact fail bit and the ``bist_cycles`` figure
    * - ``+test=bist_conflict``
      - a clean BIST, a run start and a distance read during BIST (both
-       refused), and a BIST start during a run (refused, run and fail bits
-       unharmed)
+       refused), and a BIST start during the "banks" run (refused, run and
+       fail bits unharmed). The banks run sends back-to-back updates to the
+       four slots of one word from both lanes and checks a witness vertex
    * - ``+test=ports``
      - ring forwarding, the wait for a free ring cycle, unmapped addresses,
        read-only and writable fields, a request during another, distance reads
        and a second start during a run, a ring access in the first cycle after
-       a core reset, and slice registers read during a run
+       a core reset, slice registers read during a run, and register writes
+       read back with the core clock at 2.9, 4.3, 5.3 and 7.7 ns
 
 Figures
 -------
 
-All twelve runs pass, in 31 s together.
+All twelve runs pass. They simulate 385,795 core cycles, 34 to 38 s together on this machine under load.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +118,8 @@ All twelve runs pass, in 31 s together.
      - Value
      - Note
    * - ``relax_per_cycle``
-     - 16.000
-     - ``RELAX_PEAK`` 16,384, goal at least 15.0
+     - 15.998 (CI check on a clean checkout)
+     - goal at least 15.0
    * - ``bist_cycles``
      - 5,239
      - ring port to ring port, limit 20,000

@@ -8,9 +8,13 @@ read_corner ss
 read_liberty $::env(SLICE_VIEWS)/sssp_slice_ss.lib
 read_constraints $::env(SDC)
 set_parasitics
+set_variation
+
+# M8 and M9 carry only the supply grid. The platform gives them no
+# resistance, which stops any drop analysis (PSM-0021), so they get the
+# extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-set_variation
 
 # Top signals cross the slices on M7 only, since the slices use M1 to M6.
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -27,7 +27,7 @@ Every open item stands in `signoff/pending`.
 |---|---|---|
 | core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice WNS -43.9 ps, TNS -67.7 ps after detailed placement, ideal clocks, placement parasitics | run `place-1` |
 | tile timing at 1.111 ns | tile not placed yet | open |
-| relaxations per cycle, sustained workload, at least 15.0 | 16.0 (RELAX_PEAK 16,384 in a 1,024-cycle window) | bench `test=workload`, sign-off bench check |
+| relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port; 5,139 in the core | bench `test=bist` |
 | both 12-cycle latencies | remote update writes its bank in cycle 9; next-bucket pop in cycle 7 | RTL assertions in every bench run |
 | slice at 52% utilization | 52.0% after placement, core 189.648 x 179.550 um | run `place-1` |
@@ -38,8 +38,9 @@ Every open item stands in `signoff/pending`.
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 16 chains, equal within one flop | run `place-1` |
 | clock insertion 590 ps, skew 100 ps, IR 3%, DRC, LVS | not measured: no clock tree or routing yet | open |
 
-Mutants: the bench catches 22 of 30 drawn over all modules at the tile (bar
-26); control logic passes. See `runs/bench_mutants.rst`.
+Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
+26) and 15 of 20 in control logic (bar 14); the slice's draw passes too. See
+`runs/bench_mutants.rst`.
 
 ## Building and testing
 
