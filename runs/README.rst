@@ -65,7 +65,24 @@ have no figures.
      - 
      - 
      - 52.0%, core 189.648 x 179.550 um
+   * - tile-place-1
+     - tile
+     - placement on the slice abstract
+     - -3,327.8
+     - -452,247
+     - 
+     - 
+     - 
+     - die 814.32 x 407.16 um
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
 mutants).
+
+tile-place-1 is the first placement of the top on the slice's abstract and
+timing views. Its worst path in the flow's report runs from the crossbar's
+output register (``u_xbar.out_distance``) to the ring head's output register
+on ``ring_clk``, and the next from ``mem_req0_ready`` into the request
+arbiter. We have not yet read these paths against the slice views, so the
+cause is still open; the figure is the flow's own report, not a sign-off
+timing run.

@@ -9,29 +9,30 @@ response paths, bucket control, the BIST sequencer and the register ring head.
 The specification is in `doc/spec.rst` and the ports and registers in
 `doc/interface.rst`.
 
-![Slice after placement](runs/slice_place.png)
+![Tile after placement](runs/tile_place.png)
 
-The picture is the slice after detailed placement on the first netlist
-(run `place-1` in `runs/README.rst`): distance banks along the south edge, list
-and staging SRAMs on the sides near the pin edge (north), pins on the north edge
-facing the tile's central band.
+The picture is the tile after placement (run `tile-place-1` in
+`runs/README.rst`): slices 0 to 3 in the south row, 4 to 7 mirrored in the
+north row, the top logic in the central band and the port strips along the
+north and south edges. The slice's own placement is in `runs/slice_place.png`.
 
 ## Status
 
 The design is **not signed off**. RTL, bench, constraints and the flow through
-detailed placement exist for both levels. Clock tree, routing, GDS, hand-off
+placement exist for both levels; the slice's placed timing is within the
+trial target and the tile's is not. Clock tree, routing, GDS, hand-off
 views beyond the slice abstract, and the whole `signoff` run are still to come.
 Every open item stands in `signoff/pending`.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
 | core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice WNS -43.9 ps, TNS -67.7 ps after detailed placement, ideal clocks, placement parasitics | run `place-1` |
-| tile timing at 1.111 ns | tile not placed yet | open |
+| tile timing at 1.111 ns | WNS -3,328 ps, TNS -452 ns after placement on the slice abstract, not yet diagnosed | run `tile-place-1`, open |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port; 5,139 in the core | bench `test=bist` |
 | both 12-cycle latencies | remote update writes its bank in cycle 9; next-bucket pop in cycle 7 | RTL assertions in every bench run |
 | slice at 52% utilization | 52.0% after placement, core 189.648 x 179.550 um | run `place-1` |
-| tile 2:1, channels at most 12 um | planned 814.32 x 407.16 um, channels 11.664 um | floorplan script, not placed yet |
+| tile 2:1, channels at most 12 um | 814.32 x 407.16 um, channels 11.664 um, band 30.24 um, strips 6.21 um | run `tile-place-1` |
 | slice cells (plan 50,000, synthesis at most 75,000) | 75,060 cells, 16,885 um2 with macros | trial synthesis |
 | top cells (plan 32,000) | 35,079 cells, 4,687 um2 | trial synthesis |
 | SLVT at most 25% of cells | 0% (LVT only) | trial synthesis |
