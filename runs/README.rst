@@ -65,6 +65,24 @@ have no figures.
      - 
      - 
      - 52.0%, core 189.648 x 179.550 um
+   * - place-2
+     - slice
+     - placement, dont-use list, second repair
+     - -6.9
+     - -6.9
+     - 
+     - 
+     - 
+     - 51.9%
+   * - tile-place-2
+     - tile
+     - placement, tie fan-out and port buffering
+     - -40.4 (clk), -3,289.9 (all)
+     - -2,610 (clk)
+     - 
+     - 
+     - 
+     - die 814.32 x 407.16 um
    * - tile-place-1
      - tile
      - placement on the slice abstract
@@ -86,3 +104,10 @@ on ``ring_clk``, and the next from ``mem_req0_ready`` into the request
 arbiter. We have not yet read these paths against the slice views, so the
 cause is still open; the figure is the flow's own report, not a sign-off
 timing run.
+
+tile-place-2 explains most of tile-place-1: the whole miss of -3.29 ns is in
+the ``ring_clk`` group, where the flow SDC times ``scan_en`` (4 ns input
+delay on clk, nine-cycle multicycle) into the SE pins of the 140 ``ring_clk``
+flops. That is a fault of the flow constraints, still to be fixed in
+``constraints/tile_common.sdc``. The clk group misses by 40.4 ps over 126
+endpoints, 79 in the memory path and 44 in the crossbar.

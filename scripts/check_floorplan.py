@@ -136,7 +136,7 @@ def trace_chains(block):
 
 
 def next_link(net, depth):
-    """The next chain element on a net, looking through up to 6 buffers"""
+    """The next chain element on a net, looking through repair buffers"""
     for bterm in net.getBTerms():
         if bterm.getName().startswith("scan_out"):
             return ("port", bterm)
@@ -149,12 +149,17 @@ def next_link(net, depth):
             return ("slice", iterm)
         if master.getName().startswith(("DLL", "DHL")) and pin == "D":
             return ("latch", iterm)
-    if depth >= 6:
+    buffers = [iterm for iterm in net.getITerms()
+               if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(("BUF", "INV", "HB"))]
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    if len(buffers) == 1 and len(loads) == 1:
+        return ("buffer", buffers[0])
+
+    # A flop's output also feeds its logic, so a buffer there leads on only
+    # if a chain element lies behind it.
+    if depth >= 30:
         return None
-    for iterm in net.getITerms():
-        master = iterm.getInst().getMaster()
-        if not iterm.isInputSignal() or not master.getName().startswith(("BUF", "INV", "HB")):
-            continue
+    for iterm in buffers:
         out = output_net(iterm)
         if out is not None and next_link(out, depth + 1) is not None:
             return ("buffer", iterm)

@@ -40,6 +40,13 @@ proc read_corner {corner} {
   }
 }
 
+# The platform's list, once a design is loaded: the smallest drives and the
+# hold cells crowd the routing, and scan flops and clock gates come only from
+# scan and the RTL.
+proc restrict_cells {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+}
+
 proc set_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl

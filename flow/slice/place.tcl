@@ -5,6 +5,7 @@ set out_dir $::env(OUT)
 
 read_db $out_dir/2_pdn.odb
 read_corner ss
+restrict_cells
 read_constraints $::env(SDC)
 set_parasitics
 set_variation

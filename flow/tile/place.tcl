@@ -5,6 +5,7 @@ set out_dir $::env(OUT)
 
 read_db $out_dir/2_pdn.odb
 read_corner ss
+restrict_cells
 read_liberty $::env(SLICE_VIEWS)/sssp_slice_ss.lib
 read_constraints $::env(SDC)
 set_parasitics
@@ -22,6 +23,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 check_timing_setup
 check_supplies
 
+# Synthesis leaves one tie cell of each kind for the whole tile, whose nets
+# reach every slice's slice_id pins and the synchronizers' set pins. Each
+# load gets a tie of its own, so no tie net crosses the tile.
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+
 global_placement -timing_driven -density 0.60
 
 set scan_stitch $::env(ROOT)/flow/scan/scan_stitch.tcl
@@ -31,12 +38,20 @@ if {[file exists $scan_stitch]} {
   puts "note: $scan_stitch is not there yet, chains stay open"
 }
 
+# repair_design leaves nets driven straight from a port alone, and scan_en and
+# the resets reach thousands of pins across the band and strips.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 global_connect
 
 # Buffers on the wires that cross a slice land over it, where there are no
 # rows, and move to the nearest band, strip or channel row, up to 91 um away.
+# A second round repairs the slews that those moves leave.
+detailed_placement -max_displacement {120 120}
+estimate_parasitics -placement
+repair_design
+global_connect
 detailed_placement -max_displacement {120 120}
 optimize_mirroring
 check_placement -verbose

@@ -26,8 +26,8 @@ Every open item stands in `signoff/pending`.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice WNS -43.9 ps, TNS -67.7 ps after detailed placement, ideal clocks, placement parasitics | run `place-1` |
-| tile timing at 1.111 ns | WNS -3,328 ps, TNS -452 ns after placement on the slice abstract, not yet diagnosed | run `tile-place-1`, open |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice WNS -6.9 ps, TNS -6.9 ps after placement, ideal clocks, placement parasitics | run `place-2` |
+| tile timing at 1.111 ns | clk group WNS -40.4 ps (126 endpoints, TNS -2.61 ns); overall WNS -3,290 ps from the flow SDC timing `scan_en` against clk at 140 ring_clk SE pins | run `tile-place-2`, open |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port; 5,139 in the core | bench `test=bist` |
 | both 12-cycle latencies | remote update writes its bank in cycle 9; next-bucket pop in cycle 7 | RTL assertions in every bench run |
