@@ -33,11 +33,32 @@ define openroad
 endef
 
 COMMON := flow/common/platform.tcl flow/common/plan.tcl
+CLOCK := flow/common/clock.tcl
+ROUTE := flow/common/route.tcl
+FINAL := flow/common/final.tcl
+
+# GDS: the final DEF with the cells' layouts. The SRAM models have no layout.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach ram,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM)/lef/$(ram).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(1) level folder, $(2) top cell, $(3) more LEFs, $(4) more GDS
+define stream
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(3) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file="" -rd out_file=$(1)/6_final.gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(1)/logs/6_gds.log 2>&1 || { tail -n 30 $(1)/logs/6_gds.log; exit 1; }
+endef
 RTL := rtl/*.sv
 SYNTH := flow/synth/*
 
-.PHONY: all synth-slice floorplan-slice pdn-slice place-slice abstract-slice \
-	synth-tile floorplan-tile pdn-tile place-tile ci-place \
+.PHONY: all synth-slice floorplan-slice pdn-slice place-slice cts-slice grt-slice route-slice \
+	final-slice abstract-slice \
+	synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile final-tile ci-place \
 	check-floorplan check-floorplan-selftest FORCE
 all: place-slice place-tile
 
@@ -59,7 +80,9 @@ SLICE := build/slice
 SLICE_SDC ?= constraints/slice_flow.sdc
 SLICE_NETLIST ?= $(SLICE)/synth/synth.v
 
-slice_synth := $(call digest,$(RTL) $(SYNTH),slice)
+# The slice's netlist depends on its own RTL only, as designs/slice.json lists it.
+SLICE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/slice.json"))["files"]))')
+slice_synth := $(call digest,$(SLICE_RTL) $(SYNTH),slice)
 ifeq ($(origin SLICE_NETLIST),file)
 slice_netlist := $(slice_synth)
 else
@@ -69,12 +92,20 @@ slice_floorplan := $(call digest,$(COMMON) flow/slice/floorplan.tcl flow/scan/sc
 slice_pdn := $(call digest,$(COMMON) flow/slice/pdn.tcl,$(slice_floorplan))
 slice_place := $(call digest,$(COMMON) flow/slice/place.tcl flow/scan/scan_stitch.tcl constraints/slice_*.sdc,$(slice_pdn) $(SLICE_SDC))
 slice_global := $(call digest,$(COMMON) flow/slice/place.tcl constraints/slice_*.sdc,$(slice_pdn) $(SLICE_SDC) global)
-slice_abstract := $(call digest,$(COMMON) flow/slice/abstract.tcl constraints/slice_*.sdc,$(slice_place))
+slice_cts := $(call digest,$(COMMON) $(CLOCK) flow/slice/cts.tcl constraints/slice_*.sdc,$(slice_place) $(SLICE_SDC))
+slice_grt := $(call digest,$(COMMON) $(ROUTE) flow/slice/grt.tcl constraints/slice_*.sdc,$(slice_cts) $(SLICE_SDC))
+slice_route := $(call digest,$(COMMON) $(ROUTE) flow/slice/route.tcl,$(slice_grt))
+slice_final := $(call digest,$(COMMON) $(FINAL),$(slice_route) sssp_slice)
+slice_abstract := $(call digest,$(COMMON) flow/slice/abstract.tcl constraints/slice_*.sdc,$(slice_final))
 
 synth-slice: $(SLICE_NETLIST)
 floorplan-slice: $(SLICE)/1_floorplan.odb
 pdn-slice: $(SLICE)/2_pdn.odb
 place-slice: $(SLICE)/3_place.odb
+cts-slice: $(SLICE)/4_cts.odb
+grt-slice: $(SLICE)/5_1_grt.odb
+route-slice: $(SLICE)/5_2_route.odb
+final-slice: $(SLICE)/6_final.gds
 abstract-slice: $(SLICE)/abstract/sssp_slice.lef
 
 $(SLICE)/synth/synth.v: $(call stale,$(SLICE)/synth/synth.v,$(slice_synth))
@@ -95,9 +126,26 @@ $(SLICE)/3_place.odb: $(call stale,$(SLICE)/3_place.odb,$(slice_place)) | $(SLIC
 	$(call openroad,flow/slice/place.tcl,$(SLICE)/logs/3_place.log,OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC))
 	echo $(slice_place) > $@.sha256
 
+$(SLICE)/4_cts.odb: $(call stale,$(SLICE)/4_cts.odb,$(slice_cts)) | $(SLICE)/3_place.odb
+	$(call openroad,flow/slice/cts.tcl,$(SLICE)/logs/4_cts.log,OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC))
+	echo $(slice_cts) > $@.sha256
+
+$(SLICE)/5_1_grt.odb: $(call stale,$(SLICE)/5_1_grt.odb,$(slice_grt)) | $(SLICE)/4_cts.odb
+	$(call openroad,flow/slice/grt.tcl,$(SLICE)/logs/5_1_grt.log,OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC))
+	echo $(slice_grt) > $@.sha256
+
+$(SLICE)/5_2_route.odb: $(call stale,$(SLICE)/5_2_route.odb,$(slice_route)) | $(SLICE)/5_1_grt.odb
+	$(call openroad,flow/slice/route.tcl,$(SLICE)/logs/5_2_route.log,OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC))
+	echo $(slice_route) > $@.sha256
+
+$(SLICE)/6_final.gds: $(call stale,$(SLICE)/6_final.gds,$(slice_final)) | $(SLICE)/5_2_route.odb
+	$(call openroad,flow/common/final.tcl,$(SLICE)/logs/6_final.log,OUT=$(ROOT)/$(SLICE))
+	$(call stream,$(SLICE),sssp_slice,,)
+	echo $(slice_final) > $@.sha256
+
 # The LEF abstract and one timing view per corner, each corner in a session
 # of its own
-$(SLICE)/abstract/sssp_slice.lef: $(call stale,$(SLICE)/abstract/sssp_slice.lef,$(slice_abstract)) | $(SLICE)/3_place.odb
+$(SLICE)/abstract/sssp_slice.lef: $(call stale,$(SLICE)/abstract/sssp_slice.lef,$(slice_abstract)) | $(SLICE)/6_final.gds
 	$(call openroad,flow/slice/abstract.tcl,$(SLICE)/logs/abstract_ff.log,OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC) CORNER=ff)
 	$(call openroad,flow/slice/abstract.tcl,$(SLICE)/logs/abstract_tt.log,OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC) CORNER=tt)
 	$(call openroad,flow/slice/abstract.tcl,$(SLICE)/logs/abstract_ss.log,OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC) CORNER=ss)
@@ -126,11 +174,19 @@ endif
 tile_floorplan := $(call digest,$(COMMON) flow/tile/floorplan.tcl flow/scan/scan_replace.tcl,$(tile_netlist) $(slice_abstract))
 tile_pdn := $(call digest,$(COMMON) flow/tile/pdn.tcl,$(tile_floorplan))
 tile_place := $(call digest,$(COMMON) flow/tile/place.tcl flow/scan/scan_stitch.tcl constraints/tile_*.sdc,$(tile_pdn) $(TILE_SDC))
+tile_cts := $(call digest,$(COMMON) $(CLOCK) flow/tile/cts.tcl constraints/tile_*.sdc,$(tile_place) $(TILE_SDC))
+tile_grt := $(call digest,$(COMMON) $(ROUTE) flow/tile/grt.tcl constraints/tile_*.sdc,$(tile_cts) $(TILE_SDC))
+tile_route := $(call digest,$(COMMON) $(ROUTE) flow/tile/route.tcl,$(tile_grt))
+tile_final := $(call digest,$(COMMON) $(FINAL),$(tile_route) sssp_tile $(slice_final))
 
 synth-tile: $(TILE_NETLIST)
 floorplan-tile: $(TILE)/1_floorplan.odb
 pdn-tile: $(TILE)/2_pdn.odb
 place-tile: $(TILE)/3_place.odb
+cts-tile: $(TILE)/4_cts.odb
+grt-tile: $(TILE)/5_1_grt.odb
+route-tile: $(TILE)/5_2_route.odb
+final-tile: $(TILE)/6_final.gds
 
 $(TILE)/synth/synth.v: $(call stale,$(TILE)/synth/synth.v,$(tile_synth))
 	mkdir -p $(TILE)/synth
@@ -150,6 +206,24 @@ $(TILE)/3_place.odb: $(call stale,$(TILE)/3_place.odb,$(tile_place)) | $(TILE)/2
 	$(call openroad,flow/tile/place.tcl,$(TILE)/logs/3_place.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_place) > $@.sha256
 
+$(TILE)/4_cts.odb: $(call stale,$(TILE)/4_cts.odb,$(tile_cts)) | $(TILE)/3_place.odb
+	$(call openroad,flow/tile/cts.tcl,$(TILE)/logs/4_cts.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_cts) > $@.sha256
+
+$(TILE)/5_1_grt.odb: $(call stale,$(TILE)/5_1_grt.odb,$(tile_grt)) | $(TILE)/4_cts.odb
+	$(call openroad,flow/tile/grt.tcl,$(TILE)/logs/5_1_grt.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_grt) > $@.sha256
+
+$(TILE)/5_2_route.odb: $(call stale,$(TILE)/5_2_route.odb,$(tile_route)) | $(TILE)/5_1_grt.odb
+	$(call openroad,flow/tile/route.tcl,$(TILE)/logs/5_2_route.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_route) > $@.sha256
+
+# The slices' layout comes from their own GDS
+$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_2_route.odb $(SLICE)/6_final.gds
+	$(call openroad,flow/common/final.tcl,$(TILE)/logs/6_final.log,OUT=$(ROOT)/$(TILE))
+	$(call stream,$(TILE),sssp_tile,$(ROOT)/$(SLICE)/abstract/sssp_slice.lef,$(ROOT)/$(SLICE)/6_final.gds)
+	echo $(tile_final) > $@.sha256
+
 # ---------------------------------------------------------------- checks
 
 check-floorplan: $(SLICE)/3_place.odb $(TILE)/3_place.odb
@@ -160,6 +234,11 @@ check-floorplan: $(SLICE)/3_place.odb $(TILE)/3_place.odb
 check-floorplan-selftest:
 	! $(PYTHON) scripts/check_floorplan.py --block slice --report tests/cases/floorplan_bad.json \
 	    --settings tests/cases/floorplan_bad.tcl
+
+# Line and branch coverage of rtl/ over every bench run, failing below 90%
+.PHONY: coverage
+coverage:
+	scripts/coverage.sh
 
 # ---------------------------------------------------------------- CI
 

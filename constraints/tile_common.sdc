@@ -118,10 +118,15 @@ if {$mode in {func bist}} {
 if {$mode eq "flow"} {
   # The scan ports and test controls change only at the 10 ns tester clock,
   # so the flow gives them nine core cycles (9999 ps). Hold stays on the
-  # launch edge, so shift-mode hold is repaired at its real value. Paths to
-  # ring_clk registers have that period already.
+  # launch edge, so shift-mode hold is repaired at its real value.
   set_multicycle_path -setup 9 -from [get_ports {scan_in* scan_en test_mode}] -to [get_clocks clk]
   set_multicycle_path -hold 8 -from [get_ports {scan_in* scan_en test_mode}] -to [get_clocks clk]
   set_multicycle_path -setup 9 -to [get_ports scan_out*]
   set_multicycle_path -hold 8 -to [get_ports scan_out*]
+
+  # The same nine core cycles into the ring_clk flops, counted in launch
+  # periods, because a capture period of 9999 ps would leave the clk launch
+  # only 1111 ps.
+  set_multicycle_path -setup -start 9 -from [get_ports {scan_in* scan_en test_mode}] -to [get_clocks ring_clk]
+  set_multicycle_path -hold -start 8 -from [get_ports {scan_in* scan_en test_mode}] -to [get_clocks ring_clk]
 }

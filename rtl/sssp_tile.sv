@@ -63,6 +63,9 @@ module sssp_tile (
     .rst_out_n (ring_core_rst_n)
   );
 
+  // Kept apart from the per-slice copies below, which synthesis would
+  // otherwise merge it with, leaving one slice's copy to drive the whole top.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!core_sync_n) begin
       core_rst_n <= 1'b0;

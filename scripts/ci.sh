@@ -10,6 +10,10 @@ slice_job=$!
 signoff run signoff/tile.toml --only lock,design,bench,mutants -j 4 --out $out/ci_tile > build/ci_tile.log 2>&1 &
 tile_job=$!
 
+# line and branch coverage of the RTL over the bench's runs
+{ scripts/coverage.sh && scripts/coverage.sh --selftest; } > build/ci_coverage.log 2>&1 &
+coverage_job=$!
+
 # slice through placement, then the floorplan and scan targets
 if ! make place-slice THREADS=4; then
   echo "CI: slice flow failed"
@@ -27,6 +31,8 @@ python3 model/gen_cases.py --check || status=1
 signoff run signoff/slice.toml --early build/slice/3_place.odb -j 2 --out $out/ci_slice_early || status=1
 signoff run signoff/tile.toml --early build/tile/synth/synth.v -j 2 --out $out/ci_tile_early || status=1
 
+wait $coverage_job || status=1
+cat build/ci_coverage.log
 wait $slice_job || status=1
 cat build/ci_slice.log
 wait $tile_job || status=1

@@ -23,20 +23,32 @@ proc read_physical {} {
 
 # corner is ss, tt or ff
 proc read_corner {corner} {
+  read_corners [list $corner]
+}
+
+# Several corners in one session, for repair after the clock tree. Views that
+# leave the session (timing models) are written with one corner only.
+proc read_corners {corners} {
   global platform_dir lib_dir vt_flavours sram_masters
   source $platform_dir/liberty_suppressions.tcl
-  set tag [string toupper $corner]
-  foreach vt $vt_flavours {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib] {
-        read_liberty $file
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set tag [string toupper $corner]
+    foreach vt $vt_flavours {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib] {
+          read_liberty {*}$option $file
+        }
       }
     }
-  }
 
-  # The SRAM models have one corner only.
-  foreach master $sram_masters {
-    read_liberty $platform_dir/lib/NLDM/$master.lib
+    # The SRAM models have one corner only.
+    foreach master $sram_masters {
+      read_liberty {*}$option $platform_dir/lib/NLDM/$master.lib
+    }
   }
 }
 

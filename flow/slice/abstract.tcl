@@ -5,23 +5,24 @@ set out_dir $::env(OUT)
 set corner $::env(CORNER)
 file mkdir $out_dir/abstract
 
-# Later stages replace the placed database as the source.
-if {[info exists ::env(ABSTRACT_SOURCE)]} {
-  set source_db $::env(ABSTRACT_SOURCE)
-} else {
-  set source_db $out_dir/3_place.odb
-}
-read_db $source_db
+read_db $out_dir/6_final.odb
 read_corner $corner
 
 # One corner a session, and no driving cell on the ports: with several corners
 # loaded the fast view takes the slow clock-to-output, and a driving cell on
 # clk adds its delay to every arc.
 set ::abstract_views 1
+set ::clock_tree_built 1
 read_constraints $::env(SDC)
-set_parasitics
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# The slice registers' mean insertion, which the tile's own tree is
+# balanced to
+set file [open $out_dir/abstract/sssp_slice_$corner.latency w]
+puts $file [format %.1f [mean_clock_arrival clk]]
+close $file
 
 # The tile applies its own 5% to the model's arcs.
 unset_timing_derate

@@ -1,0 +1,40 @@
+# Routing steps shared by both levels
+
+# Global route that fails on overflow, with the congestion report kept
+proc global_route_checked {report} {
+  pin_access
+  global_route -congestion_iterations 100 -congestion_report_file $report -verbose
+}
+
+# Setup, then hold, on global-route parasitics. Moved and new cells get
+# their routes again incrementally.
+proc repair_after_global_route {} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 10
+  restrict_cells
+  detailed_placement
+  global_route -end_incremental -congestion_report_file /dev/null
+  global_connect
+}
+
+# Detailed route, with the checker's markers written to a report, then an
+# antenna check
+proc detailed_route_checked {report bottom top} {
+  detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top \
+    -droute_end_iter 64 -verbose 1
+  check_antennas
+}
+
+# Fill and decap in every free site, then supplies
+proc fill_rows {} {
+  set masters {}
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend masters ${name}_ASAP7_75t_L
+  }
+  filler_placement $masters
+  global_connect
+  check_placement
+}

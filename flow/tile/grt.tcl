@@ -1,0 +1,32 @@
+# Tile global route, with repair on its parasitics
+
+source $::env(ROOT)/flow/common/platform.tcl
+source $::env(ROOT)/flow/common/route.tcl
+set out_dir $::env(OUT)
+set slice_views $::env(SLICE_VIEWS)
+
+read_db $out_dir/4_cts.odb
+read_corners {ss ff}
+read_liberty -corner ss $slice_views/sssp_slice_ss.lib
+read_liberty -corner ff $slice_views/sssp_slice_ff.lib
+restrict_cells
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_parasitics
+set_variation
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_macro_extension 2
+global_route_checked $out_dir/reports/congestion.rpt
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_after_global_route
+
+report_stage grt
+report_worst_slack -min
+write_db $out_dir/5_1_grt.odb
