@@ -27,6 +27,10 @@ python3 scripts/check_floorplan.py --block slice --db build/slice/3_place.odb ||
 make check-floorplan-selftest || status=1
 python3 model/gen_cases.py --check || status=1
 
+# four-state reset check, and its refusal of a flop without reset
+scripts/reset_xcheck.sh || status=1
+scripts/reset_xcheck.sh --selftest || status=1
+
 # constraints and taps before routing
 signoff run signoff/slice.toml --early build/slice/3_place.odb -j 2 --out $out/ci_slice_early || status=1
 signoff run signoff/tile.toml --early build/tile/synth/synth.v -j 2 --out $out/ci_tile_early || status=1

@@ -20,19 +20,21 @@ proc repair_after_global_route {} {
   global_connect
 }
 
-# Detailed route, with the checker's markers written to a report, then an
-# antenna check
-proc detailed_route_checked {report bottom top} {
-  detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top \
-    -droute_end_iter 64 -verbose 1
+# Detailed route on the layers that set_routing_layers gave, with the
+# checker's markers written to a report, then an antenna check
+proc detailed_route_checked {report} {
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
   check_antennas
 }
 
-# Fill and decap in every free site, then supplies
+# Fill and decap in every free site, then supplies. Each threshold flavour
+# has its own implant, so the gaps beside each take fill of that flavour.
 proc fill_rows {} {
   set masters {}
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend masters ${name}_ASAP7_75t_L
+  foreach vt {L R SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend masters ${name}_ASAP7_75t_$vt
+    }
   }
   filler_placement $masters
   global_connect

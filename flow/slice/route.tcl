@@ -14,8 +14,9 @@ set_variation
 
 # Decap placed after routing can break spacing to the wires, so the rows
 # are filled first.
+set_routing_layers -signal M2-M6 -clock M4-M6
 fill_rows
-detailed_route_checked $out_dir/reports/5_route_drc.rpt M2 M6
+detailed_route_checked $out_dir/reports/5_route_drc.rpt
 
 estimate_parasitics -global_routing
 report_stage route

@@ -15,10 +15,11 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_parasitics
 set_variation
+set_wire_rc -clock -layer M6
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_macro_extension 2
 global_route_checked $out_dir/reports/congestion.rpt

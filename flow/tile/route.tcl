@@ -12,9 +12,11 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_parasitics
 set_variation
+set_wire_rc -clock -layer M6
 
+set_routing_layers -signal M2-M7 -clock M6-M7
 fill_rows
-detailed_route_checked $out_dir/reports/5_route_drc.rpt M2 M7
+detailed_route_checked $out_dir/reports/5_route_drc.rpt
 
 estimate_parasitics -global_routing
 report_stage route
