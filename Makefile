@@ -246,3 +246,30 @@ coverage:
 ci:
 	mkdir -p build
 	scripts/ci.sh
+
+# ---------------------------------------------------------------- final targets
+
+# Final layouts, and the netlists and parasitics that signoff extracts from them
+FINAL_SLICE_DB ?= $(SLICE)/6_final.odb
+FINAL_TILE_DB ?= $(TILE)/6_final.odb
+FINAL_SLICE_NETLIST ?= build/signoff/slice/layout/final.v
+FINAL_TILE_NETLIST ?= build/signoff/tile/layout/final.v
+FINAL_SLICE_SPEF ?= build/signoff/slice/parasitics
+FINAL_TILE_SPEF ?= build/signoff/tile/parasitics
+FLAT ?= build/flat
+
+.PHONY: flat-timing check-targets
+
+flat-timing: $(LIB_DIR)/.done
+	scripts/flat_timing.sh --tile $(FINAL_TILE_NETLIST) --slice $(FINAL_SLICE_NETLIST) \
+	  --tile-spef $(FINAL_TILE_SPEF) --slice-spef $(FINAL_SLICE_SPEF) --out $(FLAT)
+
+# Every check runs and reports before the target fails.
+check-targets:
+	@status=0; \
+	$(PYTHON) scripts/check_targets.py --selftest || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --block slice --db $(FINAL_SLICE_DB) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --block tile --db $(FINAL_TILE_DB) || status=1; \
+	$(PYTHON) scripts/check_targets.py --slice $(FINAL_SLICE_DB) --tile $(FINAL_TILE_DB) \
+	  --summary $(FLAT)/summary.txt || status=1; \
+	exit $$status

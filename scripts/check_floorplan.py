@@ -27,6 +27,34 @@ EDGE_TOLERANCE = 0.005
 # ---------------------------------------------------------------- report
 
 
+def left_out(master):
+    """Fill, decap and spacer cells, which utilization does not count"""
+    if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL"):
+        return True
+    return master.getName().startswith(("DECAP", "FILLER"))
+
+
+def read_in_openroad(script, db_path, arguments):
+    """Runs script under openroad -python to write its JSON report of a database.
+
+    odb is only importable inside OpenROAD, so a script runs itself there with
+    --db and --dump and judges the report outside. Returns None, with the tool's
+    output printed, when no report comes back.
+    """
+    if not os.path.exists(db_path):
+        return None
+    with tempfile.TemporaryDirectory() as scratch:
+        path = os.path.join(scratch, "report.json")
+        command = ["openroad", "-python", "-exit", "-no_splash", os.path.abspath(script),
+                   *arguments, "--db", db_path, "--dump", path]
+        result = subprocess.run(command, capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.exists(path):
+            sys.stdout.write(result.stdout + result.stderr)
+            return None
+        with open(path) as text:
+            return json.load(text)
+
+
 def dump(db_path, out_path):
     """Runs under openroad -python: writes the JSON report of a database."""
     import odb
@@ -43,13 +71,10 @@ def dump(db_path, out_path):
     macros = []
     for inst in block.getInsts():
         master = inst.getMaster()
-        name = master.getName()
         if master.isBlock():
             macros.append(macro_record(inst, box, dbu))
             continue
-        if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL"):
-            continue
-        if name.startswith("DECAP") or name.startswith("FILLER"):
+        if left_out(master):
             continue
         cell_area += master.getWidth() * master.getHeight() / dbu / dbu
 
@@ -152,11 +177,12 @@ def next_link(net, depth):
     buffers = [iterm for iterm in net.getITerms()
                if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(("BUF", "INV", "HB"))]
     loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-    if len(buffers) == 1 and len(loads) == 1:
+    if len(buffers) == 1 and len(loads) == 1 and depth == 0:
         return ("buffer", buffers[0])
 
     # A flop's output also feeds its logic, so a buffer there leads on only
-    # if a chain element lies behind it.
+    # if a chain element lies behind it. Hold and repair buffers make such a
+    # branch a run of single buffers, so the look-ahead follows it to the end.
     if depth >= 30:
         return None
     for iterm in buffers:
@@ -355,19 +381,10 @@ def main():
         with open(args.report) as text:
             report = json.load(text)
     elif args.db:
-        # odb is only importable inside OpenROAD, so the script runs itself
-        # there to write the report, and judges it here.
-        with tempfile.TemporaryDirectory() as scratch:
-            path = os.path.join(scratch, "report.json")
-            command = ["openroad", "-python", "-exit", "-no_splash", os.path.abspath(__file__),
-                       "--block", args.block, "--db", args.db, "--dump", path]
-            result = subprocess.run(command, capture_output=True, text=True)
-            if result.returncode != 0 or not os.path.exists(path):
-                sys.stdout.write(result.stdout + result.stderr)
-                print(f"{args.block}: FAIL: could not read {args.db}")
-                return 1
-            with open(path) as text:
-                report = json.load(text)
+        report = read_in_openroad(__file__, args.db, ["--block", args.block])
+        if report is None:
+            print(f"{args.block}: FAIL: could not read {args.db}")
+            return 1
     else:
         parser.error("give --db or --report")
 

@@ -1,0 +1,244 @@
+# Flat timing of sssp_tile with its eight slices in one mode at one corner (sta)
+#
+# Each level is signed off alone against the other's Liberty view, so this
+# session links both netlists into one design, reads every level's parasitics
+# and times the tile SDC across the boundary. It also measures the insertion
+# delay and skew of clk over every register and SRAM clock pin of the tile.
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set started [clock seconds]
+
+proc progress {step} {
+  puts "[expr {[clock seconds] - $::started}] s: $step"
+  flush stdout
+}
+
+# The platform file is written for openroad, so its two utility commands are
+# mapped onto those of sta.
+proc set_thread_count {count} { sta::set_thread_count $count }
+proc suppress_message {tool id} { suppress_msg $id }
+source $root/flow/common/platform.tcl
+read_corner $corner
+
+# netlists
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TILE_NETLIST)
+link_design sssp_tile
+progress "linked"
+
+set slices [get_cells {g_slice[*].u_slice}]
+if {[llength $slices] != 8} {
+  error "found [llength $slices] slice instances, not 8"
+}
+# Taps, fill and decap have no Liberty cell and no signal net, so they are
+# left as empty boxes. Any other cell without a model would hide paths.
+set physical 0
+set unmapped 0
+foreach inst [get_cells -hierarchical *] {
+  if {![$inst is_leaf] || [$inst liberty_cell] ne "NULL"} {
+    continue
+  }
+  set connected 0
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    if {[$pin net] ne "NULL"} {
+      set connected 1
+    }
+  }
+  if {!$connected} {
+    incr physical
+    continue
+  }
+  incr unmapped
+  if {$unmapped <= 10} {
+    puts "no Liberty cell for [get_full_name $inst] ([get_property $inst ref_name])"
+  }
+}
+puts "$physical physical-only instances"
+if {$unmapped > 0} {
+  error "$unmapped connected instances have no Liberty cell"
+}
+
+# parasitics
+# The tile's file holds the nets of the top, each slice file those inside the
+# slice, so each slice file is read once per instance under its path.
+proc read_parasitics {file args} {
+  set header [open $file]
+  set divider /
+  for {set count 0} {$count < 50 && [gets $header line] >= 0} {incr count} {
+    regexp {^\*DIVIDER\s+(\S)} $line -> divider
+  }
+  close $header
+  sta::set_path_divider $divider
+  read_spef {*}$args $file
+  sta::set_path_divider /
+}
+
+# The tile file goes first. Read after it, each slice file joins its port
+# nets to the tile's, and read before it they would be cut at the slice pins.
+proc read_all_parasitics {} {
+  global tile_spef slice_spef slices
+  if {$tile_spef eq ""} {
+    return
+  }
+  read_parasitics $tile_spef
+  foreach slice $slices {
+    read_parasitics $slice_spef -path [get_full_name $slice]
+  }
+  progress "parasitics read"
+}
+
+set tile_spef $::env(FLAT_TILE_SPEF)
+set slice_spef $::env(FLAT_SLICE_SPEF)
+read_all_parasitics
+
+# constraints
+# With the tree built, the SDC's port budgets count from the mean arrival.
+# A netlist without a tree is timed with ideal clocks, as the flow does before
+# clock tree synthesis.
+set ideal $::env(FLAT_IDEAL)
+set clock_tree_built [expr {!$ideal}]
+source $root/constraints/tile_${mode}.sdc
+progress "constraints read"
+
+# The tile SDC sees each slice as a Liberty cell and leaves out what the slice
+# SDC sets inside it: the 10% on the SRAM models, which exist at one corner
+# only, and the two-cycle path from each slice's BIST enable register.
+set sram_models [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_models
+set_timing_derate -late -cell_delay 1.10 $sram_models
+set enable_regs [get_cells {g_slice[*].u_slice/bist_enable_q_reg}]
+if {[llength $enable_regs] != 8} {
+  error "found [llength $enable_regs] slice BIST enable registers, not 8"
+}
+if {$mode eq "func"} {
+  set_multicycle_path -setup 2 -from $enable_regs -to [all_registers]
+  set_multicycle_path -hold 1 -from $enable_regs -to [all_registers]
+}
+if {$mode eq "bist"} {
+  set_case_analysis 0 [get_pins -of_objects $enable_regs -filter "lib_pin_name == QN"]
+}
+
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# The SDC asked for arrivals before its set_load, and the timer keeps the
+# reduced load it saw then until the parasitics are read again.
+read_all_parasitics
+sta::worst_slack_cmd max
+progress "timed"
+
+proc ps {seconds} {
+  format %.1f [sta::time_sta_ui $seconds]
+}
+
+# clock arrivals
+# Every register and SRAM clock pin reached by the rising edge of clk, early
+# and late, from the clk port. The signoff helper reads the same path tags for
+# its mean arrival. Ideal clocks have no arrival to measure.
+set sinks 0
+set others 0
+set late {}
+set early {}
+if {!$ideal} {
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set times {max {} min {}}
+    foreach side {max min} {
+      foreach transition {rise fall} {
+        dict for {key time} [::clock_arrival::edges $vertex $transition $side] {
+          lassign $key clock path_corner source_edge
+          if {$clock eq "clk" && $source_edge eq "rise"} {
+            dict lappend times $side $time
+          }
+        }
+      }
+    }
+    if {![llength [dict get $times max]]} {
+      incr others
+      continue
+    }
+    incr sinks
+    set name [get_full_name $pin]
+    lappend late [list [tcl::mathfunc::max {*}[dict get $times max]] $name]
+    lappend early [list [tcl::mathfunc::min {*}[dict get $times min]] $name]
+  }
+  if {$sinks == 0} {
+    error "clk reaches no register clock pin"
+  }
+  set late [lsort -real -index 0 $late]
+  set early [lsort -real -index 0 $early]
+  lassign [lindex $late end] late_max late_max_pin
+  lassign [lindex $late 0] late_min late_min_pin
+  lassign [lindex $early end] early_max early_max_pin
+  lassign [lindex $early 0] early_min early_min_pin
+  progress "clock arrivals measured"
+}
+
+# report
+sta::redirect_file_begin $::env(FLAT_REPORT)
+sta::report_line "Flat timing of sssp_tile, mode $mode, corner $corner"
+sta::report_line "tile netlist  $::env(FLAT_TILE_NETLIST)"
+sta::report_line "slice netlist $::env(FLAT_SLICE_NETLIST) (8 instances)"
+if {$tile_spef eq ""} {
+  sta::report_line "parasitics    none (pin loads only)"
+} else {
+  sta::report_line "parasitics    $tile_spef, $slice_spef"
+}
+sta::report_line "clocks        [expr {$ideal ? "ideal" : "propagated"}]"
+sta::report_line ""
+if {$tile_spef ne ""} {
+  report_parasitic_annotation
+  sta::report_line ""
+}
+
+sta::report_line "== setup"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+sta::report_line "== hold"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+
+sta::report_line "== clk arrival"
+if {$ideal} {
+  sta::report_line "not measured, clocks are ideal"
+} else {
+  sta::report_line "$sinks register and SRAM clock pins on clk, $others on other clocks or none"
+  sta::report_line "latest late arrival     [ps $late_max] ps at $late_max_pin"
+  sta::report_line "earliest late arrival   [ps $late_min] ps at $late_min_pin"
+  sta::report_line "latest early arrival    [ps $early_max] ps at $early_max_pin"
+  sta::report_line "earliest early arrival  [ps $early_min] ps at $early_min_pin"
+  sta::report_line "skew, late to early     [ps [expr {$late_max - $early_min}]] ps"
+  sta::report_line "skew, late arrivals     [ps [expr {$late_max - $late_min}]] ps"
+  sta::report_line "skew, early arrivals    [ps [expr {$early_max - $early_min}]] ps"
+}
+sta::report_line ""
+
+# The summary takes these lines. Insertion is the latest late arrival, and
+# skew runs from it to the earliest early arrival, so the derate counts in
+# full, as in the skew budget.
+sta::report_line "== figures (ps)"
+sta::report_line "figure setup_wns [ps [sta::worst_slack_cmd max]]"
+sta::report_line "figure setup_tns [ps [sta::total_negative_slack_cmd max]]"
+sta::report_line "figure setup_violators [sta::endpoint_violation_count max]"
+sta::report_line "figure hold_wns [ps [sta::worst_slack_cmd min]]"
+sta::report_line "figure hold_violators [sta::endpoint_violation_count min]"
+if {$ideal} {
+  foreach figure {insertion_max insertion_min skew} {
+    sta::report_line "figure $figure ideal"
+  }
+} else {
+  sta::report_line "figure insertion_max [ps $late_max]"
+  sta::report_line "figure insertion_min [ps $early_min]"
+  sta::report_line "figure skew [ps [expr {$late_max - $early_min}]]"
+}
+sta::report_line "figure seconds [expr {[clock seconds] - $started}]"
+sta::redirect_file_end
+progress "reported"
