@@ -273,3 +273,20 @@ check-targets:
 	$(PYTHON) scripts/check_targets.py --slice $(FINAL_SLICE_DB) --tile $(FINAL_TILE_DB) \
 	  --summary $(FLAT)/summary.txt || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------- sign-off
+
+# Both levels to GDS from a clean checkout, signoff's whole run at each level,
+# then our own checks on the final files. Every step runs and reports before
+# the target fails.
+.PHONY: signoff
+signoff: $(SLICE)/abstract/sssp_slice.lef $(TILE)/6_final.gds
+	@status=0; \
+	signoff run signoff/slice.toml -j 8 --out build/signoff/slice || status=1; \
+	signoff run signoff/tile.toml -j 8 --out build/signoff/tile || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) check-targets || status=1; \
+	scripts/scan_shift.sh slice || status=1; \
+	scripts/scan_shift.sh tile || status=1; \
+	scripts/scan_shift.sh --selftest slice || status=1; \
+	exit $$status

@@ -124,9 +124,11 @@ if {$mode eq "flow"} {
   set_multicycle_path -setup 9 -to [get_ports scan_out*]
   set_multicycle_path -hold 8 -to [get_ports scan_out*]
 
-  # The same nine core cycles into the ring_clk flops, counted in launch
-  # periods, because a capture period of 9999 ps would leave the clk launch
-  # only 1111 ps.
-  set_multicycle_path -setup -start 9 -from [get_ports {scan_in* scan_en test_mode}] -to [get_clocks ring_clk]
-  set_multicycle_path -hold -start 8 -from [get_ports {scan_in* scan_en test_mode}] -to [get_clocks ring_clk]
+  # The same nine core cycles into the ring_clk flops. Between the two
+  # periods the timer would take a capture 1111 ps after the clk launch, and
+  # it moves the capture edge by ring_clk periods even for a multicycle path
+  # counted at the start, so a delay bound states the window: at most 9999
+  # ps, and hold on the launch edge.
+  set_max_delay 9999 -from [get_ports {scan_in* scan_en test_mode}] -to [get_clocks ring_clk]
+  set_min_delay 0 -from [get_ports {scan_in* scan_en test_mode}] -to [get_clocks ring_clk]
 }

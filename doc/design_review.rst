@@ -144,3 +144,21 @@ Second review
      - A run start is refused from the acceptance of the BIST command until
        4 cycles after BIST ends.
      - bench ``test=bist_conflict``
+   * - S4
+     - The first global route of the tile overflowed in the band centre. The
+       crossbar sat there at 86% placement density, and the slices block M1
+       to M6, so no horizontal top wire can leave the band or the strips.
+     - high
+     - The band is built at 49.68 um in place of 30.24 um, and the side
+       margins grow to keep the 2:1 outline.
+     - tile global route (``runs/README.rst``)
+   * - S5
+     - A single clock tree over the tile put the top's registers between 336
+       and 720 ps, with the south strip's registers last and the slices'
+       registers after a 360 ps trunk, beyond the 590 ps insertion limit.
+     - high
+     - The tile clock is a spine of taps: a root at the pin, band and south
+       spines to half buffers midway between slice clock pins, a tap per
+       strip and column with a local tree, and each tap delayed to the
+       latest. Clock nets run on M6 and M7.
+     - flat timing (``make flat-timing``) and ``scripts/check_targets.py``

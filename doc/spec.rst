@@ -647,18 +647,25 @@ Tile outline
 ~~~~~~~~~~~~
 
 The tile is a 2:1 rectangle. From south to north it stacks a 0.54 um margin,
-a 6.21 um strip for the HBM port registers, slices 0 to 3 in R0, the 30.24 um
-band that holds the crossbar and the rest of the top, slices 4 to 7 in MX with
+a 6.21 um strip for the HBM port registers, slices 0 to 3 in R0, the band
+that holds the crossbar and the rest of the top, slices 4 to 7 in MX with
 their pin edges facing the band, a 6.21 um strip for the controller, ring and
 scan ports, and the margin. Across it has a side margin, four slices with
 11.664 um channels between them, and the same margin. The side margin takes
 whatever keeps the ratio at 2:1, rounded to 0.432 um so that every slice copy
-sits on the site grid and its M5 pins on the tile's M5 tracks. With the slice
-die above:
+sits on the site grid and its M5 pins on the tile's M5 tracks.
 
-* height ``2 x 0.54 + 2 x 6.21 + 2 x 181.710 + 30.24 = 407.16 um``
-* side ``(2 x 407.16 - 4 x 191.808 - 3 x 11.664) / 2 = 6.048 um``
-* width ``2 x 6.048 + 4 x 191.808 + 3 x 11.664 = 814.32 um``
+The plan gave the band 30.24 um, and the slice outline above is shaped for
+that band, which would leave side margins of about 6 um. The first global
+route of the tile overflowed in the band centre, where the crossbar sat at 86%
+placement density. No top wire can cross a slice below M7, so every
+horizontal top wire runs in the band or a strip. The band is therefore built
+at 49.68 um (23 times 2.16 um, so whole rows and M4 tracks), and the side
+margins grow to keep the ratio. With the slice die above:
+
+* height ``2 x 0.54 + 2 x 6.21 + 2 x 181.710 + 49.68 = 426.6 um``
+* side ``(2 x 426.6 - 4 x 191.808 - 3 x 11.664) / 2 = 25.488 um``
+* width ``2 x 25.488 + 4 x 191.808 + 3 x 11.664 = 853.2 um``
 
 Buffers and lists
 ~~~~~~~~~~~~~~~~~

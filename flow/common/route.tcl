@@ -1,7 +1,15 @@
 # Routing steps shared by both levels
 
-# Global route that fails on overflow, with the congestion report kept
+# Global route that fails on overflow, with the congestion report kept. The
+# tree's root nets carry a double-spacing rule from the tree builder, which
+# made incremental routing during repair overflow its edge counters
+# (GRT-0229), so the rule is taken off first.
 proc global_route_checked {report} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] != "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   pin_access
   global_route -congestion_iterations 100 -congestion_report_file $report -verbose
 }

@@ -114,12 +114,65 @@ proc macro_size {role} {
 # Offsets from the core origin are rounded down to the site grid, so a
 # macro flush with the east or north edge stands less than a site or a row
 # inside it.
+#
+# The SRAM pins are 24 nm squares on M4, off the M4 tracks, so the router
+# reaches them from an M3 track through the pin. At one site in two a pin
+# holds no M3 track, and the router found no way onto the pins of such a
+# macro. The macro then moves by a site, inward or outward, whichever keeps
+# it in the core and clear of the others.
+proc pins_on_m3 {inst} {
+  global m3_tracks
+  set misses 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] != "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set index [lsearch -sorted -integer -bisect $m3_tracks [$box xMax]]
+    if {$index < 0 || [lindex $m3_tracks $index] < [$box xMin]} {
+      incr misses
+    }
+  }
+  expr {$misses == 0}
+}
+
+proc clear_of_others {inst} {
+  global block
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+    return 0
+  }
+  foreach other [$block getInsts] {
+    if {$other == $inst || ![[$other getMaster] isBlock] || [$other getPlacementStatus] != "FIRM"} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set m3_tracks [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX]]
+
 proc place_slice_macro {role x y orientation} {
-  global macros core_x0 core_y0 site_width row_height
+  global macros core_x0 core_y0 site_width row_height dbu
   set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
   set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}]
   set inst [dict get $macros $role]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setOrient $orientation
+  foreach step {0 -1 1} {
+    $inst setLocation [expr {round(($x + $step * $site_width) * $dbu)}] [expr {round($y * $dbu)}]
+    if {[clear_of_others $inst] && [pins_on_m3 $inst]} {
+      break
+    }
+  }
+  if {![pins_on_m3 $inst]} {
+    utl::error FLW 12 "no site near $x puts the pins of $role on M3 tracks"
+  }
   $inst setPlacementStatus FIRM
   return $y
 }

@@ -18,6 +18,16 @@ set slice_master [[ord::get_db] findMaster sssp_slice]
 set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 
+# Band height
+#
+# The slice outline was shaped for the plan's 30.24 um band. On the first
+# global route of the tile, the band centre, where the crossbar sits at 86%
+# placement density, overflowed on every horizontal layer, and no top wire
+# can run across a slice below M7. The band is built at 49.68 um (23 x 2.16
+# um, whole rows and M4 tracks), and the side margins take up the
+# difference in width.
+set tile_band 49.68
+
 # Outline
 #
 # From south to north: the core margin, the south strip (HBM port registers),
@@ -29,9 +39,9 @@ set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 # 0.432 um so that every slice stands on a site and on an M5 track.
 #
 # With the slice of this writing (191.808 x 181.710 um die):
-#   height = 2 x 0.54 + 2 x 6.21 + 2 x 181.71 + 30.24 = 407.16 um
-#   side   = (2 x 407.16 - 4 x 191.808 - 3 x 11.664) / 2 = 6.048 um
-#   width  = 2 x 6.048 + 4 x 191.808 + 3 x 11.664 = 814.32 um (ratio 2.0000)
+#   height = 2 x 0.54 + 2 x 6.21 + 2 x 181.71 + 49.68 = 426.6 um
+#   side   = (2 x 426.6 - 4 x 191.808 - 3 x 11.664) / 2 = 25.488 um
+#   width  = 2 x 25.488 + 4 x 191.808 + 3 x 11.664 = 853.2 um (ratio 2.0000)
 set tile_margin 0.54
 set tile_height [expr {2 * $tile_margin + 2 * $tile_strip + 2 * $slice_height + $tile_band}]
 set side [expr {(2 * $tile_height - 4 * $slice_width - 3 * $tile_channel) / 2.0}]
