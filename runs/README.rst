@@ -3,9 +3,8 @@ Runs
 
 Each row is one run of the flow or of a sign-off check that decided something.
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 33 ps of setup uncertainty,
-ideal clocks and placement parasitics unless the row says otherwise. No run
-has reached clock tree synthesis or routing yet, so hold, overflow and DRC
-have no figures.
+ideal clocks and placement parasitics unless the row says otherwise. Hold is
+at FF after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +92,55 @@ have no figures.
      - 
      - die 814.32 x 407.16 um
 
+   * - cts-2
+     - slice
+     - clock tree and repair
+     - +2.8
+     - 0
+     - +8.5
+     -
+     -
+     - 53.4%, 3,364 hold buffers
+   * - grt-2
+     - slice
+     - global route and repair
+     - +0.7
+     - 0
+     - +10.0
+     - 0
+     -
+     - 53.5%
+   * - route-1 to route-3
+     - slice
+     - detailed route
+     - stopped (``DRT-0255``)
+     -
+     -
+     -
+     -
+     - see ``route-1.rst``
+   * - tile-trial-cts
+     - tile
+     - spine clock, band 49.68 um, slice clock-tree views
+     - +2.7
+     - 0
+     - +8.4
+     -
+     -
+     - 1,286 hold buffers
+   * - tile-trial-grt
+     - tile
+     - global route
+     - -294.1 before repair
+     -
+     -
+     - 0
+     -
+     - repair stopped (``GRT-0228``)
+
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
-mutants).
+mutants), ``route-1.rst`` (clock trees, the tile band, and the first routes).
 
 tile-place-1 is the first placement of the top on the slice's abstract and
 timing views. Its worst path in the flow's report runs from the crossbar's

@@ -25,7 +25,38 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2 2 2 2}
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# pin-side keep-outs
+# A strap that stands where the rows end beside an SRAM's pin edge drops an
+# M2 to M5 via stack on every rail, a fence on M3 and M4 that left the router
+# no way onto bank1's pins 1.8 um further on. While the grid is built, M3 and
+# M4 are blocked for 4 um beside each pin edge, so no stack goes there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set width [expr {round(4.0 * $dbu)}]
+  if {[$inst getOrient] == "MY"} {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + $width}]
+  } else {
+    set x0 [expr {[$box xMin] - $width}]
+    set x1 [$box xMin]
+  }
+  foreach layer {M3 M4} {
+    lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      $x0 [$box yMin] $x1 [$box yMax]]
+  }
+}
+
 pdngen
+
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 check_supplies
 check_power_grid -net VDD
