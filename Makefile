@@ -274,13 +274,34 @@ check-targets:
 	  --summary $(FLAT)/summary.txt || status=1; \
 	exit $$status
 
+# ---------------------------------------------------------------- hand-off views
+
+# GDS, LEF, Liberty per corner, netlist, SPEF and the functional SDC of each
+# routed level in build/<level>/views. The Liberty comes from one session a
+# corner.
+.PHONY: views views-slice views-tile
+views: views-slice views-tile
+
+define views_of
+	$(call openroad,flow/common/views.tcl,$(1)/logs/views_ff.log,OUT=$(ROOT)/$(1) TOP=$(2) CORNER=ff SDC=$(ROOT)/$(3) $(4))
+	$(call openroad,flow/common/views.tcl,$(1)/logs/views_tt.log,OUT=$(ROOT)/$(1) TOP=$(2) CORNER=tt SDC=$(ROOT)/$(3) $(4))
+	$(call openroad,flow/common/views.tcl,$(1)/logs/views_ss.log,OUT=$(ROOT)/$(1) TOP=$(2) CORNER=ss SDC=$(ROOT)/$(3) $(4))
+	cp $(1)/6_final.gds $(1)/views/$(2).gds
+endef
+
+views-slice: $(SLICE)/6_final.gds
+	$(call views_of,$(SLICE),sssp_slice,constraints/slice_func.sdc,)
+
+views-tile: $(TILE)/6_final.gds
+	$(call views_of,$(TILE),sssp_tile,constraints/tile_func.sdc,SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+
 # ---------------------------------------------------------------- sign-off
 
 # Both levels to GDS from a clean checkout, signoff's whole run at each level,
 # then our own checks on the final files. Every step runs and reports before
 # the target fails.
 .PHONY: signoff
-signoff: $(SLICE)/abstract/sssp_slice.lef $(TILE)/6_final.gds
+signoff: $(SLICE)/abstract/sssp_slice.lef $(TILE)/6_final.gds views
 	@status=0; \
 	signoff run signoff/slice.toml -j 8 --out build/signoff/slice || status=1; \
 	signoff run signoff/tile.toml -j 8 --out build/signoff/tile || status=1; \

@@ -47,7 +47,11 @@ if {$mode eq "bist"} {
 }
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The flow sets abstract_views when it writes the tile's timing views, which
+# must not count the clock port's driver into every arc.
+if {![info exists ::abstract_views] || !$::abstract_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # port budgets against the mean clock arrival

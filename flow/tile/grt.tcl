@@ -1,7 +1,6 @@
-# Tile global route, with repair on its parasitics
+# Tile global route
 
 source $::env(ROOT)/flow/common/platform.tcl
-source $::env(ROOT)/flow/common/route.tcl
 set out_dir $::env(OUT)
 set slice_views $::env(SLICE_VIEWS)
 
@@ -22,11 +21,23 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_macro_extension 2
-global_route_checked $out_dir/reports/congestion.rpt
 
-# repair on global-route parasitics
+# The wires between the south strip and the band run 200 um and more, and
+# plain layer assignment left them on M2 and M3 (-294 ps on the trial).
+# Resistance-aware assignment lifts them (-45 ps). Repair on global-route
+# parasitics stopped on the tile in the router's incremental update
+# (GRT-0228, GRT-0183), so the tile goes to detailed route with the repair of
+# its clock-tree stage, and what is left is mended on the routed database.
+# tree rules off, as global_route_checked does for the slice
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] != "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion.rpt \
+  -verbose -resistance_aware
 estimate_parasitics -global_routing
-repair_after_global_route
 
 report_stage grt
 report_worst_slack -min
