@@ -768,6 +768,11 @@ same addresses, each reset alone and both together, an access to each port in
 the first cycle after each reset, a ring access during core reset, BIST with a
 planted fault, a BIST start during a run and a run start during BIST.
 
+The twelve runs reach 99.6% of the RTL's lines and 99.1% of its branches. The
+RTL is frozen from commit 344de7c on. A later change needs a reason from a
+timing or sign-off report, a finding of the design review or a failing test,
+and that reason goes into the review table.
+
 Slice internals
 ---------------
 

@@ -92,6 +92,15 @@ at FF after the clock tree.
      - 
      - die 814.32 x 407.16 um
 
+   * - place-3
+     - slice
+     - placement, SRAMs stepped onto M3 tracks
+     - -9.3
+     - -9.3
+     -
+     -
+     -
+     - 51.9%
    * - cts-2
      - slice
      - clock tree and repair

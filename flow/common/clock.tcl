@@ -66,7 +66,12 @@ proc attach_to_leaves {pins root_name master} {
     set name clkbuf_macro_$count
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $block ${name}_$root_name]
-    $net setSigType CLOCK
+
+    # The SRAM pins are 24 nm squares on M4 under the macro's M1 to M4
+    # obstruction and between the M4 tracks. The router reaches them only
+    # through an M3 jog, which clock nets held to M4 and above can't take,
+    # so this last hop is routed as a signal.
+    $net setSigType SIGNAL
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $iterm connect $net

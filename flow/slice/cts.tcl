@@ -10,7 +10,7 @@ restrict_cells
 read_constraints $::env(SDC)
 set_parasitics
 set_variation
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal M2-M6 -clock M4-M6
 
 # SRAM clock pins
 # The tree builder gives macros a tree of their own and clocked the SRAMs

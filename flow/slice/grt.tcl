@@ -13,9 +13,7 @@ set_propagated_clock [all_clocks]
 set_parasitics
 set_variation
 
-# The SRAM pins are off the routing grid, and the router found no way onto
-# an SRAM clock pin from M4 and above, so clock nets may use every layer.
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 set_macro_extension 2
 global_route_checked $out_dir/reports/congestion.rpt

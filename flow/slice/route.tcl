@@ -14,7 +14,7 @@ set_variation
 
 # Decap placed after routing can break spacing to the wires, so the rows
 # are filled first.
-set_routing_layers -signal M2-M6 -clock M2-M6
+set_routing_layers -signal M2-M6 -clock M4-M6
 fill_rows
 detailed_route_checked $out_dir/reports/5_route_drc.rpt
 

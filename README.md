@@ -12,47 +12,64 @@ The specification is in `doc/spec.rst` and the ports and registers in
 ![Tile after placement](runs/tile_place.png)
 
 The picture is the tile after placement (run `tile-place-1` in
-`runs/README.rst`): slices 0 to 3 in the south row, 4 to 7 mirrored in the
-north row, the top logic in the central band and the port strips along the
-north and south edges. The slice's own placement is in `runs/slice_place.png`.
+`runs/README.rst`, with the first 30.24 um band): slices 0 to 3 in the south
+row, 4 to 7 mirrored in the north row, the top logic in the central band and
+the port strips along the north and south edges. The slice's own placement is
+in `runs/slice_place.png`.
 
 ## Status
 
-The design is **not signed off**. RTL, bench, constraints and the flow through
-placement exist for both levels; the slice's placed timing is within the
-trial target and the tile's is not. Clock tree, routing, GDS, hand-off
-views beyond the slice abstract, and the whole `signoff` run are still to come.
-Every open item stands in `signoff/pending`.
+The design is **not signed off**. RTL, bench, constraints, scan, both clock
+trees and the flow to GDS exist for both levels, but no level has been routed
+to the end yet, so no `signoff` run beyond the function checks and `--early`
+has been made. The slice's detailed route stops at the SRAM pins, and the
+tile has reached global route only as a trial on the slice's clock-tree
+views (`runs/route-1.rst`). Every open item stands in `signoff/pending`.
+
+The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
+a report, a review finding or a failing test.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice WNS -6.9 ps, TNS -6.9 ps after placement, ideal clocks, placement parasitics | run `place-2` |
-| tile timing at 1.111 ns | clk group WNS -40.4 ps (126 endpoints, TNS -2.61 ns); overall WNS -3,290 ps from the flow SDC timing `scan_en` against clk at 140 ring_clk SE pins | run `tile-place-2`, open |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: -9.3 ps placed (ideal clocks), +2.8 ps after the clock tree, +0.7 ps at global route | runs `place-3`, `cts-2`, `grt-2` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | slice: +10.0 ps at global route (3,872 hold buffers) | run `grt-2` |
+| tile timing at 1.111 ns | placed -49.3 ps; after the clock tree +2.7 ps setup, +8.4 ps hold; -45 ps at global route before repair | tile trial runs, `runs/route-1.rst` |
+| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | not measured on a routed design; the trial tile spine puts top registers at 505.5 to 542.5 ps and slice registers at 518 to 520 ps plus their own spread of about 22 ps | tile trial `cts` |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port; 5,139 in the core | bench `test=bist` |
 | both 12-cycle latencies | remote update writes its bank in cycle 9; next-bucket pop in cycle 7 | RTL assertions in every bench run |
-| slice at 52% utilization | 52.0% after placement, core 189.648 x 179.550 um | run `place-1` |
-| tile 2:1, channels at most 12 um | 814.32 x 407.16 um, channels 11.664 um, band 30.24 um, strips 6.21 um | run `tile-place-1` |
-| slice cells (plan 50,000, synthesis at most 75,000) | 75,060 cells, 16,885 um2 with macros | trial synthesis |
-| top cells (plan 32,000) | 35,079 cells, 4,687 um2 | trial synthesis |
-| SLVT at most 25% of cells | 0% (LVT only) | trial synthesis |
-| scan: 16 chains per slice, 8 at the top, within 10% | slice 16 chains, equal within one flop | run `place-1` |
-| clock insertion 590 ps, skew 100 ps, IR 3%, DRC, LVS | not measured: no clock tree or routing yet | open |
+| coverage at least 90% of lines and branches | 99.6% of lines, 99.1% of branches | `scripts/coverage.sh`, in CI |
+| slice at 52% utilization | 51.9% after placement, 53.5% after the clock tree and repair; core 189.648 x 179.550 um, die 191.808 x 181.710 um | runs `place-3`, `grt-2` |
+| tile 2:1, channels at most 12 um | 853.2 x 426.6 um, channels 11.664 um, band 49.68 um, strips 6.21 um | tile trial floorplan |
+| slice cells (plan 50,000, synthesis at most 75,000) | 75,060 cells, 16,885 um2 with macros | synthesis |
+| top cells (plan 32,000) | 35,079 cells, 4,687 um2 | synthesis |
+| SLVT at most 25% of cells | slice 0.2% at global route | `scripts/check_targets.py` |
+| scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
+| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | not measured: no GDS yet | open |
 
 Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
 26) and 15 of 20 in control logic (bar 14); the slice's draw passes too. See
-`runs/bench_mutants.rst`.
+`runs/bench_mutants.rst`. A four-state reset check in Icarus passes and is in
+CI; the gate-level scan shift passes on the placed netlists of both levels.
 
 ## Building and testing
 
 The test command that CI runs is `.ci/run`, which calls `make ci`: the
-`signoff` function checks of both levels (lock, design, bench, mutants), the
+`signoff` function checks of both levels (lock, design, bench, mutants), line
+and branch coverage with its self-check, the four-state reset check, the
 slice flow through placement, the floorplan and scan check, the case
 generator's check, and `signoff run --early` on both levels.
 
-Other targets: `make synth-slice`, `make place-slice`, `make abstract-slice`,
-`make synth-tile`, `make place-tile`, `make check-floorplan`. `build/` holds
-every result and may be a link to a cache folder.
+The flow runs by level and stage: `make synth-slice`, `place-slice`,
+`cts-slice`, `grt-slice`, `route-slice`, `final-slice` (DEF, netlist and GDS),
+`abstract-slice` (the LEF and one Liberty view a corner for the tile), and the
+same stages for the tile. `make views` writes the hand-off views of both
+levels, and `make signoff` rebuilds both levels to GDS and runs `signoff` at
+each level with the project's own checks: `make flat-timing` (both levels'
+netlists and parasitics, all eight slice copies, SS and FF in every mode),
+`make check-targets` (utilization, outline, channels, chains, SLVT share,
+insertion and skew), and `scripts/scan_shift.sh`. `build/` holds every result
+and may be a link to a cache folder.
 
 Tools the project needs, all used where they are installed: the `signoff`
 sign-off command (the project's sign-off; configurations in `signoff/`),
@@ -69,7 +86,7 @@ Python 3. The ASAP7 platform of OpenROAD-flow-scripts is read from
 | `model/` | functional model and case generator |
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | synthesis, scan, floorplan, power grid and placement scripts |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing and view scripts |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, test, integration and verification notes, design review |
