@@ -128,6 +128,24 @@ at FF after the clock tree.
      -
      -
      - see ``route-1.rst``
+   * - grt-3
+     - slice
+     - clock hop to SRAMs as a signal, clocks on M4 to M6
+     - not reached
+     -
+     -
+     -
+     -
+     - stopped (``GRT-0229`` during repair)
+   * - grt-4, route-5
+     - slice
+     - repair without incremental routing, second full global route
+     - -85.6
+     - -503.5
+     - +6.4
+     - 0
+     - stopped (``DRT-0255``, bank 1)
+     - 53.4%
    * - tile-trial-cts
      - tile
      - spine clock, band 49.68 um, slice clock-tree views

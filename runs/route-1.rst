@@ -58,6 +58,29 @@ Three attempts stopped with ``DRT-0255`` (no path to a pin):
    pin edge, so no stack goes there. The site step stays, since it costs
    nothing.
 
+Two more attempts followed:
+
+4. Clock nets back on M4 to M6, with only the SRAM clock buffer's net typed as
+   a signal, since an SRAM pin can be reached only through an M3 jog. With
+   every clock net on M2 to M6 the banks' pins had become unreachable in
+   attempts 2 and 3, though we have not shown that the clock layers were the
+   cause. This time global route stopped in its incremental update after
+   hold repair, again with an edge counter at 65535 (``GRT-0229``).
+5. Repair on global-route parasitics without incremental routing, then a
+   second full global route (30 s on the slice). The repair then worked on
+   stale parasitics for the nets it changed, and the second route left setup
+   at -85.6 ps (TNS -503.5 ps, ``u_bucket/scan.keep_match`` to the scan output
+   FIFO) and hold at +6.4 ps. Its detailed route stopped again on eleven nets
+   of bank 1's pins (``DRT-0255``), with the strap fence gone and the clock
+   nets on M4 to M6.
+
+So the cause of the failures at bank 1 is still open. Attempt 1 routed bank 1
+with the macros on their first sites, clocks on M4 to M6 and the tree's
+double-spacing rules in place; every later attempt had the rules taken off,
+and bank 1 failed in each. The next step is to read the failing route boxes
+(75.81 to 79.80 um, bank 1's pin edge at 79.056 um) in the router's maze log,
+and to route one attempt with the rules kept and incremental repair off.
+
 Tile band and global route
 --------------------------
 
@@ -84,8 +107,13 @@ route then reached 0 overflow after 22 extra iterations (19 minutes).
      - -294.1 (``u_mem_path.rsp_data_band`` from the south strip)
 
 Repair on global-route parasitics then stopped on ``GRT-0228`` in the south
-strip, with the double-spacing rules already off. This is still open: the
-next trial repairs without incremental routing and routes again in full.
+strip. The worst paths were wires of 200 um and more between the south strip
+and the band, left on M2 and M3 by the layer assignment. A second trial with
+resistance-aware assignment (``global_route -resistance_aware``) reached 0
+overflow with setup at -45.5 ps before repair, and its ``repair_design`` then
+stopped on ``GRT-0183``. The tile's global route stage is now resistance-aware
+without repair, so that the tile reaches detailed route; the tile has not
+been routed with it yet.
 
 Tile clock
 ----------

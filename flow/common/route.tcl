@@ -14,18 +14,19 @@ proc global_route_checked {report} {
   global_route -congestion_iterations 100 -congestion_report_file $report -verbose
 }
 
-# Setup, then hold, on global-route parasitics. Moved and new cells get
-# their routes again incrementally.
-proc repair_after_global_route {} {
-  global_route -start_incremental
+# Setup, then hold, on global-route parasitics. Incremental routing of the
+# changed nets stopped on both levels with an edge counter at 65535
+# (GRT-0228, GRT-0229), so the repaired design is routed again in full.
+proc repair_after_global_route {report} {
   repair_design
   repair_timing -setup -repair_tns 100
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 10
   restrict_cells
   detailed_placement
-  global_route -end_incremental -congestion_report_file /dev/null
   global_connect
+  global_route_checked $report
+  estimate_parasitics -global_routing
 }
 
 # Detailed route on the layers that set_routing_layers gave, with the

@@ -20,7 +20,7 @@ global_route_checked $out_dir/reports/congestion.rpt
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_after_global_route
+repair_after_global_route $out_dir/reports/congestion.rpt
 
 report_stage grt
 report_worst_slack -min

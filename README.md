@@ -31,8 +31,8 @@ a report, a review finding or a failing test.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: -9.3 ps placed (ideal clocks), +2.8 ps after the clock tree, +0.7 ps at global route | runs `place-3`, `cts-2`, `grt-2` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | slice: +10.0 ps at global route (3,872 hold buffers) | run `grt-2` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: -9.3 ps placed (ideal clocks), +2.8 ps after the clock tree, +0.7 ps at global route with incremental repair (`grt-2`), -85.6 ps with the full re-route that the flow now uses (`grt-4`) | runs `place-3`, `cts-2`, `grt-2`, `grt-4` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | slice: +10.0 ps at global route (3,872 hold buffers, `grt-2`), +6.4 ps (`grt-4`) | runs `grt-2`, `grt-4` |
 | tile timing at 1.111 ns | placed -49.3 ps; after the clock tree +2.7 ps setup, +8.4 ps hold; -45 ps at global route before repair | tile trial runs, `runs/route-1.rst` |
 | clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | not measured on a routed design; the trial tile spine puts top registers at 505.5 to 542.5 ps and slice registers at 518 to 520 ps plus their own spread of about 22 ps | tile trial `cts` |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
