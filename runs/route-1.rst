@@ -74,10 +74,11 @@ Two more attempts followed:
    of bank 1's pins (``DRT-0255``), with the strap fence gone and the clock
    nets on M4 to M6.
 
-So the cause of the failures at bank 1 is still open. Attempt 1 routed bank 1
-with the macros on their first sites, clocks on M4 to M6 and the tree's
-double-spacing rules in place; every later attempt had the rules taken off,
-and bank 1 failed in each. The next step is to read the failing route boxes
+So the cause of the failures at bank 1 is still open. Attempt 1 reported no
+failure at bank 1 in its first iteration, with the macros on their first
+sites, clocks on M4 to M6 and the tree's double-spacing rules in place (it
+stopped on L2's clock pin, so bank 1 was not routed to the end). Every later
+attempt had the rules taken off, and bank 1 failed in each. The next step is to read the failing route boxes
 (75.81 to 79.80 um, bank 1's pin edge at 79.056 um) in the router's maze log,
 and to route one attempt with the rules kept and incremental repair off.
 
