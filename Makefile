@@ -36,6 +36,7 @@ COMMON := flow/common/platform.tcl flow/common/plan.tcl
 CLOCK := flow/common/clock.tcl
 ROUTE := flow/common/route.tcl
 FINAL := flow/common/final.tcl
+ECO := flow/common/eco.tcl flow/common/extract.tcl
 
 # GDS: the final DEF with the cells' layouts. The SRAM models have no layout.
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -56,9 +57,9 @@ endef
 RTL := rtl/*.sv
 SYNTH := flow/synth/*
 
-.PHONY: all synth-slice floorplan-slice pdn-slice place-slice cts-slice grt-slice route-slice \
+.PHONY: all synth-slice floorplan-slice pdn-slice place-slice cts-slice grt-slice route-slice eco-slice \
 	final-slice abstract-slice \
-	synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile final-tile ci-place \
+	synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile eco-tile final-tile ci-place \
 	check-floorplan check-floorplan-selftest FORCE
 all: place-slice place-tile
 
@@ -95,8 +96,9 @@ slice_global := $(call digest,$(COMMON) flow/slice/place.tcl constraints/slice_*
 slice_cts := $(call digest,$(COMMON) $(CLOCK) flow/slice/cts.tcl constraints/slice_*.sdc,$(slice_place) $(SLICE_SDC))
 slice_grt := $(call digest,$(COMMON) $(ROUTE) flow/slice/grt.tcl constraints/slice_*.sdc,$(slice_cts) $(SLICE_SDC))
 slice_route := $(call digest,$(COMMON) $(ROUTE) flow/slice/route.tcl,$(slice_grt))
-slice_final := $(call digest,$(COMMON) $(FINAL),$(slice_route) sssp_slice)
-slice_abstract := $(call digest,$(COMMON) flow/slice/abstract.tcl constraints/slice_*.sdc,$(slice_final))
+slice_eco := $(call digest,$(COMMON) $(ROUTE) $(ECO) flow/slice/eco.tcl constraints/slice_*.sdc,$(slice_route) $(SLICE_SDC))
+slice_final := $(call digest,$(COMMON) $(FINAL),$(slice_eco) sssp_slice)
+slice_abstract := $(call digest,$(COMMON) flow/common/extract.tcl flow/slice/abstract.tcl constraints/slice_*.sdc,$(slice_final))
 
 synth-slice: $(SLICE_NETLIST)
 floorplan-slice: $(SLICE)/1_floorplan.odb
@@ -105,6 +107,7 @@ place-slice: $(SLICE)/3_place.odb
 cts-slice: $(SLICE)/4_cts.odb
 grt-slice: $(SLICE)/5_1_grt.odb
 route-slice: $(SLICE)/5_2_route.odb
+eco-slice: $(SLICE)/5_3_eco.odb
 final-slice: $(SLICE)/6_final.gds
 abstract-slice: $(SLICE)/abstract/sssp_slice.lef
 
@@ -138,7 +141,13 @@ $(SLICE)/5_2_route.odb: $(call stale,$(SLICE)/5_2_route.odb,$(slice_route)) | $(
 	$(call openroad,flow/slice/route.tcl,$(SLICE)/logs/5_2_route.log,OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC))
 	echo $(slice_route) > $@.sha256
 
-$(SLICE)/6_final.gds: $(call stale,$(SLICE)/6_final.gds,$(slice_final)) | $(SLICE)/5_2_route.odb
+# Timing ECO on the routed database; with nothing to repair it passes the
+# database through
+$(SLICE)/5_3_eco.odb: $(call stale,$(SLICE)/5_3_eco.odb,$(slice_eco)) | $(SLICE)/5_2_route.odb
+	$(call openroad,flow/slice/eco.tcl,$(SLICE)/logs/5_3_eco.log,OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC))
+	echo $(slice_eco) > $@.sha256
+
+$(SLICE)/6_final.gds: $(call stale,$(SLICE)/6_final.gds,$(slice_final)) | $(SLICE)/5_3_eco.odb
 	$(call openroad,flow/common/final.tcl,$(SLICE)/logs/6_final.log,OUT=$(ROOT)/$(SLICE))
 	$(call stream,$(SLICE),sssp_slice,,)
 	echo $(slice_final) > $@.sha256
@@ -177,7 +186,8 @@ tile_place := $(call digest,$(COMMON) flow/tile/place.tcl flow/scan/scan_stitch.
 tile_cts := $(call digest,$(COMMON) $(CLOCK) flow/tile/cts.tcl constraints/tile_*.sdc,$(tile_place) $(TILE_SDC))
 tile_grt := $(call digest,$(COMMON) $(ROUTE) flow/tile/grt.tcl constraints/tile_*.sdc,$(tile_cts) $(TILE_SDC))
 tile_route := $(call digest,$(COMMON) $(ROUTE) flow/tile/route.tcl,$(tile_grt))
-tile_final := $(call digest,$(COMMON) $(FINAL),$(tile_route) sssp_tile $(slice_final))
+tile_eco := $(call digest,$(COMMON) $(ROUTE) $(ECO) flow/tile/eco.tcl constraints/tile_*.sdc,$(tile_route) $(TILE_SDC))
+tile_final := $(call digest,$(COMMON) $(FINAL),$(tile_eco) sssp_tile $(slice_final))
 
 synth-tile: $(TILE_NETLIST)
 floorplan-tile: $(TILE)/1_floorplan.odb
@@ -186,6 +196,7 @@ place-tile: $(TILE)/3_place.odb
 cts-tile: $(TILE)/4_cts.odb
 grt-tile: $(TILE)/5_1_grt.odb
 route-tile: $(TILE)/5_2_route.odb
+eco-tile: $(TILE)/5_3_eco.odb
 final-tile: $(TILE)/6_final.gds
 
 $(TILE)/synth/synth.v: $(call stale,$(TILE)/synth/synth.v,$(tile_synth))
@@ -219,7 +230,11 @@ $(TILE)/5_2_route.odb: $(call stale,$(TILE)/5_2_route.odb,$(tile_route)) | $(TIL
 	echo $(tile_route) > $@.sha256
 
 # The slices' layout comes from their own GDS
-$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_2_route.odb $(SLICE)/6_final.gds
+$(TILE)/5_3_eco.odb: $(call stale,$(TILE)/5_3_eco.odb,$(tile_eco)) | $(TILE)/5_2_route.odb
+	$(call openroad,flow/tile/eco.tcl,$(TILE)/logs/5_3_eco.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_eco) > $@.sha256
+
+$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_3_eco.odb $(SLICE)/6_final.gds
 	$(call openroad,flow/common/final.tcl,$(TILE)/logs/6_final.log,OUT=$(ROOT)/$(TILE))
 	$(call stream,$(TILE),sssp_tile,$(ROOT)/$(SLICE)/abstract/sssp_slice.lef,$(ROOT)/$(SLICE)/6_final.gds)
 	echo $(tile_final) > $@.sha256

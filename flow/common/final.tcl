@@ -3,7 +3,7 @@
 source $::env(ROOT)/flow/common/platform.tcl
 set out_dir $::env(OUT)
 
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/5_3_eco.odb
 write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def
 write_verilog $out_dir/6_final.v

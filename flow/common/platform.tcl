@@ -130,7 +130,9 @@ proc report_stage {name} {
 # Macros must lie inside the core, with their origin on the site grid, in an
 # allowed orientation and clear of each other. check_placement can't judge
 # them before the cells are placed.
-proc check_macros {insts orientations} {
+# max_lift: how far in database units a macro's origin may stand off the row
+# grid (the slice lifts its SRAMs by less than an M4 pitch onto the tracks)
+proc check_macros {insts orientations {max_lift 0}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set row [lindex [$block getRows] 0]
@@ -145,7 +147,9 @@ proc check_macros {insts orientations} {
       puts "illegal macro: $name lies outside the core"
       incr errors
     }
-    if {([$box xMin] - [$core xMin]) % $site_x != 0 || ([$box yMin] - [$core yMin]) % $site_y != 0} {
+    set off_rows [expr {([$box yMin] - [$core yMin]) % $site_y}]
+    set on_rows [expr {$off_rows <= $max_lift || $site_y - $off_rows <= $max_lift}]
+    if {([$box xMin] - [$core xMin]) % $site_x != 0 || !$on_rows} {
       puts "illegal macro: $name is off the placement grid"
       incr errors
     }

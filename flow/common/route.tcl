@@ -17,16 +17,24 @@ proc global_route_checked {report} {
 # Setup, then hold, on global-route parasitics. Incremental routing of the
 # changed nets stopped on both levels with an edge counter at 65535
 # (GRT-0228, GRT-0229), so the repaired design is routed again in full.
-proc repair_after_global_route {report} {
-  repair_design
-  repair_timing -setup -repair_tns 100
-  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 10
-  restrict_cells
-  detailed_placement
-  global_connect
-  global_route_checked $report
-  estimate_parasitics -global_routing
+# Each repair then works on the last route's parasitics, which for the nets
+# it changes are stale: one round left the slice at -85.6 ps (run grt-4), so
+# the round is repeated on the new route.
+proc repair_after_global_route {report {rounds 2}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    puts "repair round $round of $rounds"
+    repair_design
+    repair_timing -setup -repair_tns 100
+    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+    repair_timing -hold -hold_margin 10
+    restrict_cells
+    detailed_placement
+    global_connect
+    global_route_checked $report
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+  }
 }
 
 # Detailed route on the layers that set_routing_layers gave, with the

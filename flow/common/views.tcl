@@ -2,6 +2,7 @@
 # LEF abstract, extracted SPEF, netlist and the functional SDC as read
 
 source $::env(ROOT)/flow/common/platform.tcl
+source $::env(ROOT)/flow/common/extract.tcl
 set out_dir $::env(OUT)
 set corner $::env(CORNER)
 set top $::env(TOP)
@@ -20,14 +21,14 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $out_dir/extract_$corner.spef $corner
 
 unset_timing_derate
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
 
 if {$corner == "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
-  write_spef $views/$top.spef
+  file copy -force $out_dir/extract_$corner.spef $views/$top.spef
   write_verilog $views/$top.v
   write_sdc -no_timestamp $views/$top.sdc
 }

@@ -1,6 +1,7 @@
 # Slice views for the tile: timing model at CORNER, and the LEF abstract
 
 source $::env(ROOT)/flow/common/platform.tcl
+source $::env(ROOT)/flow/common/extract.tcl
 set out_dir $::env(OUT)
 set corner $::env(CORNER)
 
@@ -26,7 +27,7 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 if {$source_db == "$out_dir/6_final.odb"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_for_timing $out_dir/extract_$corner.spef $corner
 } else {
   set_parasitics
   estimate_parasitics -placement

@@ -35,7 +35,10 @@ write_db $out_dir/4_1_tree.odb
 
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+# Global-route parasitics read 88 ps worse than placement estimates on the
+# worst path (runs cts-2 and grt-4: +2.8 ps, then -85.6 ps), so setup is
+# repaired here with 30 ps to spare.
+repair_timing -setup -repair_tns 100 -setup_margin 30
 
 # The hold cells are barred for the rest of the flow but delay best per area.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]

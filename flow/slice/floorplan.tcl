@@ -115,11 +115,17 @@ proc macro_size {role} {
 # macro flush with the east or north edge stands less than a site or a row
 # inside it.
 #
-# The SRAM pins are 24 nm squares on M4, off the M4 tracks, so the router
-# reaches them from an M3 track through the pin. At one site in two a pin
-# holds no M3 track, and the router found no way onto the pins of such a
-# macro. The macro then moves by a site, inward or outward, whichever keeps
-# it in the core and clear of the others.
+# The SRAM pins are 24 nm squares on M4 at the macro's edge, under its M1
+# to M4 obstruction, so the router can reach them only along M4 from
+# outside or through a via from the layers next to them. With the macro's
+# origin on the row grid the pin centres lay off the M4 tracks (offset
+# 0.012, pitch 0.048), so each pin could be reached only by an off-track M4
+# stub, which takes two tracks; at bank1 eleven pins had no path (DRT-0255,
+# runs route-3 and route-5). The macro therefore moves up or down by less
+# than an M4 pitch, so that every pin centre lies on an M4 track. At one
+# site in two a pin holds no M3 track either; the macro then moves by a
+# site, inward or outward, whichever keeps it in the core and clear of the
+# others.
 proc pins_on_m3 {inst} {
   global m3_tracks
   set misses 0
@@ -136,11 +142,46 @@ proc pins_on_m3 {inst} {
   expr {$misses == 0}
 }
 
+# Every signal pin's centre on an M4 track
+proc pins_on_m4 {inst} {
+  global m4_tracks
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] != "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[lsearch -sorted -integer -exact $m4_tracks $centre] < 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Upward lift, under one M4 pitch, that puts the first signal pin's centre
+# on an M4 track
+proc m4_lift {inst} {
+  global m4_tracks
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] == "SIGNAL"} {
+      set box [$iterm getBBox]
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set index [lsearch -sorted -integer -bisect $m4_tracks $centre]
+      if {[lindex $m4_tracks $index] == $centre} {
+        return 0
+      }
+      return [expr {[lindex $m4_tracks [expr {$index + 1}]] - $centre}]
+    }
+  }
+  return 0
+}
+
 proc clear_of_others {inst} {
   global block
   set box [$inst getBBox]
   set core [$block getCoreArea]
-  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]
+      || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
     return 0
   }
   foreach other [$block getInsts] {
@@ -157,21 +198,34 @@ proc clear_of_others {inst} {
 }
 
 set m3_tracks [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX]]
+set m4_tracks [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]]
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set m4_half_pitch [expr {$m4_pitch / 2}]
 
 proc place_slice_macro {role x y orientation} {
-  global macros core_x0 core_y0 site_width row_height dbu
+  global macros core_x0 core_y0 site_width row_height dbu m4_pitch
   set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
   set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}]
   set inst [dict get $macros $role]
   $inst setOrient $orientation
+  set placed 0
   foreach step {0 -1 1} {
+    # the lift, up or down, that puts the first signal pin on a track
     $inst setLocation [expr {round(($x + $step * $site_width) * $dbu)}] [expr {round($y * $dbu)}]
-    if {[clear_of_others $inst] && [pins_on_m3 $inst]} {
+    set up [m4_lift $inst]
+    foreach lift [list $up [expr {$up - $m4_pitch}]] {
+      $inst setLocation [expr {round(($x + $step * $site_width) * $dbu)}] [expr {round($y * $dbu) + $lift}]
+      if {[clear_of_others $inst] && [pins_on_m3 $inst] && [pins_on_m4 $inst]} {
+        set placed 1
+        break
+      }
+    }
+    if {$placed} {
       break
     }
   }
-  if {![pins_on_m3 $inst]} {
-    utl::error FLW 12 "no site near $x puts the pins of $role on M3 tracks"
+  if {!$placed} {
+    utl::error FLW 12 "no site near $x $y puts the pins of $role on M3 and M4 tracks"
   }
   $inst setPlacementStatus FIRM
   return $y
@@ -268,7 +322,7 @@ if {[file exists $scan_replace]} {
   puts "note: $scan_replace is not there yet, flops stay without scan"
 }
 
-check_macros [dict values $macros] {R0 MY}
+check_macros [dict values $macros] {R0 MY} [expr {2 * $m4_half_pitch - 1}]
 
 # Derivation record
 set report [open $out_dir/reports/floorplan.txt w]

@@ -1,0 +1,30 @@
+# Tile timing ECO on the routed database (flow/common/eco.tcl)
+
+source $::env(ROOT)/flow/common/platform.tcl
+source $::env(ROOT)/flow/common/route.tcl
+source $::env(ROOT)/flow/common/eco.tcl
+set out_dir $::env(OUT)
+set slice_views $::env(SLICE_VIEWS)
+
+read_db $out_dir/5_2_route.odb
+read_corners {ss ff}
+read_liberty -corner ss $slice_views/sssp_slice_ss.lib
+read_liberty -corner ff $slice_views/sssp_slice_ff.lib
+restrict_cells
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_parasitics
+set_variation
+set_wire_rc -clock -layer M6
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+if {[eco_repair $out_dir {ss ff} 10]} {
+  fill_rows
+  detailed_route_checked $out_dir/reports/5_eco_drc.rpt
+  extract_for_timing $out_dir/eco_after.spef {ss ff}
+}
+
+report_stage eco
+report_worst_slack -min
+write_db $out_dir/5_3_eco.odb
