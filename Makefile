@@ -255,6 +255,19 @@ check-floorplan-selftest:
 coverage:
 	scripts/coverage.sh
 
+# The content digest of each slice stage, as its stamp holds it: a stage
+# run by hand with the committed script, the same inputs and thread count
+# can be recorded under it
+.PHONY: slice-digests
+slice-digests:
+	@echo floorplan $(slice_floorplan)
+	@echo pdn $(slice_pdn)
+	@echo place $(slice_place)
+	@echo cts $(slice_cts)
+	@echo grt $(slice_grt)
+	@echo route $(slice_route)
+	@echo eco $(slice_eco)
+
 # ---------------------------------------------------------------- CI
 
 .PHONY: ci

@@ -11,16 +11,22 @@ proc global_route_checked {report} {
     }
   }
   pin_access
-  global_route -congestion_iterations 100 -congestion_report_file $report -verbose
+  # Layer assignment by resistance, and the 5% of nets with the least slack
+  # routed first, so that the overflow passes detour other nets
+  global_route -congestion_iterations 100 -congestion_report_file $report -verbose \
+    -resistance_aware -critical_nets_percentage 5
 }
 
 # Setup, then hold, on global-route parasitics. Incremental routing of the
 # changed nets stopped on both levels with an edge counter at 65535
 # (GRT-0228, GRT-0229), so the repaired design is routed again in full.
 # Each repair then works on the last route's parasitics, which for the nets
-# it changes are stale: one round left the slice at -85.6 ps (run grt-4), so
-# the round is repeated on the new route.
-proc repair_after_global_route {report {rounds 2}} {
+# it changes are stale, and a new full route detours other nets: on the
+# slice one round left -12.2 ps and the next -151.2 ps. So every round's
+# database is kept, and the one with the best setup slack goes on.
+proc repair_after_global_route {report out_dir {rounds 3}} {
+  set best_slack -1e30
+  set best_round 0
   for {set round 1} {$round <= $rounds} {incr round} {
     puts "repair round $round of $rounds"
     repair_design
@@ -32,9 +38,17 @@ proc repair_after_global_route {report {rounds 2}} {
     global_connect
     global_route_checked $report
     estimate_parasitics -global_routing
-    report_worst_slack -max
-    report_worst_slack -min
+    set setup [worst_slack -max]
+    puts [format "round %d: setup %.1f ps, hold %.1f ps" $round $setup [worst_slack -min]]
+    report_stage grt_round$round
+    write_db $out_dir/5_1_grt_round$round.odb
+    if {$setup > $best_slack} {
+      set best_slack $setup
+      set best_round $round
+    }
   }
+  puts [format "round %d goes on, setup %.1f ps" $best_round $best_slack]
+  return $best_round
 }
 
 # Detailed route on the layers that set_routing_layers gave, with the

@@ -20,8 +20,8 @@ global_route_checked $out_dir/reports/congestion.rpt
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_after_global_route $out_dir/reports/congestion.rpt
+set round [repair_after_global_route $out_dir/reports/congestion.rpt $out_dir]
 
-report_stage grt
-report_worst_slack -min
-write_db $out_dir/5_1_grt.odb
+# the chosen round's database and report
+file copy -force $out_dir/reports/grt_round$round.txt $out_dir/reports/grt.txt
+file copy -force $out_dir/5_1_grt_round$round.odb $out_dir/5_1_grt.odb
