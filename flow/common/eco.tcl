@@ -1,28 +1,18 @@
 # Timing ECO on a routed level, shared by both levels
 #
-# One round: extracted parasitics for every corner, setup then hold repair,
-# legalisation that moves only new and resized cells, the wires of every net
-# whose pins changed or moved taken off, an incremental global route for
-# them and a detailed route that keeps the other wires. Fill goes back in
-# afterwards. With nothing to repair, the database passes through unchanged.
+# One round on extracted parasitics for every corner: slew and capacitance,
+# setup, then hold repair, and legalisation that moves only new and resized
+# cells. With setup and hold met, the database passes through unchanged.
+#
+# The repaired level is then routed again from scratch: every signal and
+# clock wire comes off, and a full global route and detailed route follow.
+# Keeping the other wires did not work here: global_route
+# -start_incremental and -end_incremental in a session that reads a routed
+# database printed nothing, and the detailed route that followed broke 868
+# nets that the repair had not touched ("checkConnectivity break", 13,661
+# pins not reached) and then crashed (slice, run eco-1).
 
 source $::env(ROOT)/flow/common/extract.tcl
-
-# Each net's pins as one string, to find the nets that a repair changed
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
 
 proc inst_state {block} {
   set state [dict create]
@@ -44,18 +34,23 @@ proc eco_repair {out_dir corners hold_margin} {
   # slacks in the library's unit, ps
   set setup_worst [worst_slack -max]
   set hold_worst [worst_slack -min]
-  puts "ECO: setup $setup_worst, hold $hold_worst"
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts "ECO: setup $setup_worst, hold $hold_worst, $slews slew and $caps capacitance violations"
+  # Slew and capacitance misses alone start no round: the resizer sees only
+  # its own estimates here (13 of the 96 extracted slew misses on the
+  # slice), and the new route of run eco-2 cost 48 ps of setup and raised the
+  # worst slew from 354 to 493 ps. They stay as misses for sign-off.
   if {$setup_worst >= 0 && $hold_worst >= 0} {
-    puts "ECO: nothing to repair"
+    puts "ECO: setup and hold met, nothing to repair"
     return 0
   }
 
-  set pins_before [net_pins $block]
   set state_before [inst_state $block]
 
   remove_fillers
-  global_route -start_incremental
-  repair_timing -setup -repair_tns 100
+  repair_design
+  repair_timing -setup -repair_tns 100 -setup_margin 10
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin $hold_margin
   restrict_cells
@@ -78,35 +73,14 @@ proc eco_repair {out_dir corners hold_margin} {
   }
   global_connect
 
-  # Nets whose pins changed, and the nets of every cell that is new, resized
-  # or moved, lose their wires.
-  set touched [dict create]
-  set pins_after [net_pins $block]
-  dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins} {
-      dict set touched $name 1
-    }
-  }
-  set state_after [inst_state $block]
-  dict for {name state} $state_after {
-    if {![dict exists $state_before $name] || [dict get $state_before $name] != $state} {
-      foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net != "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] 1
-        }
-      }
-    }
-  }
-  set destroyed 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net != "NULL" && [$net getWire] != "NULL"} {
+  # Every wire comes off for a new route from scratch.
+  set touched 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] != "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr destroyed
+      incr touched
     }
   }
-  puts "ECO: [dict size $touched] nets touched, $destroyed wires taken off"
-  global_route -end_incremental
+  puts "ECO: wires of $touched nets taken off"
   return 1
 }

@@ -16,6 +16,9 @@ set_variation
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 if {[eco_repair $out_dir {ss ff} 10]} {
+  set_global_routing_layer_adjustment M2-M6 0.25
+  set_macro_extension 2
+  global_route_checked $out_dir/reports/congestion_eco.rpt
   fill_rows
   detailed_route_checked $out_dir/reports/5_eco_drc.rpt
   extract_for_timing $out_dir/eco_after.spef {ss ff}
