@@ -165,3 +165,34 @@ runs only for a setup or hold miss on extracted parasitics. Route-6 meets
 both, so the ECO stage passes it through (run eco-3), and its slew misses
 stay open for sign-off. Slews need margin before detailed route, at global
 route (``repair_design -slew_margin``), which is not in the flow yet.
+
+Final slice and first whole sign-off run
+----------------------------------------
+
+``make abstract-slice`` wrote the final database, DEF, netlist and GDS from
+eco-3 and the views one corner a session from extracted parasitics. Mean
+register insertion in the views: 203.7 ps at SS, 157.5 ps at TT, 131.2 ps
+at FF.
+
+Run signoff-slice-1 (``signoff run signoff/slice.toml``, all checks, three
+modes) ended SIGNOFF FAIL. Its figures: setup slack +1.15 ps, hold slack
++3.43 ps, 63,241 timed endpoints, power 68.5 mW, wire length 523,790 um,
+75,052 synthesized cells, die 34,853 um2. The checks antenna, placement,
+structure, grid, equiv, rtl, coverage, crossings, parasitics, corners,
+slack, macros, clocks and power found nothing; they failed only because
+their pending rows were still listed, and those rows are gone. Open misses,
+each in ``signoff/pending``:
+
+- electrical: max slew over 320 ps on 80 pins at SS, worst 402.7 ps on the
+  ``scan_en`` pins of ``u_bucket``;
+- routing: signoff's own rule check finds corner-spacing misses on M2 to M6
+  and 20,069 M2 minimum-area misses, where the router reported none;
+- drc: M2.S.6, M3.S.6, M4.S.2, V1.M2.EN.2 (22,470), V1.S.3, and 7 M2
+  database wires missing from the GDS (the same 7 hold LVS open);
+- ir: 0.868% on VDD and 0.538% on VSS against 0.5%, at the register file;
+- gatesim: every bench run on the synthesis netlist fails at cycle 0
+  ("term outputs are not 0 during core reset"), cause not read yet;
+- record: no ``runs/signoff.csv`` row.
+
+The tile's make flow was started on the final slice views and stopped at
+its floorplan when the session ended; it has not been built on them.
