@@ -146,6 +146,51 @@ at FF after the clock tree.
      - 0
      - stopped (``DRT-0255``, bank 1)
      - 53.4%
+   * - cts-3
+     - slice
+     - SRAMs lifted onto M4 tracks; tree, repair with 30 ps setup margin
+     - +24.8
+     - 0
+     - +7.1
+     -
+     -
+     - see ``route-2.rst``
+   * - grt-5
+     - slice
+     - resistance-aware, critical nets first, best of three repair rounds
+     - -1.4
+     - -5.0
+     - +9.8
+     - 0
+     -
+     - 53.4%
+   * - route-6, eco-3
+     - slice
+     - detailed route; extracted parasitics, no ECO needed
+     - +1.15
+     - 0
+     - +3.43
+     - 0
+     - 0 (router)
+     - 523,790 um of wire
+   * - eco-1, eco-2
+     - slice
+     - ECO trials (incremental; full reroute)
+     - crash; -46.8
+     -
+     - ; +5.5
+     -
+     -
+     - not used, see ``route-2.rst``
+   * - signoff-slice-1
+     - slice
+     - whole sign-off, three modes
+     - +1.15
+     -
+     - +3.43
+     -
+     - open
+     - FAIL: slew, routing rules, DRC, IR, gatesim
    * - tile-trial-cts
      - tile
      - spine clock, band 49.68 um, slice clock-tree views

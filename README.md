@@ -19,20 +19,22 @@ in `runs/slice_place.png`.
 
 ## Status
 
-The design is **not signed off**. RTL, bench, constraints, scan, both clock
-trees and the flow to GDS exist for both levels, but no level has been routed
-to the end yet, so no `signoff` run beyond the function checks and `--early`
-has been made. The slice's detailed route stops at the SRAM pins, and the
-tile has reached global route only as a trial on the slice's clock-tree
-views (`runs/route-1.rst`). Every open item stands in `signoff/pending`.
+The design is **not signed off**. The slice is routed to GDS with its
+views written, and its first whole `signoff` run (`signoff-slice-1`) ends
+SIGNOFF FAIL: timing meets (+1.15 ps setup, +3.43 ps hold on extracted
+parasitics), while max slew, signoff's routing-rule check, DRC, IR drop and
+the gate-level bench stay open (`runs/route-2.rst`). The tile has reached
+detailed route only as a trial on the slice's clock-tree views; its make
+flow on the final slice views has not been run. Every open item stands in
+`signoff/pending`.
 
 The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
 a report, a review finding or a failing test.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: -9.3 ps placed (ideal clocks), +2.8 ps after the clock tree, +0.7 ps at global route with incremental repair (`grt-2`), -85.6 ps with the full re-route that the flow now uses (`grt-4`) | runs `place-3`, `cts-2`, `grt-2`, `grt-4` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | slice: +10.0 ps at global route (3,872 hold buffers, `grt-2`), +6.4 ps (`grt-4`) | runs `grt-2`, `grt-4` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: +1.15 ps routed, extracted (signoff `signoff-slice-1`); -1.4 ps at global route (`grt-5`) | runs `grt-5`, `route-6`, `signoff-slice-1` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | slice: +3.43 ps routed, extracted | run `signoff-slice-1` |
 | tile timing at 1.111 ns | placed -49.3 ps; after the clock tree +2.7 ps setup, +8.4 ps hold; -45 ps at global route before repair | tile trial runs, `runs/route-1.rst` |
 | clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | not measured on a routed design; the trial tile spine puts top registers at 505.5 to 542.5 ps and slice registers at 518 to 520 ps plus their own spread of about 22 ps | tile trial `cts` |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
@@ -45,7 +47,7 @@ a report, a review finding or a failing test.
 | top cells (plan 32,000) | 35,079 cells, 4,687 um2 | synthesis |
 | SLVT at most 25% of cells | slice 0.2% at global route | `scripts/check_targets.py` |
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
-| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | not measured: no GDS yet | open |
+| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.868% VDD, 0.538% VSS; DRC and LVS open (see `signoff/pending`); tile not measured | run `signoff-slice-1` |
 
 Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
 26) and 15 of 20 in control logic (bar 14); the slice's draw passes too. See
