@@ -14,7 +14,7 @@ PYTHON ?= python3
 
 LIB_DIR := $(ROOT)/build/platform/lib
 QT_QPA_PLATFORM := offscreen
-export ROOT THREADS LIB_DIR QT_QPA_PLATFORM
+export ROOT THREADS LIB_DIR QT_QPA_PLATFORM PYTHON
 
 # digest of the named files' contents and of some extra words
 digest = $(firstword $(shell { cat $(sort $(wildcard $(1))) /dev/null; echo '$(2)'; } | sha256sum))
@@ -61,7 +61,7 @@ SYNTH := flow/synth/*
 
 .PHONY: all synth-slice floorplan-slice pdn-slice place-slice cts-slice grt-slice route-slice eco-slice \
 	final-slice abstract-slice \
-	synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile eco-tile final-tile ci-place \
+	synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile eco-repair-tile eco-tile final-tile ci-place \
 	check-floorplan check-floorplan-selftest FORCE
 all: place-slice place-tile
 
@@ -188,7 +188,8 @@ tile_place := $(call digest,$(COMMON) flow/tile/place.tcl flow/scan/scan_stitch.
 tile_cts := $(call digest,$(COMMON) $(CLOCK) flow/tile/cts.tcl constraints/tile_*.sdc,$(tile_place) $(TILE_SDC))
 tile_grt := $(call digest,$(COMMON) $(ROUTE) flow/tile/grt.tcl constraints/tile_*.sdc,$(tile_cts) $(TILE_SDC))
 tile_route := $(call digest,$(COMMON) $(ROUTE) flow/tile/route.tcl,$(tile_grt))
-tile_eco := $(call digest,$(COMMON) $(ROUTE) $(ECO) flow/tile/eco.tcl constraints/tile_*.sdc,$(tile_route) $(TILE_SDC))
+tile_eco_repair := $(call digest,$(COMMON) $(CLOCK) $(ECO) flow/tile/eco.tcl flow/tile/eco_clock.tcl flow/tile/spef_without.py constraints/tile_*.sdc,$(tile_route) $(TILE_SDC))
+tile_eco := $(call digest,$(COMMON) $(ROUTE) flow/common/extract.tcl flow/tile/eco_route.tcl constraints/tile_*.sdc,$(tile_eco_repair) $(TILE_SDC))
 tile_final := $(call digest,$(COMMON) $(FINAL),$(tile_eco) sssp_tile $(slice_final))
 
 synth-tile: $(TILE_NETLIST)
@@ -198,6 +199,7 @@ place-tile: $(TILE)/3_place.odb
 cts-tile: $(TILE)/4_cts.odb
 grt-tile: $(TILE)/5_1_grt.odb
 route-tile: $(TILE)/5_2_route.odb
+eco-repair-tile: $(TILE)/5_3_eco_repair.odb
 eco-tile: $(TILE)/5_3_eco.odb
 final-tile: $(TILE)/6_final.gds
 
@@ -231,10 +233,17 @@ $(TILE)/5_2_route.odb: $(call stale,$(TILE)/5_2_route.odb,$(tile_route)) | $(TIL
 	$(call openroad,flow/tile/route.tcl,$(TILE)/logs/5_2_route.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_route) > $@.sha256
 
-# The slices' layout comes from their own GDS
-$(TILE)/5_3_eco.odb: $(call stale,$(TILE)/5_3_eco.odb,$(tile_eco)) | $(TILE)/5_2_route.odb
-	$(call openroad,flow/tile/eco.tcl,$(TILE)/logs/5_3_eco.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+# Timing ECO in two parts: clock edits and repair on extracted parasitics,
+# then a new route
+$(TILE)/5_3_eco_repair.odb: $(call stale,$(TILE)/5_3_eco_repair.odb,$(tile_eco_repair)) | $(TILE)/5_2_route.odb
+	$(call openroad,flow/tile/eco.tcl,$(TILE)/logs/5_3_eco_repair.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_eco_repair) > $@.sha256
+
+$(TILE)/5_3_eco.odb: $(call stale,$(TILE)/5_3_eco.odb,$(tile_eco)) | $(TILE)/5_3_eco_repair.odb
+	$(call openroad,flow/tile/eco_route.tcl,$(TILE)/logs/5_3_eco.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_eco) > $@.sha256
+
+# The slices' layout comes from their own GDS
 
 $(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_3_eco.odb $(SLICE)/6_final.gds
 	$(call openroad,flow/common/final.tcl,$(TILE)/logs/6_final.log,OUT=$(ROOT)/$(TILE))

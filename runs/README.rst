@@ -506,6 +506,33 @@ at FF after the clock tree.
      -
      -
      - skew fails; SLVT, insertion, outline pass
+   * - eco-repair-1
+     - tile
+     - ECO clock edits and repair, whole SPEF read again
+     - +10.49 (own parasitics)
+     - 0
+     - +10.0
+     -
+     -
+     - 1,191 hold buffers
+   * - eco-repair-2
+     - tile
+     - ECO, changed nets out of the SPEF, ring clock delayed
+     - +10.56 (own parasitics)
+     - 0
+     - +10.0
+     -
+     -
+     - 1,007 hold buffers
+   * - eco-repair-3
+     - tile
+     - ECO, delays after each clock point; not routed
+     - +10.42 (own parasitics)
+     - 0
+     - +10.0
+     -
+     -
+     - 733 hold buffers, 387 slew buffers
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
@@ -514,7 +541,7 @@ mutants), ``route-1.rst`` (clock trees, the tile band, and the first routes),
 top layer, both levels rebuilt and signed off as far as they go),
 ``route-4.rst`` (the slice signed off, the tile's grid and strips, flat
 timing), ``route-5.rst`` (both levels rebuilt, the tile's M6 overflow and
-its ring links).
+its ring links), ``route-6.rst`` (the tile ECO's clock edits and repair).
 
 tile-place-1 is the first placement of the top on the slice's abstract and
 timing views. Its worst path in the flow's report runs from the crossbar's

@@ -41,6 +41,12 @@ scratch, has not run on this layout. Flat timing across the hierarchy (run
 `flat-4`, every mode at SS and FF) gives -127.1 ps setup, -84.9 ps hold and
 147.7 ps of clock skew against 100 ps. Every open item stands in
 `signoff/pending`, and `runs/route-5.rst` records the latest runs.
+The tile's ECO now starts with clock edits on the extracted tile (a new
+ring clock tree, the clk taps balanced on extracted arrivals, the ring
+clock delayed to clk's arrival) and repair; its first part meets setup and
+hold with 10 ps of margin on its own parasitics (run `eco-repair-3`,
+`runs/route-6.rst`), but the new route that follows has not run, so no
+figure above comes from it.
 
 The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
 a report, a review finding or a failing test.
