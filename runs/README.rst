@@ -533,6 +533,60 @@ at FF after the clock tree.
      -
      -
      - 733 hold buffers, 387 slew buffers
+   * - tile-eco-route-1
+     - tile
+     - ECO route of eco-repair-3 from scratch, 12 threads
+     - -129.4
+     - -11,155.3
+     - -62.9
+     -
+     - 0
+     - 5,488 s; 392 slew misses
+   * - eco-swap-trial
+     - tile
+     - threshold swaps on tile-route-3 (trial)
+     - -4.6
+     -
+     - -82.4
+     -
+     -
+     - 3,034 swaps; 582 slew misses
+   * - eco-swap-1
+     - tile
+     - threshold swaps on tile-eco-route-1
+     - -13.1
+     - -162.0
+     - -59.9
+     -
+     -
+     - 1,131 swaps; 325 slew misses
+   * - signoff-tile-3
+     - tile
+     - every check but drc, gatesim, rtl, on eco-swap-1
+     - -13.1
+     -
+     - -59.9 (shift)
+     -
+     - 0
+     - FAIL; 306 slews; 200 nets on M8; clocks pass; IR 1.93% / 2.29%
+   * - flat-5
+     - tile and slice
+     - flat timing, every mode at SS and FF
+     - -13.1
+     - -162.0
+     - -59.9
+     -
+     -
+     - insertion 502.5 to 642.7 ps, skew 140.2 ps at SS
+   * - targets-5
+     - tile and slice
+     - own target checks on flat-5
+     -
+     -
+     -
+     -
+     -
+     - insertion and skew fail; SLVT 0.1% / 3.0%
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
@@ -541,7 +595,8 @@ mutants), ``route-1.rst`` (clock trees, the tile band, and the first routes),
 top layer, both levels rebuilt and signed off as far as they go),
 ``route-4.rst`` (the slice signed off, the tile's grid and strips, flat
 timing), ``route-5.rst`` (both levels rebuilt, the tile's M6 overflow and
-its ring links), ``route-6.rst`` (the tile ECO's clock edits and repair).
+its ring links), ``route-6.rst`` (the tile ECO's clock edits and repair),
+``route-7.rst`` (the tile ECO routed, threshold swaps, the patch, sign-off).
 
 tile-place-1 is the first placement of the top on the slice's abstract and
 timing views. Its worst path in the flow's report runs from the crossbar's

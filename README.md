@@ -25,37 +25,36 @@ with +5.0 ps setup and +2.8 ps hold on extracted parasitics, no slew miss,
 `signoff-slice-4`; `signoff-slice-5` rebuilt the slice from an empty build
 folder and gave the same figures). Its figures are in `runs/signoff.csv`.
 
-The tile is **not signed off**. Its last run (`signoff-tile-2`, every
+The tile is **not signed off**. Its last run (`signoff-tile-3`, every
 layout and timing check but DRC, gate-level simulation and the RTL proof)
-was made on the routed tile before its timing ECO, and ends in SIGNOFF
-FAIL: setup -127.1 ps, hold -84.9 ps, 692 slew misses at SS, the ring
-clock's slew (89.9 ps at TT against 60 ps) and 3 M7 spacing markers. IR
-drop now passes on the denser M7 to M9 grid (1.93% on VDD and 2.29% on VSS
-against 2.5%), as do LVS, equivalence, crossings and the grid. The M6
-overflow that had stopped the tile's global route came from the register
-ring's slice-to-slice links, which ran along the slices' pin edges;
-placement now buffers them across the band, and global route leaves 146
-overflows after 10 iterations, against about 28,000 before. The ECO stage,
-which repairs on extracted parasitics and routes the tile again from
-scratch, has not run on this layout. Flat timing across the hierarchy (run
-`flat-4`, every mode at SS and FF) gives -127.1 ps setup, -84.9 ps hold and
-147.7 ps of clock skew against 100 ps. Every open item stands in
-`signoff/pending`, and `runs/route-5.rst` records the latest runs.
-The tile's ECO now starts with clock edits on the extracted tile (a new
-ring clock tree, the clk taps balanced on extracted arrivals, the ring
-clock delayed to clk's arrival) and repair; its first part meets setup and
-hold with 10 ps of margin on its own parasitics (run `eco-repair-3`,
-`runs/route-6.rst`), but the new route that follows has not run, so no
-figure above comes from it.
+was made on the tile after its timing ECO, and ends in SIGNOFF FAIL:
+setup -13.1 ps at SS in func and bist (19 endpoints on the reset's long
+fanout), hold -59.9 ps at SS in shift mode only (29 endpoints from clk into
+the ring clock's registers), 306 slew misses at SS on nets that cross the
+channels between slices on M3, and 200 nets with wires on M8. The ring
+clock's tree now passes every clock check, the M7 spacing markers are gone,
+and IR drop (1.93% on VDD, 2.29% on VSS against 2.5%), LVS, equivalence,
+crossings and the grid pass. The ECO runs in four stages: clock edits and
+repair on the extracted tile (`eco-repair-tile`), a new route
+(`eco-tile`), threshold-flavour swaps on the routed tile (`eco-swap-tile`,
+which took setup from -129.4 to -13.1 ps), and a patch that adds delay
+cells for the remaining hold misses and routes only the changed nets
+(`eco-patch-tile`). Flat timing across the hierarchy (run `flat-5`)
+gives the same setup and hold figures, clock insertion up to 642.7 ps
+against 590 ps and skew 140.2 ps against 100 ps: the ECO's balance moved
+the whole clk tree later. Every open item stands in `signoff/pending`, and
+`runs/route-7.rst` records these runs. The figures above come from the
+layout before the patch stage; the patch had not finished when they were
+written.
 
 The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
 a report, a review finding or a failing test.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: +5.0 ps routed, extracted; tile: -127.1 ps routed before its ECO; flat: -127.1 ps | runs `signoff-slice-5`, `signoff-tile-2`, `flat-4` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | slice: +2.8 ps; tile: -84.9 ps before its ECO; flat: -84.9 ps | runs `signoff-slice-5`, `signoff-tile-2`, `flat-4` |
-| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | insertion 416.1 to 563.8 ps, skew 147.7 ps (misses) | runs `flat-4`, `targets-4` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: +5.0 ps routed, extracted; tile: -13.1 ps after its ECO; flat: -13.1 ps | runs `signoff-slice-5`, `signoff-tile-3`, `flat-5` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | slice: +2.8 ps; tile: -25.4 ps at FF and -59.9 ps at SS in shift mode, met in func and bist; flat: the same | runs `signoff-slice-5`, `signoff-tile-3`, `flat-5` |
+| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | insertion 502.5 to 642.7 ps, skew 140.2 ps (both miss) | runs `flat-5`, `targets-5` |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port; 5,139 in the core | bench `test=bist` |
 | both 12-cycle latencies | remote update writes its bank in cycle 9; next-bucket pop in cycle 7 | RTL assertions in every bench run |
@@ -64,9 +63,9 @@ a report, a review finding or a failing test.
 | tile 2:1, channels at most 12 um | 853.2 x 426.6 um, channels 11.664 um, band 49.68 um, strips 6.21 um | tile trial floorplan |
 | slice cells (plan 50,000, synthesis at most 75,000) | 75,060 cells, 16,885 um2 with macros | synthesis |
 | top cells (plan 32,000) | 35,079 cells, 4,687 um2 | synthesis |
-| SLVT at most 25% of cells | slice 0.1%, tile 0.4% | run `targets-4` (`scripts/check_targets.py`) |
+| SLVT at most 25% of cells | slice 0.1%, tile 3.0% | run `targets-5` (`scripts/check_targets.py`) |
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
-| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, 3 M7 spacing markers, DRC deck not run on this layout (clean on signoff-tile-1's) | runs `signoff-slice-5`, `signoff-tile-2`, `signoff-tile-1` |
+| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, no router violation, 200 nets on M8, DRC deck not finished on this layout (clean on signoff-tile-1's) | runs `signoff-slice-5`, `signoff-tile-3`, `signoff-tile-1` |
 
 Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
 26) and 15 of 20 in control logic (bar 14); the slice's draw passes too. See
