@@ -569,6 +569,15 @@ at FF after the clock tree.
      -
      - 0
      - FAIL; 306 slews; 200 nets on M8; clocks pass; IR 1.93% / 2.29%
+   * - signoff-tile-3-drc
+     - tile
+     - drc alone on eco-swap-1, 740 of 3,698 windows
+     -
+     -
+     -
+     -
+     - 4
+     - FAIL; M8.S.4 once, M8.S.5 three times, on the M8 wires
    * - flat-5
      - tile and slice
      - flat timing, every mode at SS and FF

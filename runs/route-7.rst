@@ -108,6 +108,13 @@ sign-off), 8 cores, 1,721 s. Verdict SIGNOFF FAIL:
      - 562.97 mW
      - 563.18 mW
 
+signoff-tile-3-drc: the drc check alone on the same layout (``--only drc``,
+4 cores, 8,163 s), on 740 of the die's 3,698 windows: 4 markers, all M8
+spacing (M8.S.4 at 483.92 229.38 um; M8.S.5 at 389.36 204.50 um and twice
+near 379.7 225.3 um), on the wires that the router took onto M8. signoff
+leaves 656,470 markers in 25 rules that its stock blocks break too
+unjudged.
+
 LVS, equivalence, crossings, grid, macros, placement, structure, size,
 corners, parasitics, sdc, constrained, exceptions and levels pass.
 

@@ -31,7 +31,8 @@ was made on the tile after its timing ECO, and ends in SIGNOFF FAIL:
 setup -13.1 ps at SS in func and bist (19 endpoints on the reset's long
 fanout), hold -59.9 ps at SS in shift mode only (29 endpoints from clk into
 the ring clock's registers), 306 slew misses at SS on nets that cross the
-channels between slices on M3, and 200 nets with wires on M8. The ring
+channels between slices on M3, and 200 nets with wires on M8, where the
+DRC deck finds 4 spacing markers (run `signoff-tile-3-drc`). The ring
 clock's tree now passes every clock check, the M7 spacing markers are gone,
 and IR drop (1.93% on VDD, 2.29% on VSS against 2.5%), LVS, equivalence,
 crossings and the grid pass. The ECO runs in four stages: clock edits and
@@ -65,7 +66,7 @@ a report, a review finding or a failing test.
 | top cells (plan 32,000) | 35,079 cells, 4,687 um2 | synthesis |
 | SLVT at most 25% of cells | slice 0.1%, tile 3.0% | run `targets-5` (`scripts/check_targets.py`) |
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
-| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, no router violation, 200 nets on M8, DRC deck not finished on this layout (clean on signoff-tile-1's) | runs `signoff-slice-5`, `signoff-tile-3`, `signoff-tile-1` |
+| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, no router violation, 200 nets on M8, DRC deck 4 M8 spacing markers on 740 of 3,698 windows | runs `signoff-slice-5`, `signoff-tile-3`, `signoff-tile-3-drc` |
 
 Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
 26) and 15 of 20 in control logic (bar 14); the slice's draw passes too. See
