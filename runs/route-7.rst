@@ -198,8 +198,15 @@ eco-patch-1, first session: 51 hold endpoints under 5 ps, one delay cell
 each; hold -59.91 to +5.07 ps and setup unchanged at -13.09 ps on the
 extracted parasitics, with the new nets not yet routed. The second session
 (302 nets to route, wires of 251 taken off, 51 cells legalised with at most
-11.0 um of displacement) was in its detailed route when this record was
-written; its figures and a sign-off of its layout are still to come.
+11.0 um of displacement) reached the detailed route with every changed
+net guided. That route does not stay local: its first pass worked over the
+whole tile and left 5,089 violations (from 26 at 10% of the pass), and its
+second pass stood at 2,808 violations at 60%, about 80 minutes in at 8
+threads. It was still running when the session landed and ended with it,
+so the patch has no routed figure, and final-tile, signoff-tile-3 and
+flat-5 stay on eco-swap-1's layout. A later session reruns
+``make eco-patch-tile`` (its first session takes about 5 minutes) and
+gives its detailed route the time of a full route.
 
 Picture
 -------
