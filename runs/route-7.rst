@@ -202,11 +202,16 @@ extracted parasitics, with the new nets not yet routed. The second session
 net guided. That route does not stay local: its first pass worked over the
 whole tile and left 5,089 violations (from 26 at 10% of the pass), and its
 second pass stood at 2,808 violations at 60%, about 80 minutes in at 8
-threads. It was still running when the session landed and ended with it,
-so the patch has no routed figure, and final-tile, signoff-tile-3 and
-flat-5 stay on eco-swap-1's layout. A later session reruns
-``make eco-patch-tile`` (its first session takes about 5 minutes) and
-gives its detailed route the time of a full route.
+threads. From its third pass on it held 3, then 2 violations, and it
+ended after its 64 passes, 7,241 s in all for the second session, with 2
+M7 spacing markers between VDD and a signal net at the north slices' edge
+(x 284.3 and 673.1 um, y 238.0 um: two of the three that tile-route-3 had
+left) and no antenna violation. On its own extraction: setup -14.16 ps
+(TNS -182.74 ps), hold +4.74 ps, 331 slew misses at the flow's limits.
+Whether the 200 nets left M8 was not checked. The stage finished minutes
+before the session landed, so final-tile, signoff and flat timing have not
+run on it: signoff-tile-3, signoff-tile-3-drc and flat-5 stay on
+eco-swap-1's layout, and the patch's figures here are the flow's own.
 
 Picture
 -------
