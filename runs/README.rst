@@ -596,6 +596,69 @@ at FF after the clock tree.
      -
      -
      - insertion and skew fail; SLVT 0.1% / 3.0%
+   * - eco-patch-1
+     - tile
+     - delay cells for hold, changed and M8 nets routed alone, 8 threads
+     - -14.16 (own parasitics)
+     - -182.7
+     - +4.74
+     -
+     - 2 (router)
+     - 7,241 s; 331 slew misses
+   * - signoff-tile-4
+     - tile
+     - every check but drc, gatesim, rtl, on eco-patch-1
+     - -14.2
+     - -182.7
+     - +4.7
+     -
+     - 2
+     - PARTIAL; 312 slews; no M8 wire; hold met; IR 1.93% / 2.29%
+   * - flat-6
+     - tile and slice
+     - flat timing, every mode at SS and FF
+     - -14.2
+     - -182.7
+     - +2.8
+     -
+     -
+     - insertion 502.7 to 642.7 ps, skew 140.0 ps at SS
+   * - targets-6
+     - tile and slice
+     - own target checks on flat-6
+     -
+     -
+     -
+     -
+     -
+     - insertion and skew fail; SLVT 0.1% / 3.0%
+   * - scanshift-tile-4
+     - tile and slice
+     - gate-level scan shift on eco-patch-1's netlist
+     -
+     -
+     -
+     -
+     -
+     - 136 of 136 chains, 1,273 s
+   * - tile-m7-grt-1
+     - tile
+     - global route, M2 to M6 closed in the channels
+     - -54.7
+     - -3,399.7
+     - -70.9
+     - 131
+     -
+     - 443 slew misses; nets still in the channels' rims
+   * - tile-m7-grt-2
+     - tile
+     - global route, channels closed 1.5 um into the slices
+     - -42.3
+     - -1,277.2
+     - -68.2
+     - 132
+     -
+     - 411 slew misses, none on strip-to-band nets
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
@@ -605,7 +668,9 @@ top layer, both levels rebuilt and signed off as far as they go),
 ``route-4.rst`` (the slice signed off, the tile's grid and strips, flat
 timing), ``route-5.rst`` (both levels rebuilt, the tile's M6 overflow and
 its ring links), ``route-6.rst`` (the tile ECO's clock edits and repair),
-``route-7.rst`` (the tile ECO routed, threshold swaps, the patch, sign-off).
+``route-7.rst`` (the tile ECO routed, threshold swaps, the patch, sign-off),
+``route-8.rst`` (the patched tile signed off in part, the crossing nets
+moved onto M7).
 
 tile-place-1 is the first placement of the top on the slice's abstract and
 timing views. Its worst path in the flow's report runs from the crossbar's

@@ -23,11 +23,14 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # As in grt.tcl: M8 in range with no capacity keeps M7 open over the slices,
-# and 10 overflow iterations leave the rest to the detailed router.
+# M2 to M6 closed in the channels sends the crossing nets onto M7, and 10
+# overflow iterations leave the rest to the detailed router.
 set_routing_layers -signal M2-M8 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 set_macro_extension 2
+source $::env(ROOT)/flow/tile/channels.tcl
+close_channels_below_m7
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] != "NULL"} {
     $net setNonDefaultRule NULL

@@ -28,6 +28,8 @@ set_routing_layers -signal M2-M8 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 set_macro_extension 2
+source $::env(ROOT)/flow/tile/channels.tcl
+close_channels_below_m7
 
 # The wires between the south strip and the band run 200 um and more, and
 # plain layer assignment left them on M2 and M3 (-294 ps on the trial), so

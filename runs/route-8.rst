@@ -1,0 +1,171 @@
+Tile: the patched layout signed off in part; crossing nets onto M7
+=================================================================
+
+Runs of 2026-12-24 (fourth session). Timing is at SS with 5% OCV unless a
+line says otherwise; "own extraction" means the flow's extraction with the
+kit's rules, not signoff's.
+
+signoff-tile-4 (on eco-patch-1)
+-------------------------------
+
+``make final-tile THREADS=4`` on eco-patch-1's database (11 s, then the
+GDS), then ``signoff run signoff/tile.toml -j 8 --only`` every check but
+drc, gatesim and rtl: 1,749 s, SIGNOFF PARTIAL, 18 checks pass, three open.
+
+- slack: setup -14.2 ps at SS in func and bist, 20 of 15,515 endpoints,
+  TNS -182.7 ps, core_rst_n_reg/QN to u_mem_path.rsp_data_band[6]_reg/D
+  (the reset's fanout on long wires, as in signoff-tile-3). Hold is met in
+  every mode and corner: +12.3 ps SS, +9.5 ps TT, +4.7 ps FF in func and
+  bist; +10.9 ps SS, +9.3 ps TT, +4.7 ps FF in shift. The shift-mode miss of
+  signoff-tile-3 (-59.9 ps) is gone: the patch's delay cells serve.
+- electrical: 312 slew misses at SS (255 TT, 264 FF), worst 1.091 ns at
+  wire1620/A; the patch did not touch these nets.
+- routing: 5 of 6 items pass. The 200 nets on M8 are gone (M8 wire length
+  0 um); the rules item finds the 2 M7 spacing markers that the patch's
+  route left (VDD and net20877 at 284.318 238.036 um, VDD and net20909 at
+  673.118 238.036 um).
+- passes: clocks (clock slew 30.8 ps), IR drop (1.930% VDD at
+  g_slice[5].u_slice, 2.294% VSS at g_slice[2].u_slice, against 2.5%), LVS,
+  equivalence, crossings, grid, power (563.18 mW), parasitics, corners, sdc,
+  constrained, exceptions, placement, macros, size, structure, levels.
+
+signoff-tile-4-drc, the DRC deck alone (``--only drc -j 4``), was still
+running when this record was written; its result is in the commit that
+lands it, or in the next record.
+
+flat-6 and targets-6
+--------------------
+
+``make flat-timing FLAT=build/flat6 THREADS=4`` on signoff-tile-4's
+exported netlist and parasitics with signoff-slice-5's slice, 1,510 s, three
+sessions at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Insertion
+     - Skew
+   * - func, bist
+     - SS
+     - -14.2 ps (20)
+     - -182.7 ps
+     - +15.8 ps
+     - 502.7 to 642.7 ps
+     - 140.0 ps
+   * - func, bist
+     - FF
+     - +160.1 ps
+     - 0
+     - +2.8 ps
+     - 309.5 to 423.6 ps
+     - 114.0 ps
+   * - shift
+     - SS
+     - +885.1 ps
+     - 0
+     - +10.9 ps
+     - 502.7 to 642.7 ps
+     - 140.0 ps
+   * - shift
+     - FF
+     - +961.1 ps
+     - 0
+     - +2.8 ps
+     - 309.5 to 423.6 ps
+     - 114.0 ps
+
+The FF sessions each took about 9 GB: three of them beside a detailed
+route (13 GB and growing) and the DRC deck left 3 GB free, so the route
+(its own process) was held with SIGSTOP for about 10 minutes until they
+ended.
+
+``make check-targets FLAT=build/flat6`` (targets-6): insertion 642.7 ps
+(limit 590) and skew 140.0 ps (limit 100) fail; SLVT 0.1% slice, 3.0% tile
+(1,316 of 44,298 cells), utilization, outline, channels and chains pass.
+Each target script refused its planted bad input in the self-test.
+
+``scripts/scan_shift.sh tile build/tile/6_final.v build/slice/6_final.v``
+(scanshift-tile-4): 136 of 136 chains shift as their chain files say, 1,084
+cycles, 1,273 s.
+
+Why the slews stay: the crossing nets run in the channels' rims
+----------------------------------------------------------------
+
+The slew misses are on two-pin nets between a buffer in a port strip and
+one in the band, at the same x. A look at their wires in eco-patch-1's
+database: wire1620/A's net has 216 um of M3, 50 of M2, 23 of M4, 38 of M5
+for 188 um of height; net22777 (south strip x 469 to band) 199 um of M3 and
+69 um of M2. The M2 is the run along the strip to the nearest channel and
+back, and the M3 climbs the channel. The slices' abstracts block M1 to M6
+from 1.08 um inside their edges, so each channel offers its 11.664 um plus
+a free rim of 1.08 um on each side, all on the resistive lower layers. The
+one net of the worst list that the route put on M7 (wire1634/A, 202 um of
+M7) still carries 40 to 45 um each of M2 to M5 and 7.8 kohm in the own
+extraction, and misses at 833 ps. Over 190 um, M7 alone (about 10 ohm/um
+from that net's share) would give some 40 ps of wire delay, well inside the
+320 ps limit; the channels hold no rows, so no repeater can stand there.
+
+The fix follows the plan (top signals cross the slices on M7 only):
+flow/tile/channels.tcl closes M2 to M6 in the global router for each gap
+between and beside the slices, at the slice rows' height, and grt.tcl and
+eco_route.tcl call it. Judged at global route from the existing clock-tree
+database (4_cts.odb of tile-route-3's flow), 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Gaps closed
+     - WNS
+     - TNS
+     - Hold
+     - Slew misses
+     - Overflow
+   * - tile-grt-8 (runs/route-5.rst)
+     - none
+     - -64.7 ps
+     - -2,586.2 ps
+     - -37.0 ps
+     - 518
+     - 146
+   * - tile-m7-grt-1
+     - the gaps alone
+     - -54.7 ps
+     - -3,399.7 ps
+     - -70.9 ps
+     - 443
+     - 131
+   * - tile-m7-grt-2
+     - the gaps and 1.5 um into each slice
+     - -42.3 ps
+     - -1,277.2 ps
+     - -68.2 ps
+     - 411
+     - 132
+
+tile-m7-grt-1 still sent the worst nets up the channels, in the 0.57 um
+gcell column that straddles the slice edge (a guide on M3 at x 420.66 to
+421.23 um from y 7.4 to 187.5 um), so the closed regions now reach 1.5 um
+into the slices. In tile-m7-grt-2 the worst nets of before run straight up
+on M7 (182 to 188 um each), and no strip-to-band net is left in the worst
+slew list: its head is _39318_/B at 623 ps and the scan enable's SE pins
+at up to 495 ps, which are fanout slews that the ECO repair mends on
+extracted parasitics. Hold reads worse on the estimate (-68.2 against
+-37.0 ps); the stage reports no hold path, and which paths got faster was
+not examined. The ECO stage's hold repair comes after the route. The estimate's slews are on placement-era RC for each
+layer, so the extracted figures after the route decide.
+
+tile-m7-route-1
+---------------
+
+``make route-tile TILE=build/tile_m7 THREADS=8``, with tile-m7-grt-2 as its
+global route (the same script and inputs; the folder links the floorplan to
+clock-tree databases and the netlist of build/tile), started at 22:28 UTC.
+Its first pass stood at 13,862 violations at 70% after 31 minutes. The
+route, and the ECO stages after it, were still to run when this record was
+written.

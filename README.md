@@ -25,38 +25,42 @@ with +5.0 ps setup and +2.8 ps hold on extracted parasitics, no slew miss,
 `signoff-slice-4`; `signoff-slice-5` rebuilt the slice from an empty build
 folder and gave the same figures). Its figures are in `runs/signoff.csv`.
 
-The tile is **not signed off**. Its last run (`signoff-tile-3`, every
+The tile is **not signed off**. Its last run (`signoff-tile-4`, every
 layout and timing check but DRC, gate-level simulation and the RTL proof)
-was made on the tile after its timing ECO, and ends in SIGNOFF FAIL:
-setup -13.1 ps at SS in func and bist (19 endpoints on the reset's long
-fanout), hold -59.9 ps at SS in shift mode only (29 endpoints from clk into
-the ring clock's registers), 306 slew misses at SS on nets that cross the
-channels between slices on M3, and 200 nets with wires on M8, where the
-DRC deck finds 4 spacing markers (run `signoff-tile-3-drc`). The ring
-clock's tree now passes every clock check, the M7 spacing markers are gone,
-and IR drop (1.93% on VDD, 2.29% on VSS against 2.5%), LVS, equivalence,
-crossings and the grid pass. The ECO runs in four stages: clock edits and
-repair on the extracted tile (`eco-repair-tile`), a new route
-(`eco-tile`), threshold-flavour swaps on the routed tile (`eco-swap-tile`,
-which took setup from -129.4 to -13.1 ps), and a patch that adds delay
-cells for the remaining hold misses and routes only the changed nets
-(`eco-patch-tile`). Flat timing across the hierarchy (run `flat-5`)
-gives the same setup and hold figures, clock insertion up to 642.7 ps
-against 590 ps and skew 140.2 ps against 100 ps: the ECO's balance moved
-the whole clk tree later. Every open item stands in `signoff/pending`, and
-`runs/route-7.rst` records these runs. The figures above come from the
-layout before the patch stage; the patch (run `eco-patch-1`) reads hold
-+4.74 ps and setup -14.16 ps on its own extraction and has not been signed
-off.
+was made on the tile after its timing ECO and patch stage, and ends in
+SIGNOFF PARTIAL with three checks open: setup -14.2 ps at SS in func and
+bist (20 endpoints on the reset's long fanout), 312 slew misses at SS on
+nets between the port strips and the band, and 2 M7 spacing markers that
+the patch's route left. Hold is met in every mode and corner (+4.7 ps at
+FF), the nets on M8 are gone, and clocks, IR drop (1.93% on VDD, 2.29% on
+VSS against 2.5%), LVS, equivalence, crossings and the grid pass. The ECO
+runs in four stages: clock edits and repair on the extracted tile
+(`eco-repair-tile`), a new route (`eco-tile`), threshold-flavour swaps on
+the routed tile (`eco-swap-tile`, which took setup from -129.4 to -13.1
+ps), and a patch that adds delay cells for the remaining hold misses and
+routes only the changed nets (`eco-patch-tile`). Flat timing across the
+hierarchy (run `flat-6`) gives the same setup and hold figures, clock
+insertion up to 642.7 ps against 590 ps and skew 140.0 ps against 100 ps:
+the ECO's balance moved the whole clk tree later. Every open item stands in
+`signoff/pending`, and `runs/route-7.rst` and `runs/route-8.rst` record
+these runs.
+
+The slew misses come from the route, which ran the strip-to-band nets up
+the channels between slices on M3 and M5. The flow now closes M2 to M6 in
+the channels (`flow/tile/channels.tcl`), so that these nets cross the
+slices on M7 as the floorplan plan intends; at global route (run
+`tile-m7-grt-2`) none of them is left among the slew misses. The figures
+above come from the layout built before that change (commit a4f938c's
+flow); the new layout's route had not finished when this text was written.
 
 The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
 a report, a review finding or a failing test.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: +5.0 ps routed, extracted; tile: -13.1 ps after its ECO; flat: -13.1 ps | runs `signoff-slice-5`, `signoff-tile-3`, `flat-5` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | slice: +2.8 ps; tile: -25.4 ps at FF and -59.9 ps at SS in shift mode, met in func and bist; flat: the same | runs `signoff-slice-5`, `signoff-tile-3`, `flat-5` |
-| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | insertion 502.5 to 642.7 ps, skew 140.2 ps (both miss) | runs `flat-5`, `targets-5` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: +5.0 ps routed, extracted; tile: -14.2 ps after its ECO; flat: -14.2 ps | runs `signoff-slice-5`, `signoff-tile-4`, `flat-6` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | slice: +2.8 ps; tile: +4.7 ps at FF, met in every mode; flat: +2.8 ps at FF | runs `signoff-slice-5`, `signoff-tile-4`, `flat-6` |
+| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | insertion 502.7 to 642.7 ps, skew 140.0 ps (both miss) | runs `flat-6`, `targets-6` |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port; 5,139 in the core | bench `test=bist` |
 | both 12-cycle latencies | remote update writes its bank in cycle 9; next-bucket pop in cycle 7 | RTL assertions in every bench run |
@@ -65,9 +69,9 @@ a report, a review finding or a failing test.
 | tile 2:1, channels at most 12 um | 853.2 x 426.6 um, channels 11.664 um, band 49.68 um, strips 6.21 um | tile trial floorplan |
 | slice cells (plan 50,000, synthesis at most 75,000) | 75,060 cells, 16,885 um2 with macros | synthesis |
 | top cells (plan 32,000) | 35,079 cells, 4,687 um2 | synthesis |
-| SLVT at most 25% of cells | slice 0.1%, tile 3.0% | run `targets-5` (`scripts/check_targets.py`) |
+| SLVT at most 25% of cells | slice 0.1%, tile 3.0% | run `targets-6` (`scripts/check_targets.py`) |
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
-| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, no router violation, 200 nets on M8, DRC deck 4 M8 spacing markers on 740 of 3,698 windows | runs `signoff-slice-5`, `signoff-tile-3`, `signoff-tile-3-drc` |
+| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, 2 M7 spacing markers in the routing rules; the DRC deck on the layout before the patch found 4 M8 spacing markers on 740 of 3,698 windows, and on the patched layout had not finished | runs `signoff-slice-5`, `signoff-tile-4`, `signoff-tile-3-drc` |
 
 Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
 26) and 15 of 20 in control logic (bar 14); the slice's draw passes too. See
