@@ -248,19 +248,33 @@ proc add_delay_after {inst count tag} {
 
 set ::delay_step 24.0
 
+# Delays each point until its mean arrival is within a buffer of the latest
+# point's, as measured before any edit.
+#
+# The target stays where the first round finds it. A buffer adds more than
+# the nominal step where its load is large (up to 37 ps for 24), and a
+# target taken anew in each round followed every overshoot: in
+# tile-eco-route-1's ECO the latest point rose from 516.3 to 555.6 ps over
+# four rounds; flat insertion was 563.8 ps before that ECO (flat-4) and
+# 642.7 ps after it (flat-5). Each round also adds only whole steps that fit
+# below the target, so that no point passes it by more than a buffer's
+# excess.
 proc balance_points {points clock slice_insertion tag reannotate} {
   set step $::delay_step
+  set target {}
   for {set round 0} {$round < 4} {incr round} {
     sta::worst_slack_cmd max
     set arrivals {}
     foreach inst $points {
       dict set arrivals $inst [point_arrival $inst $clock $slice_insertion]
     }
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    if {$target == {}} {
+      set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    }
     set added 0
     dict for {inst arrival} $arrivals {
-      set count [expr {int(round(($target - $arrival) / $step))}]
-      puts [format "balance %s %d: %-24s %.1f ps, latest %.1f ps, %d more" $tag $round [$inst getName] $arrival $target $count]
+      set count [expr {max(0, int(floor(($target - $arrival) / $step)))}]
+      puts [format "balance %s %d: %-24s %.1f ps, target %.1f ps, %d more" $tag $round [$inst getName] $arrival $target $count]
       if {$count > 0} {
         add_delay_after $inst $count ${tag}${round}
       }
