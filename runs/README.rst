@@ -632,6 +632,15 @@ at FF after the clock tree.
      -
      -
      - insertion and skew fail; SLVT 0.1% / 3.0%
+   * - signoff-tile-4-drc
+     - tile
+     - drc alone on eco-patch-1, 740 of 3,698 windows
+     -
+     -
+     -
+     -
+     - 0
+     - PASS, 7,908 s
    * - scanshift-tile-4
      - tile and slice
      - gate-level scan shift on eco-patch-1's netlist

@@ -29,9 +29,13 @@ drc, gatesim and rtl: 1,749 s, SIGNOFF PARTIAL, 18 checks pass, three open.
   equivalence, crossings, grid, power (563.18 mW), parasitics, corners, sdc,
   constrained, exceptions, placement, macros, size, structure, levels.
 
-signoff-tile-4-drc, the DRC deck alone (``--only drc -j 4``), was still
-running when this record was written; its result is in the commit that
-lands it, or in the next record.
+signoff-tile-4-drc, the DRC deck alone (``--only drc -j 4``): PASS, 3 of 3
+items, 7,908 s, on 740 of the die's 3,698 windows (signoff's default draw);
+655,947 markers lie in 18 rules that stock blocks break too and are not
+judged. The M8 spacing markers of signoff-tile-3-drc are gone. The two M7
+markers that the router and signoff's routing item report were not among
+the deck's findings on the windows drawn; whether a window covered them was
+not checked.
 
 flat-6 and targets-6
 --------------------

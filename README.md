@@ -31,7 +31,8 @@ was made on the tile after its timing ECO and patch stage, and ends in
 SIGNOFF PARTIAL with three checks open: setup -14.2 ps at SS in func and
 bist (20 endpoints on the reset's long fanout), 312 slew misses at SS on
 nets between the port strips and the band, and 2 M7 spacing markers that
-the patch's route left. Hold is met in every mode and corner (+4.7 ps at
+the patch's route left in the routing rules (the DRC deck itself passes on
+the 740 of 3,698 windows that it drew, run `signoff-tile-4-drc`). Hold is met in every mode and corner (+4.7 ps at
 FF), the nets on M8 are gone, and clocks, IR drop (1.93% on VDD, 2.29% on
 VSS against 2.5%), LVS, equivalence, crossings and the grid pass. The ECO
 runs in four stages: clock edits and repair on the extracted tile
@@ -71,7 +72,7 @@ a report, a review finding or a failing test.
 | top cells (plan 32,000) | 35,079 cells, 4,687 um2 | synthesis |
 | SLVT at most 25% of cells | slice 0.1%, tile 3.0% | run `targets-6` (`scripts/check_targets.py`) |
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
-| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, 2 M7 spacing markers in the routing rules; the DRC deck on the layout before the patch found 4 M8 spacing markers on 740 of 3,698 windows, and on the patched layout had not finished | runs `signoff-slice-5`, `signoff-tile-4`, `signoff-tile-3-drc` |
+| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, 2 M7 spacing markers in the routing rules; DRC deck passes on 740 of 3,698 windows | runs `signoff-slice-5`, `signoff-tile-4`, `signoff-tile-4-drc` |
 
 Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
 26) and 15 of 20 in control logic (bar 14); the slice's draw passes too. See
