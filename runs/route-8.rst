@@ -168,8 +168,74 @@ tile-m7-route-1
 ---------------
 
 ``make route-tile TILE=build/tile_m7 THREADS=8``, with tile-m7-grt-2 as its
-global route (the same script and inputs; the folder links the floorplan to
-clock-tree databases and the netlist of build/tile), started at 22:28 UTC.
-Its first pass stood at 13,862 violations at 70% after 31 minutes. The
-route, and the ECO stages after it, were still to run when this record was
-written.
+global route (the same script and inputs, stamped by hand; the folder links
+the floorplan to clock-tree databases and the netlist of build/tile): 7,966
+s, about 10 minutes of it held (see flat-6), 3 violations left, each an M7
+spacing between a VDD strap and a signal via at y 238.0 um (below).
+
+A trial sign-off of this route before any ECO (``signoff run`` on a copy of
+the tile configuration that points at build/tile_m7, checks size,
+placement, routing, parasitics, slack, clocks, electrical and corners; its
+final database and GDS were written from the route by hand) gave, beside
+signoff-tile-2 on tile-route-3, the route of the earlier floorplan before
+its ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-tile-2 (tile-route-3)
+     - trial on tile-m7-route-1
+   * - setup (SS, func and bist)
+     - -127.1 ps (503)
+     - -77.9 ps (291, TNS -7,136 ps), the same crossbar path
+   * - hold
+     - -84.9 ps at FF
+     - -117.5 ps at SS in shift (u_ring_head.req_addr[7]_reg to
+       u_ring_core.addr[7]_reg); -24.1 ps at FF in func
+   * - slew over 320 ps at SS
+     - 692 pins, worst 1.184 ns
+     - 548 pins, worst 0.811 ns at _39318_/B
+   * - routing
+     - 3 M7 spacing markers
+     - the same 3 M7 spacing markers
+
+The strip-to-band nets now cross on M7 (wire21196/A's net: 186 um of M7,
+39 of M6, 31 of M2, 21 of M3, 18 of M5), but still miss: 571 ps at
+wire21196/A, whose net reads 5.57 kohm and 57 fF in signoff's extraction,
+driven by a BUFx6f before the ECO. A distributed line of that RC alone
+rises in about 0.9 RC, some 290 ps, so these nets stay near the 320 ps
+limit whatever drives them; 61 of the 548 misses are such ``wire``
+buffers' inputs. Wider M7 wires for these nets, or repeater rows in the
+channels, are what is left (not tried).
+
+The ring clock's slew (88.7 ps at TT on 31 pins) and port skew (45 of 654
+port registers over 55.6 ps at SS) fail here as they did before the ECO on
+the earlier floorplan; the ECO rebuilds the ring tree and balances clk.
+
+The three M7 markers: the band's core-grid M7 straps end at y 238.068 um,
+just under the north slices (which start at 238.14 um), and a signal net's
+M6-to-M7 via stands 84 nm to the side of the strap's end (VDD strap at x
+283.740 to 284.284 um, net20877's via at 284.368 238.032 um). The same two
+nets had the same markers after the patch stage; the router cannot clear
+them, and the DRC deck of signoff-tile-4-drc did not report them on the
+windows it drew. Not yet mended.
+
+eco-repair-4
+------------
+
+``make eco-repair-tile TILE=build/tile_m7 THREADS=8`` with the fixed
+balance target, 763 s. On its own extraction before any edit: setup -77.93
+ps, hold -117.50 ps, 563 slew misses. The clock balance found the latest
+point at clk_band_tap2 (543.2 ps) and left it as the target: no point
+passed it by more than 5.2 ps (clk_slice2 and clk_slice6 at 548.4 ps).
+The points started 30 to 50 ps later than in eco-repair-3 (slice buffers
+507.2 to 525.2 ps against 457.3 to 487.8), although the clock nets' wires
+are the same length on the same layers in both routes; whether the denser
+M7 beside the clock spine (coupling) explains it was not checked. Repair:
+275 buffers on 238 nets for slew, 31 for setup, 457 hold buffers (733 and
+387 in eco-repair-3); afterwards setup +10.46 ps and hold +10.00 ps on
+the extraction with the changed nets estimated.
+
+``make eco-tile TILE=build/tile_m7 THREADS=12`` (the ECO's route from
+scratch, with the channels closed) started at 01:01 UTC.
