@@ -237,5 +237,31 @@ M7 beside the clock spine (coupling) explains it was not checked. Repair:
 387 in eco-repair-3); afterwards setup +10.46 ps and hold +10.00 ps on
 the extraction with the changed nets estimated.
 
-``make eco-tile TILE=build/tile_m7 THREADS=12`` (the ECO's route from
-scratch, with the channels closed) started at 01:01 UTC.
+Its route (``make eco-tile``, 12 threads) was started and stopped after
+16 minutes, in pin access, for eco-repair-5.
+
+eco-repair-5
+------------
+
+The latest point of eco-repair-4, clk_band_tap2, stood behind four BUFx4
+delay buffers that the clock-tree stage had added on placement estimates
+(55.7, 23.8, 22.9 and 26.2 ps in its hold path at SS), so the balance,
+which only adds delay, lifted every other point to it. The ECO now takes
+the tree stage's delay buffers off every tap and slice buffer first
+(remove_delays_before in flow/tile/eco_clock.tcl) and balances from there.
+eco-repair-5 ran flow/tile/eco.tcl by hand on tile-m7-route-1 into a folder
+of its own at 3 threads (12 minutes), and its results were moved into
+build/tile_m7 with the stage's stamp:
+
+- 54 delay buffers taken off; the latest point is then clk_slice4 at 487.2
+  ps, and after one round of delays every point lies between 468.4 and
+  487.3 ps (eco-repair-4: 520.3 to 548.4 ps). The south strip's taps had
+  been delayed furthest (219.9 to 268.8 ps without their delays, 9 to 11
+  buffers each now).
+- The ring clock's root: 17 delay buffers, to 478.1 ps against the target
+  of 487.3 ps.
+- Repair: 275 buffers on 238 nets for slew, 34 for setup, 452 hold
+  buffers; setup +10.17 ps and hold +10.01 ps on the extraction with the
+  changed nets estimated.
+
+``make eco-tile TILE=build/tile_m7 THREADS=12`` on it started at 01:17 UTC.

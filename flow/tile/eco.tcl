@@ -88,6 +88,12 @@ foreach inst [$block getInsts] {
 if {[llength $clk_points] != 16} {
   utl::error FLW 41 "expected 8 taps and 8 slice buffers of clk, found [llength $clk_points]"
 }
+set removed 0
+foreach inst $clk_points {
+  incr removed [remove_delays_before $inst]
+}
+puts "clock-tree stage delay buffers taken off: $removed"
+annotate
 balance_points $clk_points clk $slice_insertion eco annotate
 
 # In shift mode ring_clk comes from the tester's source in phase with clk, and

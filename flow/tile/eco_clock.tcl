@@ -246,6 +246,39 @@ proc add_delay_after {inst count tag} {
   }
 }
 
+# Takes off the delay buffers that the clock-tree stage put ahead of inst
+# (cts.tcl names them INST_delayROUND_INDEX) and returns their count.
+#
+# The tree stage balanced the taps and slice buffers on placement estimates,
+# and the ECO's balance can only add delay. In eco-repair-4 the latest point
+# was clk_band_tap2 at 543.2 ps, behind four such buffers (about 130 ps), so
+# every other point was delayed to it. With the tree stage's delays gone,
+# the balance starts again from the points' own arrivals.
+proc remove_delays_before {inst} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm A]
+  set pattern "^[string map {. \\.} [$inst getName]]_delay\\d+_\\d+\$"
+  set removed 0
+  while {1} {
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![regexp $pattern [$buffer getName]]} {
+      break
+    }
+    set in_net [[$buffer findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $input connect $in_net
+    incr removed
+  }
+  return $removed
+}
+
 set ::delay_step 24.0
 
 # Delays each point until its mean arrival is within a buffer of the latest
