@@ -668,6 +668,33 @@ at FF after the clock tree.
      - 132
      -
      - 411 slew misses, none on strip-to-band nets
+   * - tile-m7-route-1
+     - tile
+     - detailed route of tile-m7-grt-2, 8 threads; trial sign-off
+     - -77.9
+     - -7,136
+     - -117.5 (shift)
+     -
+     - 3
+     - 7,966 s; 548 slew misses
+   * - eco-repair-4
+     - tile
+     - ECO on tile-m7-route-1, balance target held
+     - +10.46 (own parasitics)
+     -
+     - +10.0
+     -
+     -
+     - latest point 543.2 ps; 457 hold buffers
+   * - eco-repair-5
+     - tile
+     - ECO, tree stage's delay buffers taken off first
+     - +10.17 (own parasitics)
+     -
+     - +10.0
+     -
+     -
+     - latest point 487.2 ps; 452 hold buffers
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its

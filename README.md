@@ -50,9 +50,15 @@ The slew misses come from the route, which ran the strip-to-band nets up
 the channels between slices on M3 and M5. The flow now closes M2 to M6 in
 the channels (`flow/tile/channels.tcl`), so that these nets cross the
 slices on M7 as the floorplan plan intends; at global route (run
-`tile-m7-grt-2`) none of them is left among the slew misses. The figures
-above come from the layout built before that change (commit a4f938c's
-flow); the new layout's route had not finished when this text was written.
+`tile-m7-grt-2`) none of them is left among the slew misses. The ECO's clock
+balance also changed: it keeps its first target instead of following each
+overshoot, and it first takes off the delay buffers that the clock-tree
+stage had added on placement estimates, which lowered the latest balance
+point from 543.2 to 487.2 ps on the new route (run `eco-repair-5`). The
+figures above come from the layout built before these changes (commit
+a4f938c's flow); the new layout is routed and repaired (runs
+`tile-m7-route-1`, `eco-repair-5`), and its sign-off is still to come
+(`runs/route-8.rst`).
 
 The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
 a report, a review finding or a failing test.
