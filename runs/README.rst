@@ -695,6 +695,24 @@ at FF after the clock tree.
      -
      -
      - latest point 487.2 ps; 452 hold buffers
+   * - tile-m7-eco-route-1
+     - tile
+     - ECO route of eco-repair-5 from scratch, 12 threads
+     - -102.06
+     - -4,652.0
+     - -136.03
+     -
+     - 0
+     - 5,209 s; 298 slew misses
+   * - eco-swap-2
+     - tile
+     - threshold swaps on tile-m7-eco-route-1
+     - -12.51
+     - -74.81
+     - -129.98
+     -
+     -
+     - 1,264 swaps; 230 slew misses
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its

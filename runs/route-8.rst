@@ -264,4 +264,37 @@ build/tile_m7 with the stage's stamp:
   buffers; setup +10.17 ps and hold +10.01 ps on the extraction with the
   changed nets estimated.
 
-``make eco-tile TILE=build/tile_m7 THREADS=12`` on it started at 01:17 UTC.
+tile-m7-eco-route-1 and eco-swap-2
+----------------------------------
+
+``make eco-tile TILE=build/tile_m7 THREADS=12`` on eco-repair-5 (the ECO's
+route from scratch, channels closed): 5,209 s, and its detailed route ended
+with 0 violations, the three M7 markers at the north slices' edge included.
+Its global route's estimate read setup -56.96 ps; on its own extraction:
+setup -102.06 ps (TNS -4,652.0 ps), hold -136.03 ps (u_ring_head.
+response_error_reg to scan_lockup_0, the lockup latch on ring_clk), 298
+slew misses, the worst 659 ps at _39345_/B; strip-to-band nets still miss
+by up to 270 ps (wire20982/A 591 ps, wire21196/A 520 ps).
+
+``make eco-swap-tile TILE=build/tile_m7 THREADS=12`` (eco-swap-2), 3
+minutes: 123 slew swaps, then 949 swaps to SL on setup paths and 261 to
+slower flavours on hold paths; 1,264 cells changed in all. Own extraction afterwards: setup
+-12.51 ps (TNS -74.81 ps), hold -129.98 ps, 230 slew misses. eco-swap-1 on
+the earlier floorplan read -13.09 ps (TNS -162.0 ps), -59.91 ps and 325.
+
+The hold miss is the patch stage's to mend (eco-patch-tile: delay cells
+ahead of the hold endpoints, its route about two hours), then final,
+signoff, flat timing and the target checks. None of these ran on this
+layout in the session. At the session's end build/tile_m7 became build/tile
+(the floorplan to clock-tree databases and the netlist copied in from the
+earlier folder, unchanged), and the earlier folder, with eco-patch-1, was
+kept as build/tile_ecopatch1; at HEAD, make's stamps in build/tile are
+current up to eco-swap-tile.
+
+Picture
+-------
+
+``tile_m7_route.png`` is tile-m7-route-1 before its ECO (the picture of the
+trial's final database): the pink vertical wires over the slices are the
+M7 crossings from the port strips to the band, which the earlier layout ran
+up the channels (``tile_eco_swap.png``).

@@ -56,9 +56,12 @@ overshoot, and it first takes off the delay buffers that the clock-tree
 stage had added on placement estimates, which lowered the latest balance
 point from 543.2 to 487.2 ps on the new route (run `eco-repair-5`). The
 figures above come from the layout built before these changes (commit
-a4f938c's flow); the new layout is routed and repaired (runs
-`tile-m7-route-1`, `eco-repair-5`), and its sign-off is still to come
-(`runs/route-8.rst`).
+a4f938c's flow); the new layout has been through its ECO route
+and threshold swaps (runs `tile-m7-eco-route-1`, `eco-swap-2`: on the
+flow's own extraction setup -12.51 ps, hold -129.98 ps on the ring clock's
+lockup latch, 230 slew misses against 325 on the earlier layout, and a
+detailed route with no violation); its hold patch, final stage and
+sign-off are still to come (`runs/route-8.rst`).
 
 The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
 a report, a review finding or a failing test.
