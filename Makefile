@@ -191,7 +191,7 @@ tile_route := $(call digest,$(COMMON) $(ROUTE) flow/tile/route.tcl,$(tile_grt))
 tile_eco_repair := $(call digest,$(COMMON) $(CLOCK) $(ECO) flow/tile/eco.tcl flow/tile/eco_clock.tcl flow/tile/spef_without.py constraints/tile_*.sdc,$(tile_route) $(TILE_SDC))
 tile_eco := $(call digest,$(COMMON) $(ROUTE) flow/common/extract.tcl flow/tile/eco_route.tcl flow/tile/channels.tcl constraints/tile_*.sdc,$(tile_eco_repair) $(TILE_SDC))
 tile_eco_swap := $(call digest,$(COMMON) $(ECO) flow/tile/eco_swap.tcl flow/tile/eco_vt.tcl constraints/tile_*.sdc,$(tile_eco) $(TILE_SDC))
-tile_eco_patch := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_vt.tcl flow/tile/eco_patch.tcl flow/tile/eco_patch_route.tcl flow/tile/nets_on_layer.py constraints/tile_*.sdc,$(tile_eco_swap) $(TILE_SDC))
+tile_eco_patch := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_vt.tcl flow/tile/eco_patch.tcl flow/tile/eco_patch_route.tcl flow/tile/nets_on_layer.py flow/tile/spef_repin.py constraints/tile_*.sdc,$(tile_eco_swap) $(TILE_SDC))
 tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_patch) sssp_tile $(slice_final))
 
 synth-tile: $(TILE_NETLIST)

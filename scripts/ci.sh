@@ -27,6 +27,9 @@ python3 scripts/check_floorplan.py --block slice --db build/slice/3_place.odb ||
 make check-floorplan-selftest || status=1
 python3 model/gen_cases.py --check || status=1
 
+# the patch stage's SPEF pin mover, and its refusal of a move that finds no pin
+scripts/spef_repin_selftest.sh || status=1
+
 # four-state reset check, and its refusal of a flop without reset
 scripts/reset_xcheck.sh || status=1
 scripts/reset_xcheck.sh --selftest || status=1

@@ -1,9 +1,11 @@
 # Tile timing ECO, fourth part, first session: edits found on the routed
 # tile, with its wires kept
 #
-# What the swaps (eco_swap.tcl) cannot mend needs new cells: hold misses in
-# shift mode on the paths from clk into ring_clk's registers. A new route of the whole tile moves every
-# other net's slack (eco_route.tcl), so this part keeps the routed wires.
+# What the swaps (eco_swap.tcl) cannot mend needs new cells: the clock
+# points balanced again on the routed wires, and hold misses in shift mode
+# on the paths from clk into ring_clk's registers. A new route of the whole
+# tile moves every other net's slack (eco_route.tcl), so this part keeps the
+# routed wires.
 #
 # The resizer could not serve on this database: its buffer removal crashed
 # in the global router's estimate of a buffered net, and with that move left
@@ -28,7 +30,6 @@ set slice_views $::env(SLICE_VIEWS)
 
 # Margins in ps
 set hold_margin 5.0
-set delay_master HB4xp67_ASAP7_75t_L
 
 read_db $out_dir/5_4_eco_swap.odb
 read_corners {ss ff}
@@ -40,9 +41,12 @@ set_propagated_clock [all_clocks]
 set_parasitics
 set_variation
 # The threshold swaps changed no wire, so the second part's extraction holds.
+# After the clock edits below it is read from a copy whose moved pins stand
+# at their new cells (spef_repin.py).
+set spef $out_dir/eco_after.spef
 proc reannotate {} {
   foreach corner {ss ff} {
-    read_spef -corner $corner $::out_dir/eco_after.spef
+    read_spef -corner $corner $::spef
   }
 }
 reannotate
@@ -55,41 +59,272 @@ set block [ord::get_db_block]
 set state [inst_state $block]
 set original_nets [net_signatures]
 
-# Hold: delay cells ahead of each failing endpoint's pin, one more a round.
+# Clocks, balanced again on the routed wires
+#
+# The ECO's first part balanced the clock points with its edited nets timed
+# as ideal wires: in its session each read_spef took away the placement
+# estimates that annotate had made just before, so every new or changed net
+# had no wire at all. The ring tree's net from its root beside the pin to
+# the band's branch buffer (about 200 um across the north slices) counted
+# 0 ps where the routed tile has about 140 ps at SS, so the ring registers
+# in the band came 200 ps after the clk registers that feed them (hold
+# -130.0 ps, eco-swap-2), and the clk points, balanced within 19 ps there,
+# spread over 47 ps here. On the extracted wires: the ring root's delay chain
+# (delay_to in eco.tcl) loses as many buffers as the band branch is late,
+# the north branch gets delay buffers to meet the band, and each clk point
+# that is early by a whole buffer gets buffers after it (balance_points'
+# rule, target the latest point).
+set slice_insertion [string trim [read [open $slice_views/sssp_slice_ss.latency]]]
+set pin_moves {}
+# Only nets that the routed tile had are in its SPEF; a new net stays ideal
+# (each is a 1 um hop between delay buffers).
+proc record_move {net old new master} {
+  if {[dict exists $::original_nets $net]} {
+    dict set ::pin_moves [list $net $old] [list $new $master]
+  }
+}
+proc repin {} {
+  set block [ord::get_db_block]
+  set map [open $::out_dir/eco_patch_moves.txt w]
+  dict for {key value} $::pin_moves {
+    lassign $key net old
+    if {[$block findNet $net] == "NULL"} {
+      continue
+    }
+    puts $map [list $net $old {*}$value]
+  }
+  close $map
+  puts [exec $::env(PYTHON) $::env(ROOT)/flow/tile/spef_repin.py $::out_dir/eco_after.spef \
+    $::out_dir/eco_patch_clock.spef $::out_dir/eco_patch_moves.txt]
+  set ::spef $::out_dir/eco_patch_clock.spef
+  reannotate
+}
+
+# Takes off up to count of the delay buffers named PREFIX_N next to inst's
+# input, nearest first; returns how many went. The same walk as
+# remove_delays_before in eco_clock.tcl, with a count and the pin moves
+# recorded; that file is an input of the ECO's first part, whose layout is
+# the one signed off, so it is left as it ran.
+proc remove_input_delays {inst prefix count} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm A]
+  set pattern "^[string map {. \\.} $prefix]_\\d+\$"
+  set removed 0
+  while {$removed < $count} {
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![regexp $pattern [$buffer getName]]} {
+      break
+    }
+    set in_net [[$buffer findITerm A] getNet]
+    set name [$buffer getName]
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $input connect $in_net
+    record_move [$in_net getName] $name:A [$inst getName]:A [[$inst getMaster] getName]
+    incr removed
+  }
+  return $removed
+}
+
+# count delay buffers after inst (eco_clock.tcl), with the routed net of its
+# loads moved to the last one
+proc delay_after {inst count tag} {
+  set loads [[$inst findITerm Y] getNet]
+  add_delay_after $inst $count $tag
+  record_move [$loads getName] [$inst getName]:Y [$inst getName]_${tag}_[expr {$count - 1}]:Y BUFx4_ASAP7_75t_L
+}
+
+sta::worst_slack_cmd max
+set clk_points {}
+set clk_arrivals {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(south|band)_tap\d$|^clk_slice\d$} [$inst getName]]} {
+    lappend clk_points $inst
+    dict set clk_arrivals $inst [point_arrival $inst clk $slice_insertion]
+  }
+}
+if {[llength $clk_points] != 16} {
+  utl::error FLW 64 "expected 8 taps and 8 slice buffers of clk, found [llength $clk_points]"
+}
+set clk_target [tcl::mathfunc::max {*}[dict values $clk_arrivals]]
+set clock_edits 0
+dict for {inst arrival} $clk_arrivals {
+  set count [expr {max(0, int(floor(($clk_target - $arrival) / $::delay_step)))}]
+  puts [format "patch clock: %-24s %.1f ps, target %.1f ps, %d more" [$inst getName] $arrival $clk_target $count]
+  if {$count > 0} {
+    delay_after $inst $count patch
+    incr clock_edits $count
+  }
+}
+
+set ring_root [$block findInst ring_clk_root]
+set ring_band [$block findInst ring_clk_band]
+set ring_north [$block findInst ring_clk_north]
+for {set round 0} {$round < 3} {incr round} {
+  sta::worst_slack_cmd max
+  set band [point_arrival $ring_band ring_clk 0.0]
+  set count [expr {max(0, int(floor(($band - $clk_target) / $::delay_step)))}]
+  set removed [remove_input_delays $ring_root ring_clk_root_ring_root0 $count]
+  puts [format "patch clock %d: ring band %.1f ps, target %.1f ps, %d of the root's delay buffers taken off" $round $band $clk_target $removed]
+  incr clock_edits $removed
+  if {$removed == 0} {
+    break
+  }
+  repin
+}
+for {set round 0} {$round < 3} {incr round} {
+  sta::worst_slack_cmd max
+  set band [point_arrival $ring_band ring_clk 0.0]
+  set north [point_arrival $ring_north ring_clk 0.0]
+  set count [expr {max(0, int(floor(($band - $north) / $::delay_step)))}]
+  puts [format "patch clock %d: ring north %.1f ps, band %.1f ps, %d more" $round $north $band $count]
+  if {$count == 0} {
+    break
+  }
+  delay_after $ring_north $count patch$round
+  incr clock_edits $count
+  global_connect
+  repin
+}
+global_connect
+repin
+puts "patch clock: $clock_edits delay buffers added or taken off"
+foreach inst $clk_points {
+  puts [format "patch clock after: %-24s %.1f ps" [$inst getName] [point_arrival $inst clk $slice_insertion]]
+}
+puts [format "patch clock after: ring north %.1f ps, band %.1f ps" \
+  [point_arrival $ring_north ring_clk 0.0] [point_arrival $ring_band ring_clk 0.0]]
+puts "after the clock edits:"
+report_worst_slack -max
+report_worst_slack -min
+
+# Hold: delay cells ahead of each failing endpoint's pin, the smallest first.
+# Each round gives every endpoint still under the margin one step: its
+# nearest delay cell a size up (HB1 to HB4), or a new HB1 cell. A step that
+# takes the endpoint's setup slack under the smaller of its slack before
+# the patch and setup_guard is taken back, and that endpoint gets no more.
+# With one HB4 cell a round, eco-patch-2's first session moved setup from
+# -12.51 to -46.79 ps.
+set ladder {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set setup_guard 10.0
+proc pin_setup_slack {name} {
+  set paths [find_timing_paths -path_delay max -to [get_pins $name]]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+proc insert_delay {iterm name master} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set sink [$iterm getInst]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  $iterm connect $new_net
+  $inst setLocation {*}[$sink getLocation]
+  $inst setPlacementStatus PLACED
+}
+proc take_out_delay {iterm name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  $iterm connect $in_net
+}
 set added 0
-for {set round 1} {$round <= 6} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1]
+set chains [dict create]
+set floors [dict create]
+set blocked [dict create]
+for {set round 1} {$round <= 10} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
   set pins {}
   foreach path_end $ends {
     set pin [get_property $path_end endpoint]
     if {![$pin is_top_level_port]} {
-      lappend pins [sta::sta_to_db_pin $pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![dict exists $blocked [iterm_name $iterm]]} {
+        lappend pins $iterm
+      }
     }
   }
   if {[llength $pins] == 0} {
     break
   }
+  set steps {}
   foreach iterm $pins {
-    set net [$iterm getNet]
-    set sink [$iterm getInst]
-    set name patch_hold_$added
-    incr added
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
-    set new_net [odb::dbNet_create $block ${name}_net]
-    $iterm disconnect
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $new_net
-    $iterm connect $new_net
-    $inst setLocation {*}[$sink getLocation]
-    $inst setPlacementStatus PLACED
+    set name [iterm_name $iterm]
+    if {![dict exists $floors $name]} {
+      dict set floors $name [expr {min([pin_setup_slack $name], $setup_guard)}]
+    }
+    set chain [expr {[dict exists $chains $name] ? [dict get $chains $name] : {}}]
+    set last [lindex $chain end]
+    set index -1
+    if {$last != ""} {
+      set index [lsearch $ladder [[[$block findInst $last] getMaster] getName]]
+    }
+    if {$index >= 0 && $index < [llength $ladder] - 1} {
+      [$block findInst $last] swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
+      lappend steps [list $iterm resize $last [lindex $ladder $index]]
+    } else {
+      set cell patch_hold_$added
+      incr added
+      insert_delay $iterm $cell [lindex $ladder 0]
+      dict lappend chains $name $cell
+      lappend steps [list $iterm insert $cell {}]
+    }
   }
   reannotate
-  puts "hold round $round: [llength $pins] endpoints under $hold_margin ps, $added delay cells in all; worst setup [worst max], hold [worst min]"
+  set undone 0
+  foreach step $steps {
+    lassign $step iterm kind cell master
+    set name [iterm_name $iterm]
+    if {[pin_setup_slack $name] >= [dict get $floors $name]} {
+      continue
+    }
+    if {$kind == "resize"} {
+      [$block findInst $cell] swapMaster [[ord::get_db] findMaster $master]
+    } else {
+      take_out_delay $iterm $cell
+      dict set chains $name [lrange [dict get $chains $name] 0 end-1]
+    }
+    dict set blocked $name 1
+    incr undone
+  }
+  if {$undone > 0} {
+    reannotate
+  }
+  puts "hold round $round: [llength $pins] endpoints under $hold_margin ps, $undone steps taken back for setup; worst setup [worst max], hold [worst min]"
+}
+set cells 0
+dict for {name chain} $chains {
+  incr cells [llength $chain]
+}
+puts "hold: $cells delay cells on [dict size $chains] endpoints, [dict size $blocked] endpoints stopped by setup"
+dict for {name floor} $blocked {
+  puts "hold: stopped by setup at $name"
 }
 puts "after the patch, on extracted parasitics and unrouted new nets:"
 report_tns
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 20 -format end
 
 # The edits: cells removed, cells new or resized, and the pin lists of the
 # nets that changed
@@ -108,7 +343,12 @@ foreach inst [$block getInsts] {
   }
 }
 set nets {}
+# The supply nets' pins come from global_connect in the second session
+# (the clock edits' global_connect adds the new cells' here).
 dict for {name pins} [net_signatures] {
+  if {[[$block findNet $name] getSigType] in {POWER GROUND}} {
+    continue
+  }
   if {![dict exists $original_nets $name] || [dict get $original_nets $name] != $pins} {
     lappend nets [list $name $pins]
   }
