@@ -713,6 +713,51 @@ at FF after the clock tree.
      -
      -
      - 1,264 swaps; 230 slew misses
+   * - eco-patch-2
+     - tile
+     - clocks balanced on routed wires, hold cells HB1 up; changed and M8 nets routed alone, 12 threads
+     - -11.96 (own parasitics)
+     - -71.35
+     - +1.77
+     -
+     - 3 (router)
+     - 5,226 s; 175 cells; 233 slew misses
+   * - signoff-tile-5
+     - tile
+     - whole run on eco-patch-2, -j 10, 3,905 s
+     - -26.8
+     - -391.6
+     - +1.8
+     -
+     - 3 (rules), 2 (deck)
+     - FAIL (drc); open routing, slack, electrical, record; 222 slews; 25 checks pass
+   * - flat-7
+     - tile and slice
+     - flat timing, every mode at SS and FF, 2 sessions at a time
+     - -39.0
+     - -889.7
+     - +1.8
+     -
+     -
+     - insertion 474.2 to 601.5 ps, skew 127.3 ps at SS; 1,923 s
+   * - targets-7
+     - tile and slice
+     - own target checks on flat-7
+     -
+     -
+     -
+     -
+     -
+     - insertion and skew fail; SLVT 0.1% / 2.8%
+   * - scanshift-tile-5
+     - tile and slice
+     - gate-level scan shift on eco-patch-2's netlist
+     -
+     -
+     -
+     -
+     -
+     - 136 of 136 chains, 1,188 s
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
@@ -724,7 +769,8 @@ timing), ``route-5.rst`` (both levels rebuilt, the tile's M6 overflow and
 its ring links), ``route-6.rst`` (the tile ECO's clock edits and repair),
 ``route-7.rst`` (the tile ECO routed, threshold swaps, the patch, sign-off),
 ``route-8.rst`` (the patched tile signed off in part, the crossing nets
-moved onto M7).
+moved onto M7), ``route-9.rst`` (the new layout's clocks balanced on its
+routed wires, and its whole sign-off run).
 
 tile-place-1 is the first placement of the top on the slice's abstract and
 timing views. Its worst path in the flow's report runs from the crossbar's

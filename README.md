@@ -15,7 +15,8 @@ The picture is the tile after placement (run `tile-place-1` in
 `runs/README.rst`, with the first 30.24 um band): slices 0 to 3 in the south
 row, 4 to 7 mirrored in the north row, the top logic in the central band and
 the port strips along the north and south edges. The slice's own placement is
-in `runs/slice_place.png`.
+in `runs/slice_place.png`, and the routed tile of `signoff-tile-5` in
+`runs/tile_eco_patch2.png`.
 
 ## Status
 
@@ -25,52 +26,41 @@ with +5.0 ps setup and +2.8 ps hold on extracted parasitics, no slew miss,
 `signoff-slice-4`; `signoff-slice-5` rebuilt the slice from an empty build
 folder and gave the same figures). Its figures are in `runs/signoff.csv`.
 
-The tile is **not signed off**. Its last run (`signoff-tile-4`, every
-layout and timing check but DRC, gate-level simulation and the RTL proof)
-was made on the tile after its timing ECO and patch stage, and ends in
-SIGNOFF PARTIAL with three checks open: setup -14.2 ps at SS in func and
-bist (20 endpoints on the reset's long fanout), 312 slew misses at SS on
-nets between the port strips and the band, and 2 M7 spacing markers that
-the patch's route left in the routing rules (the DRC deck itself passes on
-the 740 of 3,698 windows that it drew, run `signoff-tile-4-drc`). Hold is met in every mode and corner (+4.7 ps at
-FF), the nets on M8 are gone, and clocks, IR drop (1.93% on VDD, 2.29% on
-VSS against 2.5%), LVS, equivalence, crossings and the grid pass. The ECO
-runs in four stages: clock edits and repair on the extracted tile
-(`eco-repair-tile`), a new route (`eco-tile`), threshold-flavour swaps on
-the routed tile (`eco-swap-tile`, which took setup from -129.4 to -13.1
-ps), and a patch that adds delay cells for the remaining hold misses and
-routes only the changed nets (`eco-patch-tile`). Flat timing across the
-hierarchy (run `flat-6`) gives the same setup and hold figures, clock
-insertion up to 642.7 ps against 590 ps and skew 140.0 ps against 100 ps:
-the ECO's balance moved the whole clk tree later. Every open item stands in
-`signoff/pending`, and `runs/route-7.rst` and `runs/route-8.rst` record
-these runs.
-
-The slew misses come from the route, which ran the strip-to-band nets up
-the channels between slices on M3 and M5. The flow now closes M2 to M6 in
-the channels (`flow/tile/channels.tcl`), so that these nets cross the
-slices on M7 as the floorplan plan intends; at global route (run
-`tile-m7-grt-2`) none of them is left among the slew misses. The ECO's clock
-balance also changed: it keeps its first target instead of following each
-overshoot, and it first takes off the delay buffers that the clock-tree
-stage had added on placement estimates, which lowered the latest balance
-point from 543.2 to 487.2 ps on the new route (run `eco-repair-5`). The
-figures above come from the layout built before these changes (commit
-a4f938c's flow); the new layout has been through its ECO route
-and threshold swaps (runs `tile-m7-eco-route-1`, `eco-swap-2`: on the
-flow's own extraction setup -12.51 ps, hold -129.98 ps on the ring clock's
-lockup latch, 230 slew misses against 325 on the earlier layout, and a
-detailed route with no violation); its hold patch, final stage and
-sign-off are still to come (`runs/route-8.rst`).
+The tile is **not signed off**. Its first whole `signoff` run (`signoff-tile-5`,
+on the layout whose crossing nets run on M7 over the slices, after its ECO
+and patch) ends in SIGNOFF FAIL with 25 checks passing: the DRC deck finds
+2 M7 spacing markers at one place where a band VDD strap ends under the
+north slices beside a signal (the routing rules report that place and two
+more like it), setup misses by 26.8 ps at SS in func and bist on 33
+endpoints (the `mem_req0_ready` port's paths into the memory path's address
+registers), and 222 pins miss the 320 ps slew limit at SS (scan-enable
+fanout, crossing nets and the ring links). Hold is met in every mode and
+corner (+1.8 ps at FF); bench, gate-level simulation, the RTL proof,
+equivalence, LVS, clocks, IR drop (1.93% on VDD, 2.29% on VSS against
+2.5%), power (563.08 mW), crossings, grid and the timing-constraint checks
+pass. The ECO runs in four stages: clock edits and repair on the extracted
+tile (`eco-repair-tile`), a new route (`eco-tile`), threshold-flavour swaps
+on the routed tile (`eco-swap-tile`), and a patch on the routed tile
+(`eco-patch-tile`) that balances both clock trees again on the extracted
+wires, adds delay cells for hold with a guard on setup, and routes only the
+changed nets. The patch's balance answers a fault found in this session:
+the first stage timed the nets that its clock edits made as ideal wires
+(its SPEF read took the placement estimates away), which had left the ring
+clock's registers in the band 200 ps late (hold -130 ps before the patch).
+Flat timing across the hierarchy (run `flat-7`) gives setup -39.0 ps on the
+same paths, hold +1.8 ps, clock insertion up to 601.5 ps against 590 ps and
+skew 127.3 ps against 100 ps (both still miss, run `targets-7`). Every open
+item stands in `signoff/pending`, and `runs/route-9.rst` records these runs
+with the next steps.
 
 The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
 a report, a review finding or a failing test.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: +5.0 ps routed, extracted; tile: -14.2 ps after its ECO; flat: -14.2 ps | runs `signoff-slice-5`, `signoff-tile-4`, `flat-6` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | slice: +2.8 ps; tile: +4.7 ps at FF, met in every mode; flat: +2.8 ps at FF | runs `signoff-slice-5`, `signoff-tile-4`, `flat-6` |
-| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | insertion 502.7 to 642.7 ps, skew 140.0 ps (both miss) | runs `flat-6`, `targets-6` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: +5.0 ps routed, extracted; tile: -26.8 ps after its ECO and patch; flat: -39.0 ps | runs `signoff-slice-5`, `signoff-tile-5`, `flat-7` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | slice: +2.8 ps; tile: +1.8 ps at FF, met in every mode; flat: +1.8 ps at FF | runs `signoff-slice-5`, `signoff-tile-5`, `flat-7` |
+| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | insertion 474.2 to 601.5 ps, skew 127.3 ps (both miss) | runs `flat-7`, `targets-7` |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port; 5,139 in the core | bench `test=bist` |
 | both 12-cycle latencies | remote update writes its bank in cycle 9; next-bucket pop in cycle 7 | RTL assertions in every bench run |
@@ -79,9 +69,9 @@ a report, a review finding or a failing test.
 | tile 2:1, channels at most 12 um | 853.2 x 426.6 um, channels 11.664 um, band 49.68 um, strips 6.21 um | tile trial floorplan |
 | slice cells (plan 50,000, synthesis at most 75,000) | 75,060 cells, 16,885 um2 with macros | synthesis |
 | top cells (plan 32,000) | 35,079 cells, 4,687 um2 | synthesis |
-| SLVT at most 25% of cells | slice 0.1%, tile 3.0% | run `targets-6` (`scripts/check_targets.py`) |
+| SLVT at most 25% of cells | slice 0.1%, tile 2.8% | run `targets-7` (`scripts/check_targets.py`) |
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
-| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, 2 M7 spacing markers in the routing rules; DRC deck passes on 740 of 3,698 windows | runs `signoff-slice-5`, `signoff-tile-4`, `signoff-tile-4-drc` |
+| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, 3 M7 spacing markers in the routing rules and 2 of M7.S.1 from the DRC deck (740 of 3,698 windows) at one of them | runs `signoff-slice-5`, `signoff-tile-5` |
 
 Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
 26) and 15 of 20 in control logic (bar 14); the slice's draw passes too. See
@@ -93,6 +83,7 @@ CI; the gate-level scan shift passes on the routed netlists of both levels.
 The test command that CI runs is `.ci/run`, which calls `make ci`: the
 `signoff` function checks of both levels (lock, design, bench, mutants), line
 and branch coverage with its self-check, the four-state reset check, the
+patch stage's SPEF pin mover's self-test (`scripts/spef_repin_selftest.sh`), the
 slice flow through placement, the floorplan and scan check, the case
 generator's check, and `signoff run --early` on both levels.
 
