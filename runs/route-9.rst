@@ -205,18 +205,50 @@ bad input in the self-test.
 cycles, 1,188 s. The chain file is the placement's (build/tile/scan), copied
 from the earlier folder, whose placement database is the same file (cmp).
 
+eco-repair-6: the ECO's first part with estimated nets (trial)
+---------------------------------------------------------------
+
+The fix for the ECO's first part: ``estimate_parasitics -placement
+-spef_file`` writes the estimate, and spef_without.py puts the changed
+nets' estimated sections (scaled from fF and kohm to the extraction's pF
+and ohm) into the copy of the SPEF in place of their extracted ones, so
+that one read gives both. A probe on eco-swap-2's database with the ring
+root's net so treated read the path above at -55.6 ps (89.6 ps for the
+ring root's stage against 166.9 ps extracted; ideal, +15.5 ps). The
+change, with a self-test of the merge, is kept in the branch
+``next-eco-estimate`` and not on main, because main's flow is the one that
+built signoff-tile-5's layout and the change has not yet been routed.
+
+eco-repair-6 ran that flow/tile/eco.tcl on tile-m7-route-1 in a scratch
+folder at 4 threads (12.5 minutes):
+
+- ring tree: band branch 158.3 ps, north 102.4 ps (two delay buffers to
+  168.1 ps); eco-repair-5 read both at 70 ps;
+- clk points, after the tree stage's 54 delay buffers came off: latest
+  537.8 ps (clk_slice1; eco-repair-5 487.2 ps, eco-swap-2's extraction of
+  that ECO's route 540.1 ps); after one round every point lies between
+  519.8 and 542.2 ps;
+- ring root: 16 delay buffers, 564.6 ps against 542.2 ps;
+- after the clock edits setup -77.27 ps and hold -82.21 ps (eco-repair-5:
+  -67.25 and -25.25 ps), the worst hold on the band's rsp_data registers;
+- repair: 275 slew buffers on 238 nets, 37 for setup, 1,027 hold buffers on
+  728 endpoints (eco-repair-5: 452 on 442); afterwards setup +10.02 ps and
+  hold +10.01 ps.
+
+Whether the larger hold repair answers real skew or the estimate's error
+(the ring root's net reads 37 fF estimated against 54 fF extracted) is
+for its route to show.
+
 What is left, and the next steps
 --------------------------------
 
 - Setup (33 endpoints at SS): the mem_req0_ready paths. A repeater on the
   crossing net, or a later clock for u_channel0's address registers (they
   sit 84 ps before the budget's reference), each needs a patch route.
-- The ECO's first part (eco.tcl) still balances on ideal wires for the nets
-  it edits; its annotate should give them placement estimates that the
-  SPEF read does not take away, so that the ECO's own route starts
-  balanced and its hold repair (the ring-to-clk paths carry about 20 hold
-  buffers each from eco-repair-5) does not answer a skew that the route
-  does not have. Changing it means a new ECO route.
+- The ECO's first part on main still balances on ideal wires for the nets
+  it edits (the ring-to-clk paths carry about 20 hold buffers each from
+  eco-repair-5); eco-repair-6 above is the fix, to be judged after its ECO
+  route and brought onto main with a new ECO route, swaps and patch.
 - M7 markers: the routing blockage beside the band straps' upper ends.
 - Slews: 77 scan-enable pins, 58 crossing nets, 43 ring-link inputs.
 - Each patch route re-runs the detailed router's first two passes over the
