@@ -758,6 +758,24 @@ at FF after the clock tree.
      -
      -
      - 136 of 136 chains, 1,188 s
+   * - eco-repair-6
+     - tile
+     - ECO with estimated changed nets (branch next-eco-estimate), 4 threads
+     - +10.02 (own parasitics)
+     -
+     - +10.0
+     -
+     -
+     - ring tree 158.3 ps; clk target 537.8 ps; 1,027 hold buffers
+   * - tile-next-eco-route-1
+     - tile
+     - ECO route of eco-repair-6 from scratch, 12 threads
+     - -123.14
+     - -9,283.3
+     - -69.28
+     - 143
+     - 0
+     - 4,397 s
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its

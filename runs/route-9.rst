@@ -239,6 +239,17 @@ Whether the larger hold repair answers real skew or the estimate's error
 (the ring root's net reads 37 fF estimated against 54 fF extracted) is
 for its route to show.
 
+Its ECO route (tile-next-eco-route-1: ``make eco-tile`` from the branch's
+worktree into a folder of its own, with eco-repair-6's results stamped by
+hand, 12 threads, beside the CI run): 4,397 s, global route overflow 143,
+detailed route with 0 violations. On its own extraction: setup -123.14 ps
+(TNS -9,283.3 ps; worst path u_xbar.g_input[0].u_input.head_vertex[13]_reg
+to u_xbar.g_input[3].u_input.head_distance[8]_reg) and hold -69.28 ps
+(u_ring_head.response_error_reg to scan_lockup_0), against -102.06 ps
+(TNS -4,652.0 ps) and -136.03 ps for tile-m7-eco-route-1. Hold is better
+and setup worse, so the branch stays off main; its swaps and patch have
+not run, and the setup paths were not read.
+
 What is left, and the next steps
 --------------------------------
 
