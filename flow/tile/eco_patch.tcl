@@ -204,6 +204,91 @@ puts "after the clock edits:"
 report_worst_slack -max
 report_worst_slack -min
 
+# Useful skew for the setup misses at the top's registers
+#
+# signoff-tile-5's setup misses (-26.8 ps, 33 endpoints) are mostly the
+# mem_req0_ready port's paths into u_mem_path.u_channel0's address
+# registers, clocked 84 ps before the register that the port's budget counts
+# from; the port's net crosses a south slice on M7, where no repeater can
+# stand. Each leaf of the top's trees (clkbuf_leaf_*) whose registers have an
+# input under skew_target of setup slack gets delay buffers after it
+# (delay_after: BUFx4 steps of delay_step), as many as its worst input needs
+# to reach skew_target and as its registers' own outputs allow (each keeps
+# skew_target of setup slack). This timer read the worst endpoint 14.8 ps
+# better than signoff did (eco-patch-2 -11.96 ps against signoff-tile-5's
+# -26.8 ps on the same layout), and in eco-patch-4-probe the route of the
+# new and changed nets took a further 13.8 ps off the worst endpoint (+10.32
+# ps before it, -3.52 ps after four router passes), hence the target of 25
+# ps on this timer, not 15 ps as in eco-patch-4. A leaf that clocks a macro
+# or a slice is left alone. The hold repair below answers the paths into
+# these registers that the later clock makes short.
+set skew_target 25.0
+sta::worst_slack_cmd max
+set leaf_slack [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max $skew_target -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set clock_pin [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
+  if {$clock_pin == "NULL" || [$clock_pin getNet] == "NULL"} {
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver == "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set leaf [[$driver getInst] getName]
+  set slack [get_property $path_end slack]
+  if {![dict exists $leaf_slack $leaf] || $slack < [dict get $leaf_slack $leaf]} {
+    dict set leaf_slack $leaf $slack
+  }
+}
+set skew_edits 0
+dict for {leaf worst} $leaf_slack {
+  set inst [$block findInst $leaf]
+  set room 1e9
+  set macro 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {$sink == $inst} {
+      continue
+    }
+    if {[[$sink getMaster] isBlock]} {
+      set macro 1
+    }
+    foreach output [$sink getITerms] {
+      if {![$output isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [$sink getName]/[[$output getMTerm] getName]]
+      if {$pin == ""} {
+        utl::error FLW 69 "pin [$sink getName]/[[$output getMTerm] getName] not found in the timer"
+      }
+      set value [get_property $pin slack_max]
+      if {$value != "" && $value < $room} {
+        set room $value
+      }
+    }
+  }
+  set need [expr {int(ceil(($skew_target - $worst) / $::delay_step))}]
+  set allowed [expr {int(floor(($room - $skew_target) / $::delay_step))}]
+  set count [expr {$macro ? 0 : max(0, min($need, $allowed))}]
+  puts [format "useful skew: %s, worst input %.1f ps, outputs %.1f ps, %d of %d buffers" \
+    $leaf $worst $room $count $need]
+  if {$count > 0} {
+    delay_after $inst $count skew
+    incr skew_edits $count
+  }
+}
+if {$skew_edits > 0} {
+  global_connect
+  repin
+}
+puts "useful skew: $skew_edits delay buffers on [dict size $leaf_slack] leaves"
+report_worst_slack -max
+report_worst_slack -min
+
 # Hold: delay cells ahead of each failing endpoint's pin, the smallest first.
 # Each round gives every endpoint still under the margin one step: its
 # nearest delay cell a size up (HB1 to HB4), or a new HB1 cell. A step that
@@ -325,6 +410,119 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 20 -format end
+
+# A second buffer for the short nets at the slew limit
+#
+# The scan enable reaches the crossbar's registers through BUFx16f buffers
+# that each drive 20 to 40 pins over 80 to 150 um of M2 to M4, the most
+# resistive layers (signoff-tile-5: 77 SE pins over the 320 ps limit, up to
+# 0.41 ns). A net driven by a buffer, spanning less than split_max_span, with
+# at least split_fanout loads and a load's slew of split_slew or more, gets a
+# second buffer of the same cell on the same input net: the half of the
+# loads farther from the driver moves to it, and it stands at their centroid
+# until legalised. A net is split only if every load keeps split_hold_floor
+# of hold slack, since the loads' wires change. The long nets that cross
+# the slices are left alone: their slew is the wire's own.
+set split_slew 280.0
+set split_fanout 8
+set split_hold_floor 50.0
+set split_max_span 150.0
+# Half-perimeter of the net's cells and ports, in um
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] == 0} {
+    return 0.0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+proc split_loads {net} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  lassign [$buffer getLocation] dx dy
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] == $buffer} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set name [$buffer getName]_split
+  set new [odb::dbInst_create $block [$buffer getMaster] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  [$new findITerm A] connect $input
+  [$new findITerm Y] connect $new_net
+  set sx 0
+  set sy 0
+  foreach load $far {
+    lassign $load distance iterm x y
+    $iterm disconnect
+    $iterm connect $new_net
+    incr sx $x
+    incr sy $y
+  }
+  $new setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $new setPlacementStatus PLACED
+  return [llength $far]
+}
+set split {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+      || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] < $split_fanout + 1} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+      || [net_span $net] >= $split_max_span} {
+    continue
+  }
+  set slew 0.0
+  set hold 1e9
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] != "input"} {
+      continue
+    }
+    set value [get_property $pin slew_max]
+    if {$value != "" && $value > $slew} {
+      set slew $value
+    }
+    set value [get_property $pin slack_min]
+    if {$value != "" && $value < $hold} {
+      set hold $value
+    }
+  }
+  if {$slew < $split_slew} {
+    continue
+  }
+  if {$hold < $split_hold_floor} {
+    puts [format "split: %s refused, slew %.1f ps, hold %.1f ps" [$net getName] $slew $hold]
+    continue
+  }
+  lappend split [list $net $slew]
+}
+foreach record $split {
+  lassign $record net slew
+  set moved [split_loads $net]
+  puts [format "split: %s, slew %.1f ps, %d loads moved to [[[$net getFirstOutput] getInst] getName]_split" \
+    [$net getName] $slew $moved]
+}
+puts "split: [llength $split] nets"
 
 # The edits: cells removed, cells new or resized, and the pin lists of the
 # nets that changed

@@ -127,8 +127,163 @@ if {[llength $unguided] > 0} {
   utl::error FLW 62 "[llength $unguided] changed nets have no guides: [lrange $unguided 0 9]"
 }
 
+# The band's strap ends under the north slices
+#
+# The band's M7 straps of the core grid end 72 nm under the north slices,
+# each with a via array up to the M8 strap that runs along the slices' edge
+# (y 236.74 to 238.34 um); the slices' own M7 straps stand 0.54 um beside
+# them. A crossing net that comes down over a slice on M7 must step onto M6
+# under the slice's edge, and where its track runs beside a band strap its
+# M6-to-M7 via stood 10 nm from the strap's end: the 3 M7 markers of the
+# routing rules and the 2 of M7.S.1 in signoff-tile-5, which no route has
+# cleared. Keep-outs beside the ends (eco-patch-4) pushed nets sideways onto
+# M6 over the slices. Here each M7 strap that ends within strap_end_near of
+# a slice is cut back by strap_end_trim, and its via arrays to M8 lose the
+# cut rows that stood in the cut part (the array keeps its far edge and its
+# rule, so each strap keeps its M8 connection there). The M7 left over the
+# cut part is free for the router's M6-to-M7 vias. The wires already routed
+# stay legal, since only metal of the supply nets is taken away.
+set strap_end_near 0.1
+set strap_end_trim 0.5
+
+proc trimmed_via {block via rows} {
+  set name [$via getName]_r$rows
+  set new [$block findVia $name]
+  if {$new != "NULL"} {
+    return $new
+  }
+  set params [$via getViaParams]
+  $params setNumCutRows $rows
+  set new [odb::dbVia_create $block $name]
+  $new setViaGenerateRule [$via getViaGenerateRule]
+  $new setViaParams $params
+  return $new
+}
+
+# The M7 shape of a generated via, as {yMin yMax} about its origin
+proc via_layer_span {via layer} {
+  foreach shape [$via getBoxes] {
+    if {[$shape getTechLayer] == $layer} {
+      return [list [$shape yMin] [$shape yMax]]
+    }
+  }
+  utl::error FLW 74 "via [$via getName] has no shape on [$layer getName]"
+}
+
+# One strap end: box is the strap's M7 wire, side is 1 for an end under a
+# slice (the top end cut down), -1 for an end over one (the bottom end cut
+# up). Returns the number of via arrays remade.
+proc trim_strap_end {block swire box side trim} {
+  set layer [$box getTechLayer]
+  set type [$box getWireShapeType]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {$side > 0} {
+    set y1 [expr {$y1 - $trim}]
+  } else {
+    set y0 [expr {$y0 + $trim}]
+  }
+  if {$y1 - $y0 < 2 * $trim} {
+    utl::error FLW 70 "strap at [$box xMin] [$box yMin] is too short to trim"
+  }
+  # the strap's via arrays that reach into the part cut off
+  set vias {}
+  foreach other [$swire getWires] {
+    if {[$other isVia] && [$other xMin] >= $x0 && [$other xMax] <= $x1
+        && [$other yMax] > [$box yMin] && [$other yMin] < [$box yMax]
+        && ($side > 0 && [$other yMax] > $y1 || $side < 0 && [$other yMin] < $y0)} {
+      lappend vias $other
+    }
+  }
+  set remade 0
+  foreach via_box $vias {
+    set via [$via_box getBlockVia]
+    if {$via == "NULL" || [[[$via getViaParams] getBottomLayer] getName] != [$layer getName]} {
+      utl::error FLW 71 "strap end at $x0 $y1: a via other than a generated array to the layer above"
+    }
+    set params [$via getViaParams]
+    set pitch [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
+    set rows [$params getNumCutRows]
+    lassign [$via_box getViaXY] vx vy
+    lassign [via_layer_span $via $layer] lo hi
+    set bottom [expr {$vy + $lo}]
+    set top [expr {$vy + $hi}]
+    if {$side > 0} {
+      set keep [expr {$rows - int(ceil(($top - $y1) / double($pitch)))}]
+    } else {
+      set keep [expr {$rows - int(ceil(($y0 - $bottom) / double($pitch)))}]
+    }
+    if {$keep < 2} {
+      utl::error FLW 72 "strap end at $x0 $y1: the via array would keep $keep rows"
+    }
+    set new [trimmed_via $block $via $keep]
+    lassign [via_layer_span $new $layer] nlo nhi
+    if {$side > 0} {
+      set ny [expr {$bottom - $nlo}]
+    } else {
+      set ny [expr {$top - $nhi}]
+    }
+    if {$ny + $nlo < $bottom || $ny + $nhi > $top || $ny + $nhi > $y1 || $ny + $nlo < $y0} {
+      utl::error FLW 73 "strap end at $x0: the remade via array ([expr {$ny + $nlo}] to [expr {$ny + $nhi}]) leaves the strap"
+    }
+    odb::dbSBox_destroy $via_box
+    odb::dbSBox_create $swire $new $vx $ny $type
+    incr remade
+  }
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $type
+  return $remade
+}
+
+proc trim_strap_ends {near trim} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set near [expr {round($near * $dbu)}]
+  set trim [expr {round($trim * $dbu)}]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend slices [$inst getBBox]
+    }
+  }
+  set ends {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] != "M7"} {
+          continue
+        }
+        foreach slice $slices {
+          if {[$box xMax] <= [$slice xMin] || [$box xMin] >= [$slice xMax]} {
+            continue
+          }
+          set below [expr {[$slice yMin] - [$box yMax]}]
+          set above [expr {[$box yMin] - [$slice yMax]}]
+          if {$below > 0 && $below <= $near} {
+            lappend ends [list $swire $box 1 [$net getName]]
+          } elseif {$above > 0 && $above <= $near} {
+            lappend ends [list $swire $box -1 [$net getName]]
+          }
+        }
+      }
+    }
+  }
+  set remade 0
+  set file [open $::out_dir/reports/strap_ends.txt w]
+  foreach end $ends {
+    lassign $end swire box side name
+    puts $file [format "%s %.3f %.3f %.3f %.3f %s" $name [expr {[$box xMin] / double($dbu)}]       [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]       [expr {[$box yMax] / double($dbu)}] [expr {$side > 0 ? "top" : "bottom"}]]
+    incr remade [trim_strap_end $block $swire $box $side $trim]
+  }
+  close $file
+  puts "strap ends: [llength $ends] M7 straps cut back, $remade via arrays remade"
+}
+trim_strap_ends $strap_end_near $strap_end_trim
+
 fill_rows
-detailed_route -output_drc $out_dir/reports/5_patch_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out_dir/reports/5_patch_drc.rpt -droute_end_iter 64 -drc_report_iter_step 4 -verbose 1
 check_antennas
 
 # Extraction drops the router's patches, so the database is written before it.
