@@ -147,7 +147,10 @@ The tile grid runs M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
 40 um pitch for each net. The chip's bumps must stand on a 40 um pitch for
 each rail, over the M9 straps of their net, with the VDD and VSS bumps
 alternating along the straps. The tile's M7 straps drop onto the slices' M6
-supply pins. The IR-drop limit is 3% of the supply, 0.5% inside a slice and
+supply pins. The band's M7 VDD straps end 0.57 um under the north slices'
+edge (the ECO's patch cuts them back by 0.5 um, with via arrays of 10 rows
+to the M8 strap along that edge), so that a signal can step from M7 to M6
+beside them. The IR-drop limit is 3% of the supply, 0.5% inside a slice and
 2.5% in the tile grid.
 
 Hand-off views

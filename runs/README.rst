@@ -803,6 +803,78 @@ at FF after the clock tree.
      -
      - 34 (router): 30 M6 shorts over the north slices, 2 M7 at keep-outs, 2 M3
      - 370 s + 3,644 s; 143 slew misses
+   * - eco-patch-5
+     - tile
+     - patch with useful skew (26 buffers, 25 ps target), split fan-out (10 nets), band strap ends cut back 0.5 um (71 straps, 142 via arrays), 10 threads
+     - -3.62 (own parasitics)
+     - -3.62
+     - +1.37
+     -
+     - 0 (router, 7 passes)
+     - 3,887 s route session, 22.3 GB; 142 slew misses
+   * - signoff-tile-6
+     - tile
+     - whole run on eco-patch-5, -j 10, 4,681 s
+     - -3.6
+     - -3.6
+     - +1.4
+     -
+     - 0 (rules), 0 (deck)
+     - FAIL only on the stale pending rows of routing and drc; open slack, electrical, record; 142 slews
+   * - eco-touch-1
+     - tile
+     - threshold swaps on eco-patch-5 (flow/tile/eco_touch.tcl)
+     - +3.76 (own parasitics)
+     - 0
+     - +1.37
+     -
+     -
+     - 13 swaps, 174 s
+   * - signoff-tile-7
+     - tile
+     - whole run on eco-touch-1, -j 10
+     - +9.0
+     - 0
+     - +1.4
+     -
+     - 0 (rules), 0 (deck)
+     - OPEN: 28 checks pass; open electrical (142 slews) and record; 3,443 s
+   * - flat-8
+     - tile and slice
+     - flat timing on signoff-tile-7's tile, every mode at SS and FF
+     - +3.9
+     - 0
+     - +1.4
+     -
+     -
+     - insertion 474.5 to 616.2 ps, skew 141.6 ps at SS; 1,990 s
+   * - targets-8
+     - tile and slice
+     - own target checks on flat-8
+     -
+     -
+     -
+     -
+     -
+     - insertion and skew fail; SLVT 0.1% / 2.9%
+   * - scanshift-tile-7
+     - tile and slice
+     - gate-level scan shift on eco-touch-1's netlist
+     -
+     -
+     -
+     -
+     -
+     - 136 of 136 chains, 1,087 s
+   * - eco-patch-6
+     - tile
+     - eco-patch-5 with spacing, resizing and head buffers for 241 long nets at the slew limit (branch patch-6), scratch folder
+     -
+     -
+     -
+     -
+     - 8,116 (router, first pass)
+     - route ended by the kernel for memory in its second pass (2,761 at 80%); a second start ran beside the records; 241 nets, 98 resized, 96 head buffers, 115 spaced
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
@@ -817,7 +889,9 @@ its ring links), ``route-6.rst`` (the tile ECO's clock edits and repair),
 moved onto M7), ``route-9.rst`` (the new layout's clocks balanced on its
 routed wires, and its whole sign-off run), ``route-10.rst`` (two patch
 trials on that layout: wide M7 for the long nets, and useful skew with a
-split fan-out and strap-end keep-outs; neither converged).
+split fan-out and strap-end keep-outs; neither converged), ``route-11.rst``
+(the strap ends cut back, useful skew and a last swap stage: setup, hold,
+routing and DRC met at the tile; the long nets' trial).
 
 tile-place-1 is the first placement of the top on the slice's abstract and
 timing views. Its worst path in the flow's report runs from the crossbar's

@@ -15,8 +15,8 @@ The picture is the tile after placement (run `tile-place-1` in
 `runs/README.rst`, with the first 30.24 um band): slices 0 to 3 in the south
 row, 4 to 7 mirrored in the north row, the top logic in the central band and
 the port strips along the north and south edges. The slice's own placement is
-in `runs/slice_place.png`, and the routed tile of `signoff-tile-5` in
-`runs/tile_eco_patch2.png`.
+in `runs/slice_place.png`, and the routed tile of `signoff-tile-7` in
+`runs/tile_eco_touch1.png`.
 
 ## Status
 
@@ -26,50 +26,43 @@ with +5.0 ps setup and +2.8 ps hold on extracted parasitics, no slew miss,
 `signoff-slice-4`; `signoff-slice-5` rebuilt the slice from an empty build
 folder and gave the same figures). Its figures are in `runs/signoff.csv`.
 
-The tile is **not signed off**. Its first whole `signoff` run (`signoff-tile-5`,
-on the layout whose crossing nets run on M7 over the slices, after its ECO
-and patch) ends in SIGNOFF FAIL with 25 checks passing: the DRC deck finds
-2 M7 spacing markers at one place where a band VDD strap ends under the
-north slices beside a signal (the routing rules report that place and two
-more like it), setup misses by 26.8 ps at SS in func and bist on 33
-endpoints (the `mem_req0_ready` port's paths into the memory path's address
-registers), and 222 pins miss the 320 ps slew limit at SS (scan-enable
-fanout, crossing nets and the ring links). Hold is met in every mode and
-corner (+1.8 ps at FF); bench, gate-level simulation, the RTL proof,
-equivalence, LVS, clocks, IR drop (1.93% on VDD, 2.29% on VSS against
-2.5%), power (563.08 mW), crossings, grid and the timing-constraint checks
-pass. The ECO runs in four stages: clock edits and repair on the extracted
-tile (`eco-repair-tile`), a new route (`eco-tile`), threshold-flavour swaps
-on the routed tile (`eco-swap-tile`), and a patch on the routed tile
-(`eco-patch-tile`) that balances both clock trees again on the extracted
-wires, adds delay cells for hold with a guard on setup, and routes only the
-changed nets. The patch's balance answers a fault found in this session:
-the first stage timed the nets that its clock edits made as ideal wires
-(its SPEF read took the placement estimates away), which had left the ring
-clock's registers in the band 200 ps late (hold -130 ps before the patch).
-Flat timing across the hierarchy (run `flat-7`) gives setup -39.0 ps on the
-same paths, hold +1.8 ps, clock insertion up to 601.5 ps against 590 ps and
-skew 127.3 ps against 100 ps (both still miss, run `targets-7`). Every open
-item stands in `signoff/pending`, and `runs/route-9.rst` records these runs
-with the next steps. Two later trials of the patch stage on the same layout
-did not converge and are kept in branches, not in the flow
-(`runs/route-10.rst`): wider M7 (0.16 um) on the long crossing nets left
-16,971 violations after the router's first pass, and useful skew on the
-capture registers' tree leaves with a split scan-enable fan-out and
-keep-outs at the strap ends ran the router out of memory with 22 violations
-left. A probe of the second, stopped after four router passes, read setup
--3.52 ps and 143 slew misses on the flow's own extraction (against -11.96
-ps and 233 before), and showed that the keep-outs pushed five nets onto M6
-over the north slices.
+The tile is **not signed off**. Its latest whole `signoff` run
+(`signoff-tile-7`, on the layout of the ECO's fifth stage) ends in SIGNOFF
+OPEN with 28 checks passing: everything that fails is on the pending list,
+and that is the slew limit alone (142 pins over 320 ps at SS, worst
+0.627 ns, on the long nets that cross the slices and on the ring links)
+and the record row that only a passing run writes. Setup is met by +9.0
+ps and hold by +1.4 ps in every mode and corner; routing, the DRC deck,
+LVS, IR drop (1.93% on VDD, 2.29% on VSS against 2.5%), power (563.14 mW),
+clocks, the bench, gate-level simulation, the RTL proof, equivalence,
+crossings and the constraint checks pass. The ECO runs in five stages:
+clock edits and repair on the extracted tile (`eco-repair-tile`), a new
+route (`eco-tile`), threshold-flavour swaps on the routed tile
+(`eco-swap-tile`), a patch on the routed tile (`eco-patch-tile`) that
+balances both clock trees again on the extracted wires, skews the clock of
+the registers that miss setup, splits the scan-enable fan-out, adds delay
+cells for hold, cuts back the band's supply straps where they ended 72 nm
+under the north slices, and routes only the changed nets, and a last round
+of threshold swaps on the patched tile (`eco-touch-tile`). Flat timing
+across the hierarchy (run `flat-8`) meets setup (+3.9 ps) and hold (+1.4
+ps) in every mode; clock insertion (616.2 ps against 590 ps) and skew
+(141.6 ps against 100 ps) still miss (run `targets-8`): the top's tree
+reaches a slice pin in about 352 ps where the plan has 240 ps, and the
+useful skew moved the latest sink later. Every open item stands in
+`signoff/pending`; `runs/route-11.rst` records these runs, and the earlier
+trials are in `runs/route-9.rst` and `runs/route-10.rst`. A trial of the
+patch that spaces, resizes and buffers the long nets at the slew limit is
+kept in a branch (`patch-6`), not in the flow: its route has not yet
+finished.
 
 The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
 a report, a review finding or a failing test.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: +5.0 ps routed, extracted; tile: -26.8 ps after its ECO and patch; flat: -39.0 ps | runs `signoff-slice-5`, `signoff-tile-5`, `flat-7` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | slice: +2.8 ps; tile: +1.8 ps at FF, met in every mode; flat: +1.8 ps at FF | runs `signoff-slice-5`, `signoff-tile-5`, `flat-7` |
-| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | insertion 474.2 to 601.5 ps, skew 127.3 ps (both miss) | runs `flat-7`, `targets-7` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: +5.0 ps routed, extracted; tile: +9.0 ps after its ECO; flat: +3.9 ps | runs `signoff-slice-5`, `signoff-tile-7`, `flat-8` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | slice: +2.8 ps; tile: +1.4 ps at FF, met in every mode; flat: +1.4 ps at FF | runs `signoff-slice-5`, `signoff-tile-7`, `flat-8` |
+| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | insertion 474.5 to 616.2 ps, skew 141.6 ps (both miss) | runs `flat-8`, `targets-8` |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port; 5,139 in the core | bench `test=bist` |
 | both 12-cycle latencies | remote update writes its bank in cycle 9; next-bucket pop in cycle 7 | RTL assertions in every bench run |
@@ -78,9 +71,9 @@ a report, a review finding or a failing test.
 | tile 2:1, channels at most 12 um | 853.2 x 426.6 um, channels 11.664 um, band 49.68 um, strips 6.21 um | tile trial floorplan |
 | slice cells (plan 50,000, synthesis at most 75,000) | 75,060 cells, 16,885 um2 with macros | synthesis |
 | top cells (plan 32,000) | 35,079 cells, 4,687 um2 | synthesis |
-| SLVT at most 25% of cells | slice 0.1%, tile 2.8% | run `targets-7` (`scripts/check_targets.py`) |
+| SLVT at most 25% of cells | slice 0.1%, tile 2.9% | run `targets-8` (`scripts/check_targets.py`) |
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
-| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, 3 M7 spacing markers in the routing rules and 2 of M7.S.1 from the DRC deck (740 of 3,698 windows) at one of them | runs `signoff-slice-5`, `signoff-tile-5` |
+| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, routing rules and DRC deck clean (740 of 3,698 windows) | runs `signoff-slice-5`, `signoff-tile-7` |
 
 Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
 26) and 15 of 20 in control logic (bar 14); the slice's draw passes too. See
