@@ -874,7 +874,7 @@ at FF after the clock tree.
      -
      -
      - 8,116 (router, first pass)
-     - route ended by the kernel for memory in its second pass (2,761 at 80%); a second start ran beside the records; 241 nets, 98 resized, 96 head buffers, 115 spaced
+     - first start ended by the kernel for memory in its second pass; second start: 8,116, then 908, then the router stopped in its third pass (DRT-1231, no access point for u_mem_path.rsp_data_band[180]_reg/SE); 241 nets, 98 resized, 96 head buffers, 115 spaced
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its

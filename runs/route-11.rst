@@ -197,13 +197,22 @@ was dropped before its route.
 Its route (scratch folder, 4 then 10 threads) ran beside signoff-tile-6
 and signoff-tile-7: 8,116 violations after the first pass, 2,761 at 80% of
 the second, when the kernel ended it for memory (20.6 GB, the largest
-process, marked to go first) as flat-8's sessions started. Nothing of it
-was kept; its edits and scripts are in the branch.
+process, marked to go first) as flat-8's sessions started. A second start
+of the route session at 10 threads, beside the CI run, read 8,116
+violations after the first pass (29 min) and 908 after the second, and
+stopped in the third with an error: the router found no access point for
+u_mem_path.rsp_data_band[180]_reg/SE (DRT-1231). Not looked into yet: a
+new or resized cell legalised beside that register may cover the pin's
+access, since eco-patch-5's route of the same placement without these
+edits had none. Nothing of it was kept; its edits and scripts are in the
+branch.
 
 Next steps
 ----------
 
-- The long nets: eco-patch-6's route alone on the machine, then
+- The long nets: find what blocks the SE pin's access in eco-patch-6
+  (the cells that its legalisation moved beside the register), route it
+  alone on the machine, then
   eco-touch, signoff and flat timing; the 142 slews of signoff-tile-7 are
   58 wire-buffer inputs (crossing nets), 42 ring_link_buf inputs and 42
   others, the sets that its edits aim at.

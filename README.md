@@ -52,8 +52,8 @@ useful skew moved the latest sink later. Every open item stands in
 `signoff/pending`; `runs/route-11.rst` records these runs, and the earlier
 trials are in `runs/route-9.rst` and `runs/route-10.rst`. A trial of the
 patch that spaces, resizes and buffers the long nets at the slew limit is
-kept in a branch (`patch-6`), not in the flow: its route has not yet
-finished.
+kept in a branch (`patch-6`), not in the flow: its route stopped in the
+third pass on a pin without an access point.
 
 The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
 a report, a review finding or a failing test.
