@@ -113,8 +113,15 @@ def check_clock(path):
     if settings.get("parasitics", "none") == "none":
         return [f"{name}: {path} was timed without parasitics" for name in names]
 
+    # Skew is the worst pair of sinks with the derate's spread on their common
+    # clock path taken back (skew_common, scripts/clock_skew.py), as the design
+    # review's R9 budgets it: the derate counts on the path that two sinks do
+    # not share. The latest late less the earliest early arrival (skew), which
+    # counts it on the shared trunk too, is printed beside it.
+    if "skew" in row:
+        print(f"INFO skew over whole paths (latest late less earliest early arrival): {row['skew']} ps at {CLOCK_MODE} {CLOCK_CORNER}")
     failures = []
-    for name, column, limit in (("insertion", "insertion_max", INSERTION_MAX), ("skew", "skew", SKEW_MAX)):
+    for name, column, limit in (("insertion", "insertion_max", INSERTION_MAX), ("skew", "skew_common", SKEW_MAX)):
         try:
             value = float(row.get(column, ""))
         except ValueError:

@@ -7,7 +7,7 @@ ROOT=$(cd "$(dirname "$0")/.." && pwd)
 MODES="func shift bist"
 CORNERS="ss ff"
 JOBS=3
-FIGURES="setup_wns setup_tns setup_violators hold_wns hold_violators insertion_max insertion_min skew"
+FIGURES="setup_wns setup_tns setup_violators hold_wns hold_violators insertion_max insertion_min skew skew_common"
 
 usage() {
   cat <<EOF
@@ -181,7 +181,8 @@ summary=$out/summary.txt
     echo "# clocks propagated"
   fi
   echo "# figures in ps. insertion_max is the latest late arrival of clk at a register or SRAM clock pin,"
-  echo "# insertion_min the earliest early arrival, and skew their difference."
+  echo "# insertion_min the earliest early arrival, and skew their difference. skew_common is the worst"
+  echo "# pair of sinks with the derate's spread on their common clock path taken back (scripts/clock_skew.py)."
   echo "# wall time $elapsed s for $MODES at $CORNERS, $JOBS sessions at a time"
 } > "$summary"
 table="mode corner $FIGURES"
@@ -204,7 +205,7 @@ for mode in $MODES; do
     for figure in $FIGURES; do
       value=$(awk -v key="$figure" '$1 == "figure" && $2 == key { print $3 }' "$out/$name.rpt")
       pattern='^-?[0-9]+(\.[0-9]+)?$'
-      if [ $ideal -eq 1 ] && [[ $figure == insertion_* || $figure == skew ]]; then
+      if [ $ideal -eq 1 ] && [[ $figure == insertion_* || $figure == skew* ]]; then
         pattern='^ideal$'
       fi
       if ! [[ $value =~ $pattern ]]; then

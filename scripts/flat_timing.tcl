@@ -187,32 +187,111 @@ proc ps {seconds} {
 # Every register and SRAM clock pin reached by the rising edge of clk, early
 # and late, from the clk port. The signoff helper reads the same path tags for
 # its mean arrival. Ideal clocks have no arrival to measure.
+#
+# The latest late and earliest early arrival of clk's rising edge at a
+# vertex, or nothing where clk does not reach it
+proc clk_times {vertex} {
+  set times {max {} min {}}
+  foreach side {max min} {
+    foreach transition {rise fall} {
+      dict for {key time} [::clock_arrival::edges $vertex $transition $side] {
+        lassign $key clock path_corner source_edge
+        if {$clock eq "clk" && $source_edge eq "rise"} {
+          dict lappend times $side $time
+        }
+      }
+    }
+  }
+  if {![llength [dict get $times max]] || ![llength [dict get $times min]]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::max {*}[dict get $times max]] [tcl::mathfunc::min {*}[dict get $times min]]]
+}
+
+# The clock tree behind the sinks, for the skew with the common path credited
+# (scripts/clock_skew.py): each driver pin on clk's way to a sink, with the
+# driver of its cell's clock input as parent. The graph's wire edge into a
+# load comes from its net's driver; a driver's cell arcs come from its
+# inputs, of which the one in the clock network that clk reaches is taken
+# (the latest, should a cell have two).
+proc wire_driver {vertex} {
+  set found ""
+  set edges [$vertex in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "wire"} {
+      set found [$edge from]
+    }
+  }
+  $edges finish
+  return $found
+}
+
+proc clock_input {vertex} {
+  set found ""
+  set found_late 0
+  set edges [$vertex in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    set from [$edge from]
+    if {[$edge role] in {wire width period} || $from == $vertex || ![sta::is_clock [$from pin]]} {
+      continue
+    }
+    set times [clk_times $from]
+    if {$times ne {} && ($found eq "" || [lindex $times 0] > $found_late)} {
+      set found $from
+      set found_late [lindex $times 0]
+    }
+  }
+  $edges finish
+  return $found
+}
+
+set tree_nodes [dict create]
+proc tree_node {vertex} {
+  set name [get_full_name [$vertex pin]]
+  if {[dict exists $::tree_nodes $name]} {
+    return $name
+  }
+  set times [clk_times $vertex]
+  if {$times eq {}} {
+    error "clock driver $name has no arrival of clk"
+  }
+  set parent -
+  set input [clock_input $vertex]
+  if {$input ne ""} {
+    set driver [wire_driver $input]
+    if {$driver eq ""} {
+      error "clock input [get_full_name [$input pin]] has no driver"
+    }
+    set parent [tree_node $driver]
+  }
+  dict set ::tree_nodes $name [list $parent {*}$times]
+  return $name
+}
+
 set sinks 0
 set others 0
 set late {}
 set early {}
+set tree_sinks {}
 if {!$ideal} {
   foreach pin [all_registers -clock_pins] {
     set vertex [lindex [$pin vertices] 0]
-    set times {max {} min {}}
-    foreach side {max min} {
-      foreach transition {rise fall} {
-        dict for {key time} [::clock_arrival::edges $vertex $transition $side] {
-          lassign $key clock path_corner source_edge
-          if {$clock eq "clk" && $source_edge eq "rise"} {
-            dict lappend times $side $time
-          }
-        }
-      }
-    }
-    if {![llength [dict get $times max]]} {
+    set times [clk_times $vertex]
+    if {$times eq {}} {
       incr others
       continue
     }
     incr sinks
     set name [get_full_name $pin]
-    lappend late [list [tcl::mathfunc::max {*}[dict get $times max]] $name]
-    lappend early [list [tcl::mathfunc::min {*}[dict get $times min]] $name]
+    lappend late [list [lindex $times 0] $name]
+    lappend early [list [lindex $times 1] $name]
+    set driver [wire_driver $vertex]
+    if {$driver eq ""} {
+      error "clock pin $name has no driver"
+    }
+    lappend tree_sinks [list $name [tree_node $driver] {*}$times]
   }
   if {$sinks == 0} {
     error "clk reaches no register clock pin"
@@ -224,6 +303,35 @@ if {!$ideal} {
   lassign [lindex $early end] early_max early_max_pin
   lassign [lindex $early 0] early_min early_min_pin
   progress "clock arrivals measured"
+}
+
+# Skew with the common path credited: the design review's R9 counts the
+# derate on the clock path that two sinks do not share. The tree goes to a
+# file beside the report, and scripts/clock_skew.py finds the worst pair.
+if {!$ideal} {
+  set tree_file [file rootname $::env(FLAT_REPORT)]_clock_tree.txt
+  set file [open $tree_file w]
+  puts $file "# clk tree of sssp_tile, mode $mode, corner $corner, written by scripts/flat_timing.tcl; times in ps"
+  dict for {name record} $tree_nodes {
+    lassign $record parent node_late node_early
+    puts $file "node $name $parent [ps $node_late] [ps $node_early]"
+  }
+  foreach record $tree_sinks {
+    lassign $record name node sink_late sink_early
+    puts $file "sink $name $node [ps $sink_late] [ps $sink_early]"
+  }
+  close $file
+  set skew_lines [split [string trim [exec python3 $root/scripts/clock_skew.py $tree_file]] \n]
+  set skew_common ""
+  set skew_pair ""
+  foreach line $skew_lines {
+    regexp {^figure skew_common (\S+)$} $line -> skew_common
+    regexp {^pair (.*)$} $line -> skew_pair
+  }
+  if {![string is double -strict $skew_common]} {
+    error "scripts/clock_skew.py gave no skew_common figure: $skew_lines"
+  }
+  progress "clock tree: [dict size $tree_nodes] driver pins, skew with common path credited $skew_common ps"
 }
 
 # report
@@ -264,12 +372,17 @@ if {$ideal} {
   sta::report_line "skew, late to early     [ps [expr {$late_max - $early_min}]] ps"
   sta::report_line "skew, late arrivals     [ps [expr {$late_max - $late_min}]] ps"
   sta::report_line "skew, early arrivals    [ps [expr {$early_max - $early_min}]] ps"
+  sta::report_line "skew, common path credited $skew_common ps: $skew_pair"
+  sta::report_line "clock tree              [dict size $tree_nodes] driver pins, in $tree_file"
 }
 sta::report_line ""
 
-# The summary takes these lines. Insertion is the latest late arrival, and
-# skew runs from it to the earliest early arrival, so the derate counts in
-# full, as in the skew budget.
+# The summary takes these lines. Insertion is the latest late arrival. Skew
+# runs from it to the earliest early arrival, so that the derate counts on
+# the whole of both paths, shared part included; skew_common is the worst
+# pair with the derate's spread on their common path taken back, as the
+# design review's R9 budgets it (the derate on the path two sinks do not
+# share).
 sta::report_line "== figures (ps)"
 sta::report_line "figure setup_wns [ps [sta::worst_slack_cmd max]]"
 sta::report_line "figure setup_tns [ps [sta::total_negative_slack_cmd max]]"
@@ -277,13 +390,14 @@ sta::report_line "figure setup_violators [sta::endpoint_violation_count max]"
 sta::report_line "figure hold_wns [ps [sta::worst_slack_cmd min]]"
 sta::report_line "figure hold_violators [sta::endpoint_violation_count min]"
 if {$ideal} {
-  foreach figure {insertion_max insertion_min skew} {
+  foreach figure {insertion_max insertion_min skew skew_common} {
     sta::report_line "figure $figure ideal"
   }
 } else {
   sta::report_line "figure insertion_max [ps $late_max]"
   sta::report_line "figure insertion_min [ps $early_min]"
   sta::report_line "figure skew [ps [expr {$late_max - $early_min}]]"
+  sta::report_line "figure skew_common $skew_common"
 }
 sta::report_line "figure seconds [expr {[clock seconds] - $started}]"
 sta::redirect_file_end
