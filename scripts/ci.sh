@@ -30,6 +30,11 @@ python3 model/gen_cases.py --check || status=1
 # the patch stage's SPEF pin mover, and its refusal of a move that finds no pin
 scripts/spef_repin_selftest.sh || status=1
 
+# the clock skew with the common path credited against a search over every
+# pair, and the targets check's refusal of its bad inputs
+python3 scripts/clock_skew.py --selftest || status=1
+python3 scripts/check_targets.py --selftest || status=1
+
 # four-state reset check, and its refusal of a flop without reset
 scripts/reset_xcheck.sh || status=1
 scripts/reset_xcheck.sh --selftest || status=1
