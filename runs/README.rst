@@ -875,6 +875,51 @@ at FF after the clock tree.
      -
      - 8,116 (router, first pass)
      - first start ended by the kernel for memory in its second pass; second start: 8,116, then 908, then the router stopped in its third pass (DRT-1231, no access point for u_mem_path.rsp_data_band[180]_reg/SE); 241 nets, 98 resized, 96 head buffers, 115 spaced
+   * - eco-patch-6 (third start)
+     - tile
+     - as above, with net23071 routed again from its access points (commit c384418), 10 threads
+     - -2.77 (own parasitics)
+     - -3.18
+     - -29.93
+     -
+     - 0 (router, 7 passes)
+     - 5,062 s route session, 22.5 GB; 65 slew misses; eco-touch after it: +11.52, hold -13.35 ps on the nine port head nets that the timer left unannotated
+   * - signoff-tile-p6
+     - tile
+     - ``--only parasitics,slack,electrical -j 1`` on eco-patch-6 with its eco-touch (branch folder)
+     - +11.5
+     - 0
+     - -13.8
+     -
+     -
+     - FAIL parasitics (18 nets unannotated: the port head buffers' bracketed names); hold -4.9 ps at SS on 66 mem_rsp_data endpoints, -13.8 ps at FF on the unannotated nets; 64 slews, worst 1.151 ns at wire22865/A (spaced crossing nets rerouted on M2 and M3)
+   * - flat-crpr-1
+     - tile and slice
+     - flat timing of func at SS on signoff-tile-7's tile, with the clock tree and the skew with the common path credited (commit 329cacd)
+     - +3.9
+     - 0
+     - +18.9
+     -
+     -
+     - skew_common 122.5 ps (whole path 141.6); within a slice 55.4, across slices 98.2, top alone 122.5; 580 s
+   * - eco-patch-7
+     - tile
+     - eco-patch-6 with the clk trunk on 0.16 um M6/M7, point balance that can take delay buffers off, skew window on useful skew, no M7 spacing, bracket-free head names (branch patch-7), 10 threads
+     - -9.62 (own parasitics)
+     - -123.5
+     - -38.68
+     -
+     - 0 (router, 8 passes)
+     - 3,793 s route session, 21.3 GB; 87 slew misses; the band's wide M6 net broke into M2 to M5 pieces, band points 29 to 81 ps after the south taps; eco-touch: +7.08, hold -38.68 ps; its sign-off run stopped after its first groups
+   * - targets-9
+     - tile and slice
+     - own target checks on flat-crpr-1 (main's layout, eco-touch-1)
+     -
+     -
+     -
+     -
+     -
+     - insertion 616.2 ps and skew_common 122.5 ps fail (whole path 141.6); SLVT 0.1% / 2.9%
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
@@ -891,7 +936,9 @@ routed wires, and its whole sign-off run), ``route-10.rst`` (two patch
 trials on that layout: wide M7 for the long nets, and useful skew with a
 split fan-out and strap-end keep-outs; neither converged), ``route-11.rst``
 (the strap ends cut back, useful skew and a last swap stage: setup, hold,
-routing and DRC met at the tile; the long nets' trial).
+routing and DRC met at the tile; the long nets' trial), ``route-12.rst``
+(the long nets routed, the wide clock trunk, and skew with the common path
+credited).
 
 tile-place-1 is the first placement of the top on the slice's abstract and
 timing views. Its worst path in the flow's report runs from the crossbar's

@@ -46,14 +46,26 @@ under the north slices, and routes only the changed nets, and a last round
 of threshold swaps on the patched tile (`eco-touch-tile`). Flat timing
 across the hierarchy (run `flat-8`) meets setup (+3.9 ps) and hold (+1.4
 ps) in every mode; clock insertion (616.2 ps against 590 ps) and skew
-(141.6 ps against 100 ps) still miss (run `targets-8`): the top's tree
-reaches a slice pin in about 352 ps where the plan has 240 ps, and the
-useful skew moved the latest sink later. Every open item stands in
-`signoff/pending`; `runs/route-11.rst` records these runs, and the earlier
-trials are in `runs/route-9.rst` and `runs/route-10.rst`. A trial of the
-patch that spaces, resizes and buffers the long nets at the slew limit is
-kept in a branch (`patch-6`), not in the flow: its route stopped in the
-third pass on a pin without an access point.
+(122.5 ps against 100 ps, with the derate's spread on the common clock
+path taken back as the design review's R9 budgets it; 141.6 ps over whole
+paths) still miss (runs `flat-crpr-1`, `targets-9`): the top's own
+registers spread from 474.5 ps to 616.2 ps, while within a slice the
+figure is 55.4 ps and across the slices 98.2 ps, and the top's tree
+reaches a slice pin in about 352 ps where the plan has 240 ps. Every open
+item stands in `signoff/pending`; `runs/route-12.rst` records this
+session's runs, and the earlier ones are in `runs/route-9.rst` to
+`runs/route-11.rst`.
+
+Three patch trials on this layout are kept in branches, not in the flow.
+`patch-6` (resized drivers, head buffers and M7 spacing for 241 long nets)
+routed once its router stop was understood and took signoff's slew count
+from 142 to 64, but its spaced crossing nets left M7 for M2 and M3 round
+the slices (worst slew 1.151 ns), its port head nets went unannotated
+through bracketed names, and hold failed (run `signoff-tile-p6`).
+`patch-7` added a 0.16 um M6 and M7 clock trunk, balanced on an estimate
+of it; the band's wide M6 net broke into narrow pieces and hold failed by
+38.7 ps (run `eco-patch-7`). `patch-8` is `patch-6` without the spacing
+and with the names mended, and was being routed when this was written.
 
 The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
 a report, a review finding or a failing test.
@@ -62,7 +74,7 @@ a report, a review finding or a failing test.
 |---|---|---|
 | core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: +5.0 ps routed, extracted; tile: +9.0 ps after its ECO; flat: +3.9 ps | runs `signoff-slice-5`, `signoff-tile-7`, `flat-8` in `runs/README.rst` |
 | hold at FF, 8 ps uncertainty | slice: +2.8 ps; tile: +1.4 ps at FF, met in every mode; flat: +1.4 ps at FF | runs `signoff-slice-5`, `signoff-tile-7`, `flat-8` |
-| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | insertion 474.5 to 616.2 ps, skew 141.6 ps (both miss) | runs `flat-8`, `targets-8` |
+| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | insertion 474.5 to 616.2 ps, skew 122.5 ps with the common path credited, 141.6 ps over whole paths (both miss) | runs `flat-crpr-1`, `targets-9` |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port; 5,139 in the core | bench `test=bist` |
 | both 12-cycle latencies | remote update writes its bank in cycle 9; next-bucket pop in cycle 7 | RTL assertions in every bench run |
@@ -85,7 +97,9 @@ CI; the gate-level scan shift passes on the routed netlists of both levels.
 The test command that CI runs is `.ci/run`, which calls `make ci`: the
 `signoff` function checks of both levels (lock, design, bench, mutants), line
 and branch coverage with its self-check, the four-state reset check, the
-patch stage's SPEF pin mover's self-test (`scripts/spef_repin_selftest.sh`), the
+patch stage's SPEF pin mover's self-test (`scripts/spef_repin_selftest.sh`),
+the self-tests of the clock skew script (`scripts/clock_skew.py`) and of
+the targets check, the
 slice flow through placement, the floorplan and scan check, the case
 generator's check, and `signoff run --early` on both levels.
 
