@@ -920,6 +920,24 @@ at FF after the clock tree.
      -
      -
      - insertion 616.2 ps and skew_common 122.5 ps fail (whole path 141.6); SLVT 0.1% / 2.9%
+   * - eco-patch-8
+     - tile
+     - eco-patch-6 without M7 spacing, with bracket-free head names and touch hold swaps at 10 ps (branch patch-8), 10 threads
+     - -0.81 (own parasitics)
+     - -0.81
+     - -30.69
+     -
+     - 0 (router, 7 passes)
+     - 3,718 s route session; 85 slew misses; eco-touch: +4.71, hold -24.80 ps, 84 slew misses
+   * - signoff-tile-p8
+     - tile
+     - whole run on eco-patch-8 with its eco-touch, -j 8, stopped after 16 groups
+     - +8.2
+     - 0
+     - -24.8
+     -
+     -
+     - parasitics pass; slack fails on hold (shift, u_ring_core into u_ring_head; 10 TT endpoints in func); 84 slews, worst 1.080 ns: the patch's route left the channels open, so the resized crossing nets ran round the slices on M2 and M3
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its

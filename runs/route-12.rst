@@ -188,3 +188,44 @@ targets-9: the targets on flat-crpr-1
 common path credited (limit 100; 141.6 ps over whole paths) fail; SLVT
 0.1% slice and 2.9% tile, utilization (slice 53.5%), outline (tile 853.2
 by 426.6 um), channels and chains pass.
+
+eco-patch-8: the long nets without spacing
+------------------------------------------
+
+Branch patch-8 (commits 98ab309 to c42b660): eco-patch-6 with the access
+fix, no M7 spacing, the head buffers named without brackets and eco-touch's
+hold swaps aimed at 10 ps; no trunk or balance change. First session as
+eco-patch-6's (setup +10.32 ps, hold +0.09 ps before the route; 241 long
+nets, 98 drivers resized, 96 head buffers, none spaced). The route: 7,657
+violations after the first pass, 566 after the second, then 341, 29, 2, 2
+and 0; 3,718 s. Own extraction: setup -0.81 ps, hold -30.69 ps, 85 slew
+misses; eco-touch: setup +4.71 ps, hold -24.80 ps (879 cells slower, 176
+paths under 10 ps left), 84 slew misses.
+
+signoff-tile-p8 (whole run, -j 8, stopped after its first 16 groups so
+that eco-patch-9 could route alone): parasitics pass (the names are
+mended); size, placement, structure, design, grid, equiv, bench, coverage,
+corners, crossings, macros, gatesim and rtl pass.
+
+- slack fails on hold alone (setup +8.2 ps at SS in func and bist): in
+  shift, -24.8 ps at FF (30 endpoints), -23.2 ps at TT (39), -22.9 ps at SS
+  (20), on the paths from u_ring_core (clk) into u_ring_head (ring_clk),
+  such as resp_data[19]_reg to response_data[19]_reg, whose data path is
+  two cells (why ring_clk reaches these registers later than in
+  eco-patch-5 is not yet read); in func and bist -2.5 ps at TT (10 endpoints, mem_rsp_data[188]
+  into u_mem_path.rsp_data_band[188]_reg) and -0.2 ps at FF, where the flow
+  times SS and FF only.
+- electrical: 84 slew misses at SS (79 TT, 79 FF), worst 1.080 ns at
+  wire22946/A. In the routed database net22946 (driver wire22947, resized
+  from BUFx6f to BUFx12f) runs 132 um of M2 and 190 um of M3 round slice 1
+  through the channel where eco-patch-5 had 185 um of M7; net22925 and
+  net22865 the same. The spacing was not the cause: the patch's route
+  session never closed the channels below M7, as the ECO's route
+  (eco_route.tcl, channels.tcl) and the tile's global route do, so every
+  crossing net that the patch routes again takes the channels. Only a few
+  had been routed again before (eco-patch-5); the long-nets edit reroutes
+  98 of them.
+
+eco-patch-9 (branch patch-9, commit 686c893) closes the channels below M7
+in the patch's route session and lets eco-touch time TT as well; its route
+was running when this was written, on eco-patch-8's first session.

@@ -64,8 +64,13 @@ the slices (worst slew 1.151 ns), its port head nets went unannotated
 through bracketed names, and hold failed (run `signoff-tile-p6`).
 `patch-7` added a 0.16 um M6 and M7 clock trunk, balanced on an estimate
 of it; the band's wide M6 net broke into narrow pieces and hold failed by
-38.7 ps (run `eco-patch-7`). `patch-8` is `patch-6` without the spacing
-and with the names mended, and was being routed when this was written.
+38.7 ps (run `eco-patch-7`). `patch-8`, `patch-6` without the spacing and
+with the names mended, passed the parasitics check but failed hold (-24.8
+ps in shift, from u_ring_core into u_ring_head) and kept 84 slews, worst
+1.080 ns (run `signoff-tile-p8`): the patch's route never closed the
+channels below M7 as the tile's own routes do, so the crossing nets it
+routed again ran round the slices on M2 and M3. `patch-9` closes them; its
+route was running when this was written.
 
 The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
 a report, a review finding or a failing test.
