@@ -211,8 +211,12 @@ corners, crossings, macros, gatesim and rtl pass.
   shift, -24.8 ps at FF (30 endpoints), -23.2 ps at TT (39), -22.9 ps at SS
   (20), on the paths from u_ring_core (clk) into u_ring_head (ring_clk),
   such as resp_data[19]_reg to response_data[19]_reg, whose data path is
-  two cells (why ring_clk reaches these registers later than in
-  eco-patch-5 is not yet read); in func and bist -2.5 ps at TT (10 endpoints, mem_rsp_data[188]
+  two cells: against eco-patch-5 the capture (ring_clk, 375.4 ps at FF)
+  is the same and the launch came 31 ps earlier (resp_data[19]_reg's
+  clock at 304.7 ps, 335.8 ps in signoff-tile-7), all of it in the stage
+  after clk_root, whose 186 um net up the middle channel had 24.6 fF of
+  load against 39.2 fF (35.1 ps against 65.8 ps); most likely the crossing
+  nets beside it had left M7 (not checked net by net); in func and bist -2.5 ps at TT (10 endpoints, mem_rsp_data[188]
   into u_mem_path.rsp_data_band[188]_reg) and -0.2 ps at FF, where the flow
   times SS and FF only.
 - electrical: 84 slew misses at SS (79 TT, 79 FF), worst 1.080 ns at
