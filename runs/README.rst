@@ -938,6 +938,24 @@ at FF after the clock tree.
      -
      -
      - parasitics pass; slack fails on hold (shift, u_ring_core into u_ring_head; 10 TT endpoints in func); 84 slews, worst 1.080 ns: the patch's route left the channels open, so the resized crossing nets ran round the slices on M2 and M3
+   * - eco-patch-9
+     - tile
+     - eco-patch-8 with the channels closed below M7 in the patch's route, eco-touch timing TT (branch patch-9), 10 threads
+     - -0.88 (own parasitics)
+     - -0.88
+     - -30.52
+     -
+     - 0 (router, 5 passes)
+     - 3,585 s route session; 68 slew misses; eco-touch: -1.25, hold -24.84 ps
+   * - signoff-tile-p9
+     - tile
+     - whole run on eco-patch-9 with its eco-touch, -j 10 (groups read while it ran)
+     - +7.4
+     - 0
+     - -24.8
+     -
+     -
+     - parasitics pass; 68 slews, worst 0.739 ns (crossing nets back on M7); hold fails in shift (u_ring_core into u_ring_head) and by 1.7 ps at TT in func
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its

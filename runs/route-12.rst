@@ -215,8 +215,9 @@ corners, crossings, macros, gatesim and rtl pass.
   is the same and the launch came 31 ps earlier (resp_data[19]_reg's
   clock at 304.7 ps, 335.8 ps in signoff-tile-7), all of it in the stage
   after clk_root, whose 186 um net up the middle channel had 24.6 fF of
-  load against 39.2 fF (35.1 ps against 65.8 ps); most likely the crossing
-  nets beside it had left M7 (not checked net by net); in func and bist -2.5 ps at TT (10 endpoints, mem_rsp_data[188]
+  load against 39.2 fF (35.1 ps against 65.8 ps; eco-patch-9, with the
+  crossing nets back on M7, reads the same 24.6 fF, so they are not the
+  cause, and the cause is not yet found); in func and bist -2.5 ps at TT (10 endpoints, mem_rsp_data[188]
   into u_mem_path.rsp_data_band[188]_reg) and -0.2 ps at FF, where the flow
   times SS and FF only.
 - electrical: 84 slew misses at SS (79 TT, 79 FF), worst 1.080 ns at
@@ -230,6 +231,37 @@ corners, crossings, macros, gatesim and rtl pass.
   had been routed again before (eco-patch-5); the long-nets edit reroutes
   98 of them.
 
-eco-patch-9 (branch patch-9, commit 686c893) closes the channels below M7
-in the patch's route session and lets eco-touch time TT as well; its route
-was running when this was written, on eco-patch-8's first session.
+eco-patch-9: the channels closed in the patch's route
+-----------------------------------------------------
+
+Branch patch-9 (commit 686c893): eco-patch-8 with the channels between and
+beside the slices closed below M7 in the patch's route session
+(close_channels_below_m7 of channels.tcl, as the ECO's route does), and
+eco-touch timing TT as well as SS and FF; the route session ran on
+eco-patch-8's first session (its edits are the same). The route: 9,742
+violations after the first pass, 1,157 after the second, then 417, 14 and
+0; 3,585 s. Own extraction: setup -0.88 ps, hold -30.52 ps, 68 slew
+misses; eco-touch: setup -1.25 ps (16 cells to SL, nothing left to swap),
+hold -24.84 ps (950 cells slower, 197 paths under 10 ps left), 68 slew
+misses.
+
+signoff-tile-p9 (whole run, -j 10; the groups read at the time of
+writing):
+
+- parasitics, power, corners, gatesim, macros, rtl and the function
+  groups pass.
+- electrical: 68 slew misses at SS (60 TT, 59 FF), worst 0.739 ns at
+  wire20982/A; the crossing nets are back on M7 (wire22946/A 0.433 ns,
+  1.080 ns in signoff-tile-p8), against 142 pins and 0.627 ns on main's
+  layout (signoff-tile-7).
+- slack: setup +7.4 ps at SS; hold fails as in signoff-tile-p8: in shift
+  -24.8 ps at FF (30 endpoints), -22.9 ps at TT (32), -21.7 ps at SS (21),
+  u_ring_core into u_ring_head, with the same clock arrivals (launch 304.7
+  ps, capture 375.5 ps at FF); in func and bist -1.7 ps at TT (3
+  endpoints) and -0.4 ps at FF (1) at mem_rsp_data[188].
+
+So the long-nets edit with the channels closed takes the slews from 142 to
+68 pins, but its route moves the clk launch of u_ring_core 31 ps earlier
+than eco-patch-5's did, and the ring paths' two-cell data paths leave
+eco-touch nothing to slow down; the first session's hold repair, which runs
+before the route, cannot see it. The patch is not carried into the flow.

@@ -69,8 +69,10 @@ with the names mended, passed the parasitics check but failed hold (-24.8
 ps in shift, from u_ring_core into u_ring_head) and kept 84 slews, worst
 1.080 ns (run `signoff-tile-p8`): the patch's route never closed the
 channels below M7 as the tile's own routes do, so the crossing nets it
-routed again ran round the slices on M2 and M3. `patch-9` closes them; its
-route was running when this was written.
+routed again ran round the slices on M2 and M3. `patch-9` closes them:
+68 slews, worst 0.739 ns, but hold still fails in shift by 24.8 ps on the
+paths from u_ring_core into u_ring_head, whose clk launch the patch's
+route made 31 ps earlier (run `signoff-tile-p9`).
 
 The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
 a report, a review finding or a failing test.
