@@ -956,6 +956,15 @@ at FF after the clock tree.
      -
      -
      - parasitics pass; 68 slews, worst 0.739 ns (crossing nets back on M7); hold fails in shift (u_ring_core into u_ring_head) and by 1.7 ps at TT in func
+   * - flat-p9
+     - tile and slice
+     - flat timing of func at SS on signoff-tile-p9's netlist and extraction (other sessions stopped)
+     - -0.2
+     - -0.2
+     - +6.7
+     -
+     -
+     - insertion 584.2 ps, skew_common 139.7 ps (whole path 144.4)
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its

@@ -260,6 +260,16 @@ writing):
   ps, capture 375.5 ps at FF); in func and bist -1.7 ps at TT (3
   endpoints) and -0.4 ps at FF (1) at mem_rsp_data[188].
 
+flat-p9 (``make flat-timing`` in the branch's folder on signoff-tile-p9's
+netlist and extraction, func at SS read before the run was stopped, 580 s):
+setup -0.2 ps (one endpoint), hold +6.7 ps; insertion 584.2 ps (latest,
+u_mem_path.rsp_valid_band[0]_reg) and skew 139.7 ps with the common path
+credited (144.4 ps over whole paths; earliest early 439.8 ps at
+u_mem_path.u_channel0.g_fifo[3].u_fifo.store[0][1]_reg). The faster trunk
+brings insertion under 590 ps and spreads the top's registers further. The
+sign-off run and the other flat sessions were stopped after these reads,
+to check main's last commit.
+
 So the long-nets edit with the channels closed takes the slews from 142 to
 68 pins, but its route moves the clk launch of u_ring_core 31 ps earlier
 than eco-patch-5's did, and the ring paths' two-cell data paths leave
