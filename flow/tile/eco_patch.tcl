@@ -524,6 +524,228 @@ foreach record $split {
 }
 puts "split: [llength $split] nets"
 
+# The long nets at the slew limit
+#
+# signoff-tile-5's slew misses beyond the scan enable are long nets: the
+# crossing nets between the band and the port strips (driver at one edge
+# of a slice, load at the other, about 186 um of M7 over the slice), the
+# ring links from a slice's output pin to its ring_link_buf 86 to 107 um
+# away in the band, a few nets in the band driven by x1 to x5 cells, and
+# eight input ports whose nets cross a north slice. On signoff's
+# extraction of eco-patch-2 the crossing net of mem_req0_ready has 63.7 fF,
+# of which 51.3 fF couples to its neighbours, and 3.66 kohm: the crossing
+# nets' bits run on neighbouring M7 tracks, while the slices' M7 holds
+# about 60 to 150 of its roughly 2,200 free tracks. Three edits:
+# - a net whose pins span long_span_y or more across the die's height gets
+#   the rule spaced_m7 (M7 spacing of long_spacing, so that two free tracks
+#   stand on each side) in the second session, unless its hold slack would
+#   fall under long_hold_margin with long_cut of its present wire delay
+#   taken off;
+# - a buffer or inverter under x12 that drives such a net is resized to
+#   BUFx12f or INVx11 of its own threshold, if its hold slack is
+#   long_hold_margin or more;
+# - a net driven by a slice's pin, a port, a register or a logic cell gets
+#   a BUFx12f after its driver (a head buffer), if its setup slack is
+#   long_setup_margin or more: the driver then sees one short net.
+# A net qualifies with a slew of long_slew or more at a load that carries
+# the library's limit (320 ps; a slice's pins carry none) on this timer,
+# whose wires are the routed ones.
+set long_slew 300.0
+set long_span_y 150.0
+set long_spacing 0.16
+set long_cut 0.5
+set long_hold_margin 10.0
+set long_setup_margin 20.0
+# Pin span of the net along x and y, in um
+proc net_spans {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $xs] < 2} {
+    return {0.0 0.0}
+  }
+  return [list [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}] \
+               [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]]
+}
+# Largest delay from the net's driver to one of its loads on the worst hold
+# path through the net; "" without such a path
+proc hold_wire_delay {net} {
+  set sta_net [get_nets [$net getName]]
+  set paths [find_timing_paths -through $sta_net -path_delay min]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  set names {}
+  foreach pin [concat [get_pins -of_objects $sta_net] [get_ports -quiet -of_objects $sta_net]] {
+    dict set names [get_full_name $pin] 1
+  }
+  set previous ""
+  set delay ""
+  foreach point [get_property [lindex $paths 0] points] {
+    set pin [get_full_name [get_property $point pin]]
+    set arrival [get_property $point arrival]
+    if {$previous != "" && [dict exists $names $pin] && [dict exists $names [lindex $previous 0]]} {
+      set step [expr {$arrival - [lindex $previous 1]}]
+      if {$delay == "" || $step > $delay} {
+        set delay $step
+      }
+    }
+    set previous [list $pin $arrival]
+  }
+  return $delay
+}
+# The threshold suffix of a cell name (_SL, _L or _R), "" if none
+proc vt_suffix {master} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt]} {
+    return $vt
+  }
+  return ""
+}
+# A BUFx12f after the driver of net: the driver's pin moves to a new net
+# that feeds the buffer, and the net with its loads and wire is the buffer's.
+# For a port's net the loads move to a new net instead. Returns the name of
+# the net that holds the loads.
+proc head_buffer {net} {
+  set block [ord::get_db_block]
+  set name [$net getName]_head
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL"} {
+    set bterm [lindex [$net getBTerms] 0]
+    set box [$bterm getBBox]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return [$new_net getName]
+  }
+  set new_net [odb::dbNet_create $block ${name}_in]
+  set inst [$driver getInst]
+  set pin [[$driver getMTerm] getName]
+  $driver disconnect
+  $driver connect $new_net
+  [$buffer findITerm A] connect $new_net
+  [$buffer findITerm Y] connect $net
+  lassign [$driver getAvgXY] ok x y
+  if {!$ok} {
+    lassign [$inst getLocation] x y
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [$net getName]
+}
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+      || ![dict exists $original_nets [$net getName]]} {
+    continue
+  }
+  set slew 0.0
+  set setup 1e9
+  set hold 1e9
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    # the slices' pins carry no slew limit in their timing view
+    set limited [expr {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]}]
+    set value [get_property $pin slew_max]
+    if {$limited && $value != "" && $value > $slew} {
+      set slew $value
+    }
+    if {[get_property $pin direction] != "input"} {
+      continue
+    }
+    set value [get_property $pin slack_max]
+    if {$value != "" && $value < $setup} {
+      set setup $value
+    }
+    set value [get_property $pin slack_min]
+    if {$value != "" && $value < $hold} {
+      set hold $value
+    }
+  }
+  if {$slew >= $long_slew} {
+    lappend long_nets [list $net $slew $setup $hold]
+  }
+}
+set spaced {}
+set long_resized 0
+set long_heads 0
+set long_refused 0
+foreach record $long_nets {
+  lassign $record net slew setup hold
+  set name [$net getName]
+  lassign [net_spans $net] span_x span_y
+  set driver [$net getFirstOutput]
+  set master ""
+  if {$driver != "NULL"} {
+    set master [[[$driver getInst] getMaster] getName]
+  }
+  set what [format "%s, slew %.1f setup %.1f hold %.1f ps, span %.1f by %.1f um" \
+    $name $slew $setup $hold $span_x $span_y]
+  # the driver
+  if {[regexp {^(BUF|INV)x(\d+)} $master -> kind drive]} {
+    if {$drive < 12} {
+      if {$hold < $long_hold_margin} {
+        incr long_refused
+        puts "long net: $what: $master not resized for hold"
+      } else {
+        set vt [vt_suffix $master]
+        set cell [expr {$kind == "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx11_ASAP7_75t_$vt"}]
+        [$driver getInst] swapMaster [[ord::get_db] findMaster $cell]
+        incr long_resized
+        puts "long net: $what: $master resized to $cell"
+      }
+    }
+  } else {
+    if {$setup < $long_setup_margin} {
+      incr long_refused
+      puts "long net: $what: no head buffer for setup"
+    } else {
+      set name [head_buffer $net]
+      set net [$block findNet $name]
+      incr long_heads
+      puts "long net: $what: head buffer, loads on $name"
+    }
+  }
+  # the wire
+  if {$span_y >= $long_span_y} {
+    set delay [hold_wire_delay $net]
+    if {$delay == ""} {
+      incr long_refused
+      puts "long net: $what: not spaced, no hold path across it"
+    } elseif {$hold - $long_cut * $delay < $long_hold_margin} {
+      incr long_refused
+      puts [format "long net: %s: not spaced for hold, wire %.1f ps" $what $delay]
+    } else {
+      lappend spaced [$net getName]
+      puts [format "long net: %s: spaced, wire %.1f ps" $what $delay]
+    }
+  }
+}
+if {$long_heads > 0} {
+  global_connect
+}
+puts "long nets: [llength $long_nets] at the slew limit, $long_resized drivers resized, $long_heads head buffers, [llength $spaced] nets spaced, $long_refused edits refused"
+
 # The edits: cells removed, cells new or resized, and the pin lists of the
 # nets that changed
 set removed {}
@@ -563,5 +785,7 @@ puts $edits [list set patch_removed $removed]
 puts $edits [list set patch_cells $cells]
 puts $edits [list set patch_nets $nets]
 puts $edits [list set patch_gone $gone]
+puts $edits [list set patch_spaced $spaced]
+puts $edits [list set patch_spacing $long_spacing]
 close $edits
 puts "patch: [llength $removed] cells removed, [llength $cells] new or resized, [llength $nets] nets changed, [llength $gone] nets gone"
