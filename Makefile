@@ -61,7 +61,7 @@ SYNTH := flow/synth/*
 
 .PHONY: all synth-slice floorplan-slice pdn-slice place-slice cts-slice grt-slice route-slice eco-slice \
 	final-slice abstract-slice \
-	synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile eco-repair-tile eco-tile eco-swap-tile eco-patch-tile final-tile ci-place \
+	synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile eco-repair-tile eco-tile eco-swap-tile eco-patch-tile eco-touch-tile final-tile ci-place \
 	check-floorplan check-floorplan-selftest FORCE
 all: place-slice place-tile
 
@@ -192,7 +192,8 @@ tile_eco_repair := $(call digest,$(COMMON) $(CLOCK) $(ECO) flow/tile/eco.tcl flo
 tile_eco := $(call digest,$(COMMON) $(ROUTE) flow/common/extract.tcl flow/tile/eco_route.tcl flow/tile/channels.tcl constraints/tile_*.sdc,$(tile_eco_repair) $(TILE_SDC))
 tile_eco_swap := $(call digest,$(COMMON) $(ECO) flow/tile/eco_swap.tcl flow/tile/eco_vt.tcl constraints/tile_*.sdc,$(tile_eco) $(TILE_SDC))
 tile_eco_patch := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_vt.tcl flow/tile/eco_patch.tcl flow/tile/eco_patch_route.tcl flow/tile/nets_on_layer.py flow/tile/spef_repin.py constraints/tile_*.sdc,$(tile_eco_swap) $(TILE_SDC))
-tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_patch) sssp_tile $(slice_final))
+tile_eco_touch := $(call digest,$(COMMON) $(ECO) flow/tile/eco_swap.tcl flow/tile/eco_touch.tcl flow/tile/eco_vt.tcl constraints/tile_*.sdc,$(tile_eco_patch) $(TILE_SDC))
+tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_touch) sssp_tile $(slice_final))
 
 synth-tile: $(TILE_NETLIST)
 floorplan-tile: $(TILE)/1_floorplan.odb
@@ -205,6 +206,7 @@ eco-repair-tile: $(TILE)/5_3_eco_repair.odb
 eco-tile: $(TILE)/5_3_eco.odb
 eco-swap-tile: $(TILE)/5_4_eco_swap.odb
 eco-patch-tile: $(TILE)/5_5_eco_patch.odb
+eco-touch-tile: $(TILE)/5_6_eco_touch.odb
 final-tile: $(TILE)/6_final.gds
 
 $(TILE)/synth/synth.v: $(call stale,$(TILE)/synth/synth.v,$(tile_synth))
@@ -261,9 +263,15 @@ $(TILE)/5_5_eco_patch.odb: $(call stale,$(TILE)/5_5_eco_patch.odb,$(tile_eco_pat
 	$(call openroad,flow/tile/eco_patch_route.tcl,$(TILE)/logs/5_5_eco_patch_route.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_eco_patch) > $@.sha256
 
+# Threshold-flavour swaps on the patched tile for what the patch's route left
+
+$(TILE)/5_6_eco_touch.odb: $(call stale,$(TILE)/5_6_eco_touch.odb,$(tile_eco_touch)) | $(TILE)/5_5_eco_patch.odb
+	$(call openroad,flow/tile/eco_touch.tcl,$(TILE)/logs/5_6_eco_touch.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_eco_touch) > $@.sha256
+
 # The slices' layout comes from their own GDS
 
-$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_5_eco_patch.odb $(SLICE)/6_final.gds
+$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_6_eco_touch.odb $(SLICE)/6_final.gds
 	$(call openroad,flow/tile/final.tcl,$(TILE)/logs/6_final.log,OUT=$(ROOT)/$(TILE))
 	$(call stream,$(TILE),sssp_tile,$(ROOT)/$(SLICE)/abstract/sssp_slice.lef,$(ROOT)/$(SLICE)/6_final.gds)
 	echo $(tile_final) > $@.sha256

@@ -1,0 +1,26 @@
+# Tile timing ECO, fifth part: threshold-flavour swaps on the patched tile
+#
+# The patch's route (eco_patch_route.tcl) moves slack once more, and what it
+# leaves is fixed as the third part fixed what the new route left: slew and
+# setup misses take SL cells, hold misses slower flavours, on the same
+# footprints, so no wire changes. This is flow/tile/eco_swap.tcl as it
+# stands, read from the patched database and timed on the patch's own
+# extraction (eco_patch_after.spef); the third part's script is not edited,
+# since its stage digest covers it. With nothing to fix, the patched
+# database passes through unchanged.
+
+set script [open $::env(ROOT)/flow/tile/eco_swap.tcl]
+set text [read $script]
+close $script
+set names {
+  5_3_eco.odb 5_5_eco_patch.odb
+  eco_after.spef eco_patch_after.spef
+  5_4_eco_swap.odb 5_6_eco_touch.odb
+  reports/eco_swaps.txt reports/eco_touch_swaps.txt
+}
+foreach {from to} $names {
+  if {[string first $from $text] < 0} {
+    error "flow/tile/eco_swap.tcl no longer names $from"
+  }
+}
+eval [string map $names $text]
