@@ -91,6 +91,23 @@ foreach name $patch_gone {
 foreach name $high {
   dict set reroute $name 1
 }
+# Nets routed again for the detailed router's pin access. A detailed-route
+# worker takes in each pin that its net's wires touch inside the worker's
+# box, and stops the run (DRT-1231) if none of that pin's access points lies
+# in the box. On the routed tile, net23071 (a scan-enable net of
+# u_mem_path.rsp_data_band) runs an M2 wire along the SE pin of
+# u_mem_path.rsp_data_band[180]_reg that ends at x 491.910 um, a gcell edge
+# 29 nm inside the pin's left end, while the pin's only access points stand
+# at its right end (x 492.885 um). The third pass of eco-patch-6, whose
+# workers have an edge at that gcell, stopped there. Taken off and routed
+# again from its access points, the net no longer touches the pin's left end.
+set access_reroute {net23071}
+foreach name $access_reroute {
+  if {[$block findNet $name] == "NULL"} {
+    utl::error FLW 77 "net $name to route again for pin access not found"
+  }
+  dict set reroute $name 1
+}
 # The long nets that the first session spaced (eco_patch.tcl, the long nets
 # at the slew limit): M7 at the minimum width with patch_spacing to every
 # neighbour
