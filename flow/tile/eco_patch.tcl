@@ -620,9 +620,16 @@ proc vt_suffix {master} {
 # that feeds the buffer, and the net with its loads and wire is the buffer's.
 # For a port's net the loads move to a new net instead. Returns the name of
 # the net that holds the loads.
+#
+# The buffer's name is the net's with its brackets and backslashes made
+# underscores: a port bit's net (ring_in_data[11]) gave a cell and nets
+# whose plain brackets the extraction writes escaped, and the timer then
+# found neither in the SPEF (eco-patch-6: the nine port head nets went
+# unannotated, so the hold of u_ring_head.req_data[19] read -13.35 ps with
+# its 190 um net taken as no wire).
 proc head_buffer {net} {
   set block [ord::get_db_block]
-  set name [$net getName]_head
+  set name [string map {\\ "" [ _ ] _} [$net getName]]_head
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
   set driver [$net getFirstOutput]
   if {$driver == "NULL"} {
