@@ -550,8 +550,17 @@ puts "split: [llength $split] nets"
 # A net qualifies with a slew of long_slew or more at a load that carries
 # the library's limit (320 ps; a slice's pins carry none) on this timer,
 # whose wires are the routed ones.
+#
+# The spacing is off (long_spaced 0): in eco-patch-6 the spaced crossing
+# nets left M7 and ran around the slices on M2 and M3 (net22865: 136 um of
+# M2 and 264 um of M3 where it had 185 um of M7), and their slew at the far
+# wire buffer rose to 1.151 ns (wire22865/A; 0.627 ns was the worst of
+# signoff-tile-7). The rule gives M7 alone its spacing, so the global
+# router, short of spaced M7 tracks, took the lower layers through the
+# channels.
 set long_slew 300.0
 set long_span_y 150.0
+set long_spaced 0
 set long_spacing 0.16
 set long_cut 0.5
 set long_hold_margin 10.0
@@ -734,7 +743,7 @@ foreach record $long_nets {
     }
   }
   # the wire
-  if {$span_y >= $long_span_y} {
+  if {$long_spaced && $span_y >= $long_span_y} {
     set delay [hold_wire_delay $net]
     if {$delay == ""} {
       incr long_refused

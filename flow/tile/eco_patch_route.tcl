@@ -111,18 +111,20 @@ foreach name $access_reroute {
 # The long nets that the first session spaced (eco_patch.tcl, the long nets
 # at the slew limit): M7 at the minimum width with patch_spacing to every
 # neighbour
-create_ndr -name spaced_m7 -spacing [list M7 $patch_spacing] -width {M7 0.032}
-set spaced_rule [$block findNonDefaultRule spaced_m7]
-if {$spaced_rule == "NULL"} {
-  utl::error FLW 75 "rule spaced_m7 not made"
-}
-foreach name $patch_spaced {
-  set net [$block findNet $name]
-  if {$net == "NULL"} {
-    utl::error FLW 76 "net $name to space not found in the database"
+if {[llength $patch_spaced] > 0} {
+  create_ndr -name spaced_m7 -spacing [list M7 $patch_spacing] -width {M7 0.032}
+  set spaced_rule [$block findNonDefaultRule spaced_m7]
+  if {$spaced_rule == "NULL"} {
+    utl::error FLW 75 "rule spaced_m7 not made"
   }
-  $net setNonDefaultRule $spaced_rule
-  dict set reroute $name 1
+  foreach name $patch_spaced {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      utl::error FLW 76 "net $name to space not found in the database"
+    }
+    $net setNonDefaultRule $spaced_rule
+    dict set reroute $name 1
+  }
 }
 puts "spaced M7: [llength $patch_spaced] nets"
 # New cells stand on their sinks until legalised; only new and resized cells
