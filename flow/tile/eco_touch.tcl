@@ -8,6 +8,11 @@
 # extraction (eco_patch_after.spef); the third part's script is not edited,
 # since its stage digest covers it. With nothing to fix, the patched
 # database passes through unchanged.
+#
+# Hold swaps here aim at 10 ps, not the third part's 3 ps: on eco-patch-6
+# after this stage, signoff's extraction read hold -4.9 ps at SS on 66
+# endpoints (the mem_rsp_data ports into u_mem_path.rsp_data_band), none of
+# which this stage's timer had left under 3 ps.
 
 set script [open $::env(ROOT)/flow/tile/eco_swap.tcl]
 set text [read $script]
@@ -17,6 +22,7 @@ set names {
   eco_after.spef eco_patch_after.spef
   5_4_eco_swap.odb 5_6_eco_touch.odb
   reports/eco_swaps.txt reports/eco_touch_swaps.txt
+  {set hold_margin 3.0} {set hold_margin 10.0}
 }
 foreach {from to} $names {
   if {[string first $from $text] < 0} {
