@@ -27,6 +27,13 @@ set_variation
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set_routing_layers -signal M2-M7 -clock M6-M7
+# The channels between and beside the slices stay closed below M7, as in the
+# ECO's route (eco_route.tcl): without it the nets that this session routes
+# again ran round the slices on M2 and M3 (eco-patch-8: net22946, a
+# crossing net whose driver was resized, 132 um of M2 and 190 um of M3
+# where it had 185 um of M7, slew 1.08 ns at wire22946/A).
+source $::env(ROOT)/flow/tile/channels.tcl
+close_channels_below_m7
 set block [ord::get_db_block]
 source $out_dir/eco_patch_edits.tcl
 

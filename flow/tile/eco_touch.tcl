@@ -9,6 +9,10 @@
 # since its stage digest covers it. With nothing to fix, the patched
 # database passes through unchanged.
 #
+# This stage times TT as well as SS and FF: signoff-tile-p8 read hold -2.5
+# ps at TT on 10 endpoints (mem_rsp_data[188] into
+# u_mem_path.rsp_data_band[188]_reg) that no corner of this stage saw.
+#
 # Hold swaps here aim at 10 ps, not the third part's 3 ps: on eco-patch-6
 # after this stage, signoff's extraction read hold -4.9 ps at SS on 66
 # endpoints (the mem_rsp_data ports into u_mem_path.rsp_data_band), none of
@@ -23,6 +27,10 @@ set names {
   5_4_eco_swap.odb 5_6_eco_touch.odb
   reports/eco_swaps.txt reports/eco_touch_swaps.txt
   {set hold_margin 3.0} {set hold_margin 10.0}
+  {read_corners {ss ff}} {read_corners {ss tt ff}}
+  {read_liberty -corner ff $slice_views/sssp_slice_ff.lib} {read_liberty -corner ff $slice_views/sssp_slice_ff.lib
+read_liberty -corner tt $slice_views/sssp_slice_tt.lib}
+  {foreach corner {ss ff}} {foreach corner {ss tt ff}}
 }
 foreach {from to} $names {
   if {[string first $from $text] < 0} {
