@@ -61,7 +61,7 @@ SYNTH := flow/synth/*
 
 .PHONY: all synth-slice floorplan-slice pdn-slice place-slice cts-slice grt-slice route-slice eco-slice \
 	final-slice abstract-slice \
-	synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile eco-repair-tile eco-tile eco-swap-tile eco-patch-tile eco-touch-tile final-tile ci-place \
+	synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile eco-repair-tile eco-tile eco-swap-tile eco-patch-tile eco-touch-tile eco-hold-tile final-tile ci-place \
 	check-floorplan check-floorplan-selftest FORCE
 all: place-slice place-tile
 
@@ -193,7 +193,8 @@ tile_eco := $(call digest,$(COMMON) $(ROUTE) flow/common/extract.tcl flow/tile/e
 tile_eco_swap := $(call digest,$(COMMON) $(ECO) flow/tile/eco_swap.tcl flow/tile/eco_vt.tcl constraints/tile_*.sdc,$(tile_eco) $(TILE_SDC))
 tile_eco_patch := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_vt.tcl flow/tile/eco_patch.tcl flow/tile/eco_patch_route.tcl flow/tile/nets_on_layer.py flow/tile/spef_repin.py constraints/tile_*.sdc,$(tile_eco_swap) $(TILE_SDC))
 tile_eco_touch := $(call digest,$(COMMON) $(ECO) flow/tile/eco_swap.tcl flow/tile/eco_touch.tcl flow/tile/eco_vt.tcl constraints/tile_*.sdc,$(tile_eco_patch) $(TILE_SDC))
-tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_touch) sssp_tile $(slice_final))
+tile_eco_hold := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_vt.tcl flow/tile/eco_hold.tcl flow/tile/eco_hold_route.tcl flow/tile/eco_patch_route.tcl flow/tile/channels.tcl flow/tile/nets_on_layer.py constraints/tile_*.sdc,$(tile_eco_touch) $(TILE_SDC))
+tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_hold) sssp_tile $(slice_final))
 
 synth-tile: $(TILE_NETLIST)
 floorplan-tile: $(TILE)/1_floorplan.odb
@@ -207,6 +208,7 @@ eco-tile: $(TILE)/5_3_eco.odb
 eco-swap-tile: $(TILE)/5_4_eco_swap.odb
 eco-patch-tile: $(TILE)/5_5_eco_patch.odb
 eco-touch-tile: $(TILE)/5_6_eco_touch.odb
+eco-hold-tile: $(TILE)/5_7_eco_hold.odb
 final-tile: $(TILE)/6_final.gds
 
 $(TILE)/synth/synth.v: $(call stale,$(TILE)/synth/synth.v,$(tile_synth))
@@ -269,9 +271,17 @@ $(TILE)/5_6_eco_touch.odb: $(call stale,$(TILE)/5_6_eco_touch.odb,$(tile_eco_tou
 	$(call openroad,flow/tile/eco_touch.tcl,$(TILE)/logs/5_6_eco_touch.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_eco_touch) > $@.sha256
 
+# Delay cells for the hold misses that the touch stage leaves, found in one
+# session, made and routed in a second
+
+$(TILE)/5_7_eco_hold.odb: $(call stale,$(TILE)/5_7_eco_hold.odb,$(tile_eco_hold)) | $(TILE)/5_6_eco_touch.odb
+	$(call openroad,flow/tile/eco_hold.tcl,$(TILE)/logs/5_7_eco_hold.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	$(call openroad,flow/tile/eco_hold_route.tcl,$(TILE)/logs/5_7_eco_hold_route.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_eco_hold) > $@.sha256
+
 # The slices' layout comes from their own GDS
 
-$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_6_eco_touch.odb $(SLICE)/6_final.gds
+$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_7_eco_hold.odb $(SLICE)/6_final.gds
 	$(call openroad,flow/tile/final.tcl,$(TILE)/logs/6_final.log,OUT=$(ROOT)/$(TILE))
 	$(call stream,$(TILE),sssp_tile,$(ROOT)/$(SLICE)/abstract/sssp_slice.lef,$(ROOT)/$(SLICE)/6_final.gds)
 	echo $(tile_final) > $@.sha256
