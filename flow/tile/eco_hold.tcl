@@ -7,10 +7,12 @@
 # stage came out 31 ps faster at FF, and the shift-mode paths from
 # u_ring_core into u_ring_head (clk into ring_clk) lost their hold: -24.8 ps
 # at FF in signoff-tile-p9, -24.84 ps in the touch stage's own timer, which
-# threshold swaps (eco_touch.tcl) cannot mend. Here each endpoint under
-# hold_margin at SS, TT or FF gets delay cells ahead of its pin, timed on
-# the patch's extraction; the second session (eco_hold_route.tcl) makes the
-# edits on the routed database and routes the changed nets alone.
+# threshold swaps (eco_touch.tcl) cannot mend. Here the long nets at the
+# slew limit get more room on M7 or a mid buffer (below), then each endpoint
+# under hold_margin at SS, TT or FF gets delay cells ahead of its pin, all
+# timed on the patch's extraction; the second session (eco_hold_route.tcl)
+# makes the edits on the routed database and routes the changed nets
+# alone.
 #
 # hold_margin is 8 ps: signoff read hold 1.7 ps under the touch stage's
 # timer at TT (mem_rsp_data[188] into u_mem_path.rsp_data_band[188]_reg,
@@ -54,6 +56,223 @@ report_worst_slack -min
 set block [ord::get_db_block]
 set state [inst_state $block]
 set original_nets [net_signatures]
+
+# The long nets at the slew limit
+#
+# signoff-tile-p9 read 68 pins over the 320 ps slew limit at SS. 57 are the
+# far ends of nets that cross a slice between the band and a port strip
+# (about 188 um of minimum-width M7, a BUFx12f or BUFx16f driver): on the
+# patch's extraction such a net has 3.7 to 5.8 kohm and 48 to 76 fF, of
+# which 29 to 61 fF couple to the neighbouring tracks. No cell can stand
+# beside them over a slice, and the channels between the slices have no
+# rows, so the wire itself must improve: each such net gets the rule
+# spaced_m7 (minimum width, long_spacing to every neighbour on M7) in the
+# second session, which takes most of its coupling away. eco-patch-6 gave
+# such nets this rule once, in a route that left the channels below M7
+# open, and they ran round the slices on M2 and M3; the hold ECO's route
+# closes the channels (channels.tcl), so M7 over the slice is their only
+# way. A wider M7 wire is no choice: the kit's rules want V6 exactly as wide
+# as the M7 above it (V6.M7.AUX.2) and no even multiple of the minimum width
+# (M7.W.3).
+#
+# 10 more are nets along the band, 130 to 175 um long, whose loads lie at
+# one end, and one a ring link from a slice's pin 100 um into the band
+# (chain_data[80], 320.1 ps): each such net gets a BUFx12f (a mid buffer)
+# half way to its far loads, which then hang on the buffer.
+#
+# A net qualifies with a slew of long_slew or more at a load that carries
+# the library's limit (a slice's pins carry none) on this timer. A net is
+# spaced only if its hold slack stays at long_hold_margin or more with
+# long_cut of its present wire delay taken off, and gets a mid buffer only
+# with mid_setup_margin of setup slack at its far loads.
+set long_slew 290.0
+set long_span_y 150.0
+set long_spacing 0.16
+set long_cut 0.5
+set long_hold_margin 10.0
+set mid_span_x 80.0
+set mid_span_y 60.0
+set mid_setup_margin 20.0
+set mid_master BUFx12f_ASAP7_75t_L
+
+# A pin's place in database units
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# The pins' span of a net along x and y, in um
+proc pin_spans {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    return {0.0 0.0}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}] \
+               [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]]
+}
+
+# The largest step between two of the net's own pins on the worst hold path
+# through it (its wire delay there), "" without such a path
+proc min_path_wire_delay {net} {
+  set sta_net [get_nets [$net getName]]
+  set paths [find_timing_paths -through $sta_net -path_delay min]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  set names [dict create]
+  foreach pin [concat [get_pins -of_objects $sta_net] [get_ports -quiet -of_objects $sta_net]] {
+    dict set names [get_full_name $pin] 1
+  }
+  set previous ""
+  set delay ""
+  foreach point [get_property [lindex $paths 0] points] {
+    set pin [get_full_name [get_property $point pin]]
+    set arrival [get_property $point arrival]
+    if {$previous != "" && [dict exists $names $pin] && [dict exists $names [lindex $previous 0]]} {
+      set step [expr {$arrival - [lindex $previous 1]}]
+      if {$delay == "" || $step > $delay} {
+        set delay $step
+      }
+    }
+    set previous [list $pin $arrival]
+  }
+  return $delay
+}
+
+# A mid buffer: the loads further from the driver than half the farthest
+# move behind a new buffer half way between the driver and their centroid.
+proc mid_buffer {net name master} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  lassign [pin_xy $driver] dx dy
+  set far 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm == $driver} {
+      continue
+    }
+    lassign [pin_xy $iterm] x y
+    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+  }
+  set moved {}
+  set sx 0.0
+  set sy 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm == $driver} {
+      continue
+    }
+    lassign [pin_xy $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > $far / 2} {
+      lappend moved $iterm
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  set cx [expr {round(($dx + $sx / [llength $moved]) / 2)}]
+  set cy [expr {round(($dy + $sy / [llength $moved]) / 2)}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation $cx $cy
+  $buffer setPlacementStatus PLACED
+  return [list [llength $moved] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
+}
+
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set slew 0.0
+  set setup 1e9
+  set hold 1e9
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] != "input"} {
+      continue
+    }
+    # the slices' pins carry no slew limit in their timing view
+    set limited [expr {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]}]
+    set value [get_property $pin slew_max]
+    if {$limited && $value != "" && $value > $slew} {
+      set slew $value
+    }
+    set value [get_property $pin slack_max]
+    if {$value != "" && $value < $setup} {
+      set setup $value
+    }
+    set value [get_property $pin slack_min]
+    if {$value != "" && $value < $hold} {
+      set hold $value
+    }
+  }
+  if {$slew >= $long_slew} {
+    lappend long_nets [list $net $slew $setup $hold]
+  }
+}
+set spaced {}
+set mids 0
+set long_refused 0
+foreach record $long_nets {
+  lassign $record net slew setup hold
+  set name [$net getName]
+  lassign [pin_spans $net] span_x span_y
+  set what [format "%s, slew %.1f setup %.1f hold %.1f ps, span %.1f by %.1f um" \
+    $name $slew $setup $hold $span_x $span_y]
+  if {$span_y >= $long_span_y} {
+    set delay [min_path_wire_delay $net]
+    if {$delay == ""} {
+      set delay 0.0
+    }
+    if {$hold - $long_cut * $delay < $long_hold_margin} {
+      incr long_refused
+      puts [format "long net: %s: not spaced for hold, wire %.1f ps" $what $delay]
+    } else {
+      lappend spaced $name
+      puts [format "long net: %s: spaced, wire %.1f ps" $what $delay]
+    }
+  } elseif {$span_y < $mid_span_y && $span_x >= $mid_span_x && [$net getFirstOutput] != "NULL"} {
+    if {$setup < $mid_setup_margin} {
+      incr long_refused
+      puts "long net: $what: no mid buffer for setup"
+    } else {
+      set buffer long_mid_$mids
+      incr mids
+      lassign [mid_buffer $net $buffer $mid_master] moved x y
+      puts "long net: $what: $buffer at $x $y um drives $moved loads"
+    }
+  } else {
+    incr long_refused
+    puts "long net: $what: left as it is"
+  }
+}
+puts "long nets: [llength $long_nets] at the slew limit, [llength $spaced] spaced, $mids mid buffers, $long_refused left"
+if {$mids > 0} {
+  global_connect
+  reannotate
+}
+report_worst_slack -max
+report_worst_slack -min
 
 # Each round gives every endpoint still under the margin one step: its last
 # delay cell a size up (HB1 to HB4), or a new HB1 cell once it has HB4. An
@@ -186,7 +405,8 @@ foreach corner {ss tt ff} {
 
 # The edits, in the form that the patch's second session reads
 # (eco_patch_edits.tcl): cells removed, cells new or resized, the pin lists
-# of the nets that changed, nets gone, and no spaced nets
+# of the nets that changed, nets gone, and the spaced nets with their
+# spacing
 set cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -210,7 +430,7 @@ puts $edits [list set patch_removed {}]
 puts $edits [list set patch_cells $cells]
 puts $edits [list set patch_nets $nets]
 puts $edits [list set patch_gone {}]
-puts $edits [list set patch_spaced {}]
-puts $edits [list set patch_spacing 0]
+puts $edits [list set patch_spaced $spaced]
+puts $edits [list set patch_spacing $long_spacing]
 close $edits
-puts "hold ECO: [llength $cells] cells new or resized, [llength $nets] nets changed"
+puts "hold ECO: [llength $cells] cells new or resized, [llength $nets] nets changed, [llength $spaced] nets spaced"
