@@ -23,6 +23,33 @@ source $::env(ROOT)/flow/common/platform.tcl
 source $::env(ROOT)/flow/common/eco.tcl
 source $::env(ROOT)/flow/tile/eco_clock.tcl
 source $::env(ROOT)/flow/tile/eco_vt.tcl
+
+# The patch's first session (eco_patch.tcl) defines the procedures that
+# place and take back delay cells and measure nets; they are read from its
+# text, since the patch stage's digest covers that script and it runs as
+# it is read.
+proc procs_from {file names} {
+  set script [open $file]
+  set text [read $script]
+  close $script
+  foreach name $names {
+    set start [string first "\nproc $name " $text]
+    if {$start < 0} {
+      error "$file no longer defines $name"
+    }
+    set body ""
+    foreach line [split [string range $text [expr {$start + 1}] end] \n] {
+      append body $line \n
+      if {[info complete $body]} {
+        break
+      }
+    }
+    uplevel #0 $body
+  }
+}
+procs_from $::env(ROOT)/flow/tile/eco_patch.tcl {
+  pin_setup_slack iterm_name insert_delay take_out_delay net_spans hold_wire_delay
+}
 set out_dir $::env(OUT)
 set slice_views $::env(SLICE_VIEWS)
 
@@ -106,56 +133,6 @@ proc pin_xy {iterm} {
   return [list $x $y]
 }
 
-# The pins' span of a net along x and y, in um
-proc pin_spans {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [pin_xy $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
-  }
-  if {[llength $xs] < 2} {
-    return {0.0 0.0}
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}] \
-               [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]]
-}
-
-# The largest step between two of the net's own pins on the worst hold path
-# through it (its wire delay there), "" without such a path
-proc min_path_wire_delay {net} {
-  set sta_net [get_nets [$net getName]]
-  set paths [find_timing_paths -through $sta_net -path_delay min]
-  if {[llength $paths] == 0} {
-    return ""
-  }
-  set names [dict create]
-  foreach pin [concat [get_pins -of_objects $sta_net] [get_ports -quiet -of_objects $sta_net]] {
-    dict set names [get_full_name $pin] 1
-  }
-  set previous ""
-  set delay ""
-  foreach point [get_property [lindex $paths 0] points] {
-    set pin [get_full_name [get_property $point pin]]
-    set arrival [get_property $point arrival]
-    if {$previous != "" && [dict exists $names $pin] && [dict exists $names [lindex $previous 0]]} {
-      set step [expr {$arrival - [lindex $previous 1]}]
-      if {$delay == "" || $step > $delay} {
-        set delay $step
-      }
-    }
-    set previous [list $pin $arrival]
-  }
-  return $delay
-}
-
 # A mid buffer: the loads further from the driver than half the farthest
 # move behind a new buffer half way between the driver and their centroid.
 proc mid_buffer {net name master} {
@@ -236,11 +213,11 @@ set long_refused 0
 foreach record $long_nets {
   lassign $record net slew setup hold
   set name [$net getName]
-  lassign [pin_spans $net] span_x span_y
+  lassign [net_spans $net] span_x span_y
   set what [format "%s, slew %.1f setup %.1f hold %.1f ps, span %.1f by %.1f um" \
     $name $slew $setup $hold $span_x $span_y]
   if {$span_y >= $long_span_y} {
-    set delay [min_path_wire_delay $net]
+    set delay [hold_wire_delay $net]
     if {$delay == ""} {
       set delay 0.0
     }
@@ -282,44 +259,6 @@ report_worst_slack -min
 set ladder {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set jump_deficit 12.0
 
-proc endpoint_setup {name} {
-  set paths [find_timing_paths -path_delay max -to [get_pins $name]]
-  if {[llength $paths] == 0} {
-    return 1e9
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-
-proc pin_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-# A delay cell between iterm and its net, on the sink's own place until the
-# second session legalises it
-proc add_delay_cell {iterm name master} {
-  set block [ord::get_db_block]
-  set net [$iterm getNet]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set new_net [odb::dbNet_create $block ${name}_net]
-  $iterm disconnect
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $new_net
-  $iterm connect $new_net
-  $inst setLocation {*}[[$iterm getInst] getLocation]
-  $inst setPlacementStatus PLACED
-}
-
-proc remove_delay_cell {iterm name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
-  $iterm disconnect
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
-  $iterm connect $in_net
-}
-
 set added 0
 set chains [dict create]
 set floors [dict create]
@@ -337,12 +276,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set steps {}
   foreach end $ends {
     lassign $end iterm slack
-    set name [pin_name $iterm]
+    set name [iterm_name $iterm]
     if {[dict exists $stopped $name]} {
       continue
     }
     if {![dict exists $floors $name]} {
-      dict set floors $name [expr {min([endpoint_setup $name], $setup_guard)}]
+      dict set floors $name [expr {min([pin_setup_slack $name], $setup_guard)}]
     }
     set deficit [expr {$hold_margin - $slack}]
     set size [expr {$deficit > $jump_deficit ? 2 : 1}]
@@ -356,7 +295,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     } else {
       set cell hold_eco_$added
       incr added
-      add_delay_cell $iterm $cell [lindex $ladder [expr {$size - 1}]]
+      insert_delay $iterm $cell [lindex $ladder [expr {$size - 1}]]
       dict lappend chains $name $cell
       lappend steps [list $iterm insert $cell {}]
     }
@@ -368,14 +307,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set undone 0
   foreach step $steps {
     lassign $step iterm kind cell master
-    set name [pin_name $iterm]
-    if {[endpoint_setup $name] >= [dict get $floors $name]} {
+    set name [iterm_name $iterm]
+    if {[pin_setup_slack $name] >= [dict get $floors $name]} {
       continue
     }
     if {$kind == "resize"} {
       [$block findInst $cell] swapMaster [[ord::get_db] findMaster $master]
     } else {
-      remove_delay_cell $iterm $cell
+      take_out_delay $iterm $cell
       dict set chains $name [lrange [dict get $chains $name] 0 end-1]
     }
     dict set stopped $name 1
