@@ -27,6 +27,13 @@ set_variation
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set_routing_layers -signal M2-M7 -clock M6-M7
+# The channels between and beside the slices stay closed below M7, as in the
+# ECO's route (eco_route.tcl): without it the nets that this session routes
+# again ran round the slices on M2 and M3 (eco-patch-8: net22946, a
+# crossing net whose driver was resized, 132 um of M2 and 190 um of M3
+# where it had 185 um of M7, slew 1.08 ns at wire22946/A).
+source $::env(ROOT)/flow/tile/channels.tcl
+close_channels_below_m7
 set block [ord::get_db_block]
 source $out_dir/eco_patch_edits.tcl
 
@@ -91,6 +98,42 @@ foreach name $patch_gone {
 foreach name $high {
   dict set reroute $name 1
 }
+# Nets routed again for the detailed router's pin access. A detailed-route
+# worker takes in each pin that its net's wires touch inside the worker's
+# box, and stops the run (DRT-1231) if none of that pin's access points lies
+# in the box. On the routed tile, net23071 (a scan-enable net of
+# u_mem_path.rsp_data_band) runs an M2 wire along the SE pin of
+# u_mem_path.rsp_data_band[180]_reg that ends at x 491.910 um, a gcell edge
+# 29 nm inside the pin's left end, while the pin's only access points stand
+# at its right end (x 492.885 um). The third pass of eco-patch-6, whose
+# workers have an edge at that gcell, stopped there. Taken off and routed
+# again from its access points, the net no longer touches the pin's left end.
+set access_reroute {net23071}
+foreach name $access_reroute {
+  if {[$block findNet $name] == "NULL"} {
+    utl::error FLW 77 "net $name to route again for pin access not found"
+  }
+  dict set reroute $name 1
+}
+# The long nets that the first session spaced (eco_patch.tcl, the long nets
+# at the slew limit): M7 at the minimum width with patch_spacing to every
+# neighbour
+if {[llength $patch_spaced] > 0} {
+  create_ndr -name spaced_m7 -spacing [list M7 $patch_spacing] -width {M7 0.032}
+  set spaced_rule [$block findNonDefaultRule spaced_m7]
+  if {$spaced_rule == "NULL"} {
+    utl::error FLW 75 "rule spaced_m7 not made"
+  }
+  foreach name $patch_spaced {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      utl::error FLW 76 "net $name to space not found in the database"
+    }
+    $net setNonDefaultRule $spaced_rule
+    dict set reroute $name 1
+  }
+}
+puts "spaced M7: [llength $patch_spaced] nets"
 # New cells stand on their sinks until legalised; only new and resized cells
 # move.
 legalize_changed $state
