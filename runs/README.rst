@@ -965,6 +965,78 @@ at FF after the clock tree.
      -
      -
      - insertion 584.2 ps, skew_common 139.7 ps (whole path 144.4)
+   * - eco-hold-1
+     - tile
+     - hold and long-net ECO on eco-patch-9 with its eco-touch (branch patch-10): 90 crossing nets M7-spaced, 29 mid buffers, 84 delay cells, route of 310 nets, 10 threads
+     - +9.59 (own parasitics)
+     - 0
+     - +1.19
+     -
+     - 0 (router, 5 passes)
+     - 5,494 s route session, peak 30.5 GB; 15 slew misses
+   * - signoff-tile-p10
+     - tile
+     - whole run on eco-hold-1 in the branch's folder, -j 10, stopped in its DRC group
+     - +9.6
+     - 0
+     - -6.1 (TT)
+     -
+     -
+     - routing and IR pass, DRC and LVS not reached; 15 slews, worst 0.547 ns (spaced crossing nets off M7); hold misses from ring_in_* whose budgets count from another register than the flow's
+   * - flat-p10
+     - tile and slice
+     - flat timing on signoff-tile-p10's netlist and extraction, all modes at SS and FF, 1,918 s
+     - +5.0
+     - 0
+     - -2.0
+     -
+     -
+     - insertion 583.8 ps, skew_common 134.2 ps (whole path 139.2)
+   * - eco-last-1
+     - tile
+     - threshold swaps on eco-hold-1 timed with the extraction read before the constraints; 40 ps for the paths from ring_in_*
+     - +9.59 (own parasitics)
+     - 0
+     - +1.19
+     -
+     - unchanged
+     - 193 cells swapped, no wire changed
+   * - signoff-tile-8
+     - tile
+     - whole run on eco-last-1 (main, merged patch-10), -j 10, --record
+     - +9.6
+     - 0
+     - +0.2 (TT)
+     -
+     - 0 (deck, 740 of 3,698 windows)
+     - SIGNOFF OPEN, 28 pass; open: electrical (15 slews at SS, worst 0.547 ns); IR 1.930% VDD, 2.294% VSS; 563.12 mW; figures recorded
+   * - flat-9
+     - tile and slice
+     - flat timing on signoff-tile-8's netlist and extraction, all modes at SS and FF
+     - +5.0
+     - 0
+     - +0.7
+     -
+     -
+     - insertion 583.8 ps (444.7 ps earliest), skew_common 134.2 ps (whole path 139.2)
+   * - targets-10
+     - tile and slice
+     - scripts/check_targets.py on flat-9 and signoff-tile-8's layout
+     -
+     -
+     -
+     -
+     -
+     - insertion passes (583.8 ps); skew fails (134.2 ps); SLVT 0.1% slice, 3.1% tile
+   * - scanshift-tile-8
+     - tile
+     - gate-level scan shift on eco-last-1's netlist, 1,125 s
+     -
+     -
+     -
+     -
+     -
+     - 136 of 136 chains pass, 1,084 cycles
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
@@ -983,7 +1055,8 @@ split fan-out and strap-end keep-outs; neither converged), ``route-11.rst``
 (the strap ends cut back, useful skew and a last swap stage: setup, hold,
 routing and DRC met at the tile; the long nets' trial), ``route-12.rst``
 (the long nets routed, the wide clock trunk, and skew with the common path
-credited).
+credited), ``route-13.rst`` (the hold and long-net ECO, the ring ports'
+budget reference, and the tile's whole run on main's new layout).
 
 tile-place-1 is the first placement of the top on the slice's abstract and
 timing views. Its worst path in the flow's report runs from the crossbar's
