@@ -136,7 +136,15 @@ What is left
 - The 15 slews: the crossing nets need M7 tracks kept for them near their
   ends, not a spacing rule that the router cannot meet there; a pre-route
   or per-net track assignment of the crossing nets over the slices is the
-  next trial.
+  next trial. The global router did plan them on M7: in eco-last-1's
+  database (read with odb, net guides) net22898 has 181 um of M7 guides and
+  133 um of M4, net24728 217 um of M7; it was the detailed router that left
+  M7 for M5 and M3 (net22898 has no M7 wire). In this incremental route the
+  neighbours' wires stay where they are, so a spaced net finds no M7 track
+  in its guides with 0.16 um free on both sides; ripping up the crossing
+  nets' M7 neighbours with them, or routing the crossing nets before the
+  rest, would let the rule be met. The M4 detours of up to 138 um were in
+  the guides already.
 - Skew: the top's own registers spread over 139 ps; the useful-skew leaves
   of the crossbar and the south strip's delay chains sit late, the band's
   memory path early.
