@@ -61,7 +61,7 @@ SYNTH := flow/synth/*
 
 .PHONY: all synth-slice floorplan-slice pdn-slice place-slice cts-slice grt-slice route-slice eco-slice \
 	final-slice abstract-slice \
-	synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile eco-repair-tile eco-tile eco-swap-tile eco-patch-tile eco-touch-tile eco-hold-tile eco-last-tile final-tile ci-place \
+	synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile eco-repair-tile eco-tile eco-swap-tile eco-patch-tile eco-touch-tile eco-hold-tile eco-last-tile eco-slew-tile final-tile ci-place \
 	check-floorplan check-floorplan-selftest FORCE
 all: place-slice place-tile
 
@@ -195,7 +195,8 @@ tile_eco_patch := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tc
 tile_eco_touch := $(call digest,$(COMMON) $(ECO) flow/tile/eco_swap.tcl flow/tile/eco_touch.tcl flow/tile/eco_vt.tcl constraints/tile_*.sdc,$(tile_eco_patch) $(TILE_SDC))
 tile_eco_hold := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_vt.tcl flow/tile/eco_hold.tcl flow/tile/eco_hold_route.tcl flow/tile/eco_patch_route.tcl flow/tile/channels.tcl flow/tile/nets_on_layer.py constraints/tile_*.sdc,$(tile_eco_touch) $(TILE_SDC))
 tile_eco_last := $(call digest,$(COMMON) $(ECO) flow/tile/eco_last.tcl flow/tile/eco_vt.tcl constraints/tile_*.sdc,$(tile_eco_hold) $(TILE_SDC))
-tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_last) sssp_tile $(slice_final))
+tile_eco_slew := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/common/extract.tcl flow/tile/channels.tcl flow/tile/eco_slew.tcl flow/tile/m7_columns.py flow/tile/eco_slew_last.tcl flow/tile/eco_last.tcl flow/tile/eco_vt.tcl constraints/tile_*.sdc,$(tile_eco_last) $(TILE_SDC))
+tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_slew) sssp_tile $(slice_final))
 
 synth-tile: $(TILE_NETLIST)
 floorplan-tile: $(TILE)/1_floorplan.odb
@@ -211,6 +212,7 @@ eco-patch-tile: $(TILE)/5_5_eco_patch.odb
 eco-touch-tile: $(TILE)/5_6_eco_touch.odb
 eco-hold-tile: $(TILE)/5_7_eco_hold.odb
 eco-last-tile: $(TILE)/5_8_eco_last.odb
+eco-slew-tile: $(TILE)/5_9_eco_slew.odb
 final-tile: $(TILE)/6_final.gds
 
 $(TILE)/synth/synth.v: $(call stale,$(TILE)/synth/synth.v,$(tile_synth))
@@ -287,9 +289,17 @@ $(TILE)/5_8_eco_last.odb: $(call stale,$(TILE)/5_8_eco_last.odb,$(tile_eco_last)
 	$(call openroad,flow/tile/eco_last.tcl,$(TILE)/logs/5_8_eco_last.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_eco_last) > $@.sha256
 
+# The crossing nets still at the slew limit, routed again straight over
+# their slices on free M7 tracks, then the last swaps again
+
+$(TILE)/5_9_eco_slew.odb: $(call stale,$(TILE)/5_9_eco_slew.odb,$(tile_eco_slew)) | $(TILE)/5_8_eco_last.odb
+	$(call openroad,flow/tile/eco_slew.tcl,$(TILE)/logs/5_9_eco_slew.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	$(call openroad,flow/tile/eco_slew_last.tcl,$(TILE)/logs/5_9_eco_slew_last.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_eco_slew) > $@.sha256
+
 # The slices' layout comes from their own GDS
 
-$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_8_eco_last.odb $(SLICE)/6_final.gds
+$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_9_eco_slew.odb $(SLICE)/6_final.gds
 	$(call openroad,flow/tile/final.tcl,$(TILE)/logs/6_final.log,OUT=$(ROOT)/$(TILE))
 	$(call stream,$(TILE),sssp_tile,$(ROOT)/$(SLICE)/abstract/sssp_slice.lef,$(ROOT)/$(SLICE)/6_final.gds)
 	echo $(tile_final) > $@.sha256
