@@ -263,10 +263,14 @@ $(TILE)/5_4_eco_swap.odb: $(call stale,$(TILE)/5_4_eco_swap.odb,$(tile_eco_swap)
 
 # Repair with the routed wires kept: edits found in one session, made and
 # routed in a second
+#
+# The detailed router's result depends on its thread count, so the ECO
+# sessions that route are pinned to the count that made the recorded
+# layout (runs/route-11.rst to route-14.rst), whatever THREADS says.
 
 $(TILE)/5_5_eco_patch.odb: $(call stale,$(TILE)/5_5_eco_patch.odb,$(tile_eco_patch)) | $(TILE)/5_4_eco_swap.odb
-	$(call openroad,flow/tile/eco_patch.tcl,$(TILE)/logs/5_5_eco_patch.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
-	$(call openroad,flow/tile/eco_patch_route.tcl,$(TILE)/logs/5_5_eco_patch_route.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	$(call openroad,flow/tile/eco_patch.tcl,$(TILE)/logs/5_5_eco_patch.log,THREADS=10 OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	$(call openroad,flow/tile/eco_patch_route.tcl,$(TILE)/logs/5_5_eco_patch_route.log,THREADS=10 OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_eco_patch) > $@.sha256
 
 # Threshold-flavour swaps on the patched tile for what the patch's route left
@@ -280,7 +284,7 @@ $(TILE)/5_6_eco_touch.odb: $(call stale,$(TILE)/5_6_eco_touch.odb,$(tile_eco_tou
 
 $(TILE)/5_7_eco_hold.odb: $(call stale,$(TILE)/5_7_eco_hold.odb,$(tile_eco_hold)) | $(TILE)/5_6_eco_touch.odb
 	$(call openroad,flow/tile/eco_hold.tcl,$(TILE)/logs/5_7_eco_hold.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
-	$(call openroad,flow/tile/eco_hold_route.tcl,$(TILE)/logs/5_7_eco_hold_route.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	$(call openroad,flow/tile/eco_hold_route.tcl,$(TILE)/logs/5_7_eco_hold_route.log,THREADS=10 OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_eco_hold) > $@.sha256
 
 # Threshold swaps timed with the port budgets taken on the routed tree
@@ -293,8 +297,8 @@ $(TILE)/5_8_eco_last.odb: $(call stale,$(TILE)/5_8_eco_last.odb,$(tile_eco_last)
 # their slices on free M7 tracks, then the last swaps again
 
 $(TILE)/5_9_eco_slew.odb: $(call stale,$(TILE)/5_9_eco_slew.odb,$(tile_eco_slew)) | $(TILE)/5_8_eco_last.odb
-	$(call openroad,flow/tile/eco_slew.tcl,$(TILE)/logs/5_9_eco_slew.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
-	$(call openroad,flow/tile/eco_slew_last.tcl,$(TILE)/logs/5_9_eco_slew_last.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	$(call openroad,flow/tile/eco_slew.tcl,$(TILE)/logs/5_9_eco_slew.log,THREADS=12 OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	$(call openroad,flow/tile/eco_slew_last.tcl,$(TILE)/logs/5_9_eco_slew_last.log,THREADS=12 OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_eco_slew) > $@.sha256
 
 # The slices' layout comes from their own GDS
