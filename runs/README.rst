@@ -1037,6 +1037,60 @@ at FF after the clock tree.
      -
      -
      - 136 of 136 chains pass, 1,084 cycles
+   * - eco-slew-1
+     - tile
+     - 24 crossing nets at 290 ps or more routed again on free M7 tracks over their slices with guides of their own, then the last swaps again (commit 3327975), 12 threads
+     - +9.61 (own parasitics)
+     - 0
+     - +0.86
+     -
+     - 0 (router)
+     - 38 violations after the first pass, 0 after the second; 3,943 s, peak 23.1 GB; 185 to 190 um of M7 a net; 256 cells swapped; no slew miss in the flow's timer (15 before)
+   * - signoff-tile-9
+     - tile
+     - whole run on eco-slew-1, -j 10, stopped after its timing groups
+     - +9.6
+     - 0
+     - +0.3 (FF)
+     -
+     -
+     - no slew over the limit (worst 0.316 ns at place18087/A); electrical failed only on the pending row that nothing failed under any more, which was then taken off
+   * - signoff-tile-10
+     - tile
+     - whole run on eco-slew-1, -j 10, pending row tile:electrical removed
+     - +9.6
+     - 0
+     - +0.2 (TT)
+     -
+     - 0 (deck, 740 of 3,698 windows)
+     - SIGNOFF PASS, 30 pass, none open; no slew over the limit (worst 0.316 ns); IR 1.930% VDD, 2.294% VSS; 563.1 mW; record within 2%
+   * - flat-10
+     - tile and slice
+     - flat timing on signoff-tile-9's netlist and extraction (eco-slew-1), all modes at SS and FF, 1,897 s
+     - +5.0
+     - 0
+     - +0.7
+     -
+     -
+     - insertion 584.3 ps (439.8 ps earliest), skew_common 139.8 ps (whole path 144.5)
+   * - targets-11
+     - tile and slice
+     - scripts/check_targets.py on flat-10 and eco-slew-1's layout
+     -
+     -
+     -
+     -
+     -
+     - insertion passes (584.3 ps); skew fails (139.8 ps); SLVT 0.1% slice, 3.1% tile
+   * - scanshift-tile-9
+     - tile
+     - gate-level scan shift on eco-slew-1's netlist, 1,176 s
+     -
+     -
+     -
+     -
+     -
+     - 136 of 136 chains pass, 1,084 cycles
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
@@ -1056,7 +1110,9 @@ split fan-out and strap-end keep-outs; neither converged), ``route-11.rst``
 routing and DRC met at the tile; the long nets' trial), ``route-12.rst``
 (the long nets routed, the wide clock trunk, and skew with the common path
 credited), ``route-13.rst`` (the hold and long-net ECO, the ring ports'
-budget reference, and the tile's whole run on main's new layout).
+budget reference, and the tile's whole run on main's new layout),
+``route-14.rst`` (the crossing nets routed straight over the slices, and
+the tile's whole run on that layout).
 
 tile-place-1 is the first placement of the top on the slice's abstract and
 timing views. Its worst path in the flow's report runs from the crossbar's

@@ -15,8 +15,8 @@ The picture is the tile after placement (run `tile-place-1` in
 `runs/README.rst`, with the first 30.24 um band): slices 0 to 3 in the south
 row, 4 to 7 mirrored in the north row, the top logic in the central band and
 the port strips along the north and south edges. The slice's own placement is
-in `runs/slice_place.png`, and the routed tile of `signoff-tile-8` in
-`runs/tile_eco_last1.png`.
+in `runs/slice_place.png`, and the routed tile of `signoff-tile-10` in
+`runs/tile_eco_slew1.png`.
 
 ## Status
 
@@ -26,43 +26,56 @@ with +5.0 ps setup and +2.8 ps hold on extracted parasitics, no slew miss,
 `signoff-slice-4`; `signoff-slice-5` rebuilt the slice from an empty build
 folder and gave the same figures). Its figures are in `runs/signoff.csv`.
 
-The tile is **not signed off**. Its latest whole `signoff` run
-(`signoff-tile-8`, on the layout of the ECO's seventh stage) ends in
-SIGNOFF OPEN: everything that fails is on the pending list, and that is
-the slew limit alone, 15 pins over 320 ps at SS (worst 0.547 ns), all at
-the far ends of crossing nets between the band and the south port strip.
-Setup is met by +9.6 ps and hold by +0.2 ps in every mode and corner;
-routing, the DRC deck (740 of 3,698 windows), LVS, IR drop (1.93% on
-VDD, 2.29% on VSS against 2.5%), power (563.12 mW), clocks, the bench,
-gate-level simulation, the RTL proof, equivalence, crossings and the
-constraint checks pass, and the gate-level scan shift passes on all 136
-chains (run `scanshift-tile-8`). The run was made with `--record`, so its figures stand in
-`runs/signoff.csv`. The ECO runs in seven stages: clock edits and repair
-on the extracted tile (`eco-repair-tile`), a new route (`eco-tile`),
-threshold-flavour swaps on the routed tile (`eco-swap-tile`), a patch on
-the routed tile (`eco-patch-tile`) that balances both clock trees again on
-the extracted wires, skews the clock of the registers that miss setup,
-splits the scan-enable fan-out, resizes the drivers of the long nets and
-puts head buffers on them, adds delay cells for hold, cuts back the band's
-supply straps where they ended 72 nm under the north slices, and routes
-only the changed nets with the channels beside the slices closed below
-M7, a round of threshold swaps on the patched tile (`eco-touch-tile`), a
-hold and long-net ECO (`eco-hold-tile`: M7 spacing for the crossing nets
-at the slew limit, mid buffers for the long nets along the band, delay
-cells for the hold misses that the patch's route left, and a route of the
-changed nets), and a last round of swaps timed with the extraction read
-before the constraints (`eco-last-tile`), which gives the paths from the
-ring's input ports 40 ps of hold in the flow's timer, since their budgets
-count from a register that the flow and sign-off pick differently. Flat
-timing across the hierarchy (run `flat-9`) meets setup (+5.0 ps) and hold
-(+0.7 ps) in every mode, and clock insertion (583.8 ps against 590 ps);
-skew still misses (134.2 ps against 100 ps, with the derate's spread on
-the common clock path taken back as the design review's R9 budgets it;
-139.2 ps over whole paths; runs `flat-9`, `targets-10`): the top's own
-registers spread from 444.7 ps (the band's memory path) to 583.8 ps (the
-useful-skew leaves and the south strip). Every open item stands in
-`signoff/pending`; `runs/route-13.rst` records this session's runs, and
-the earlier ones are in `runs/route-9.rst` to `runs/route-12.rst`.
+The tile is **signed off** too: its latest whole `signoff` run
+(`signoff-tile-10`, on the layout of the ECO's eighth stage) ends in
+**SIGNOFF PASS**: 30 checks pass and none is open. Setup is met by +9.6 ps
+and hold by +0.2 ps (at TT; +0.3 ps at FF) in every mode and corner, and
+no pin is over the 320 ps slew limit (the worst is 0.316 ns at
+place18087/A). Routing, the DRC deck (740 of 3,698 windows), LVS, IR drop
+(1.930% on VDD, 2.294% on VSS, against 2.5%), power (563.1 mW), clocks,
+the bench, gate-level simulation, the RTL proof, equivalence, crossings
+and the constraint checks pass, and the record check finds every figure
+within 2% of `runs/signoff.csv` (written by `signoff-tile-8`). The
+gate-level scan shift passes on all 136 chains (run `scanshift-tile-9`).
+The ECO runs in eight stages: clock edits and repair on the extracted tile
+(`eco-repair-tile`), a new route (`eco-tile`), threshold-flavour swaps on
+the routed tile (`eco-swap-tile`), a patch on the routed tile
+(`eco-patch-tile`) that balances both clock trees again on the extracted
+wires, skews the clock of the registers that miss setup, splits the
+scan-enable fan-out, resizes the drivers of the long nets and puts head
+buffers on them, adds delay cells for hold, cuts back the band's supply
+straps where they ended 72 nm under the north slices, and routes only the
+changed nets with the channels beside the slices closed below M7, a round
+of threshold swaps on the patched tile (`eco-touch-tile`), a hold and
+long-net ECO (`eco-hold-tile`: M7 spacing for the crossing nets at the
+slew limit, mid buffers for the long nets along the band, delay cells for
+the hold misses that the patch's route left, and a route of the changed
+nets), a last round of swaps timed with the extraction read before the
+constraints (`eco-last-tile`), which gives the paths from the ring's input
+ports 40 ps of hold in the flow's timer, since their budgets count from a
+register that the flow and sign-off pick differently, and a route of the
+crossing nets still at the slew limit (`eco-slew-tile`): each gets the
+free M7 track nearest its pins over its slice and global-route guides of
+its own, since the global router had sent them to the channels between the
+slices, where the detailed router left M7 for the channels' M5 and M3; the
+last swaps then run again. The routed tile is in
+`runs/tile_eco_slew1.png`, and its M7 over slice 1 and part of slice 2 in
+`runs/tile_eco_slew1_m7.png`.
+
+One target is still missed, and it is the project's own check, not one of
+`signoff`'s: clock skew. Flat timing across the hierarchy (run `flat-10`)
+meets setup (+5.0 ps) and hold (+0.7 ps) in every mode, and clock
+insertion (584.3 ps against 590 ps), but skew is 139.8 ps against 100 ps,
+with the derate's spread on the common clock path taken back as the
+design review's R9 budgets it (144.5 ps over whole paths; runs `flat-10`,
+`targets-11`). The top's own registers spread from 439.8 ps (the band's
+memory path) to 584.3 ps (the south strip and the useful-skew leaves), and
+the slices' registers alone from 451.7 to 563.5 ps: each slice's own tree
+spreads over about 50 ps before the derate (an estimate), about twice
+R9's 25 ps, so the fix
+reaches into the slice's clock tree as well as the tile's. Every open item
+stands in `signoff/pending`; `runs/route-14.rst` records this session's
+runs, and the earlier ones are in `runs/route-9.rst` to `runs/route-13.rst`.
 
 The patch trials that led here are kept in branches. `patch-6` (resized
 drivers, head buffers and M7 spacing for 241 long nets) took signoff's
@@ -83,9 +96,9 @@ a report, a review finding or a failing test.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: +5.0 ps routed, extracted; tile: +9.6 ps after its ECO; flat: +5.0 ps | runs `signoff-slice-5`, `signoff-tile-8`, `flat-9` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | slice: +2.8 ps; tile: +0.2 ps at TT and +0.7 ps at FF, met in every mode; flat: +0.7 ps at FF | runs `signoff-slice-5`, `signoff-tile-8`, `flat-9` |
-| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | insertion 444.7 to 583.8 ps (meets), skew 134.2 ps with the common path credited, 139.2 ps over whole paths (misses) | runs `flat-9`, `targets-10` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: +5.0 ps routed, extracted; tile: +9.6 ps after its ECO; flat: +5.0 ps | runs `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | slice: +2.8 ps; tile: +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat: +0.7 ps at FF | runs `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
+| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | insertion 439.8 to 584.3 ps (meets), skew 139.8 ps with the common path credited, 144.5 ps over whole paths (misses) | runs `flat-10`, `targets-11` |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port; 5,139 in the core | bench `test=bist` |
 | both 12-cycle latencies | remote update writes its bank in cycle 9; next-bucket pop in cycle 7 | RTL assertions in every bench run |
@@ -94,9 +107,9 @@ a report, a review finding or a failing test.
 | tile 2:1, channels at most 12 um | 853.2 x 426.6 um, channels 11.664 um, band 49.68 um, strips 6.21 um | tile trial floorplan |
 | slice cells (plan 50,000, synthesis at most 75,000) | 75,060 cells, 16,885 um2 with macros | synthesis |
 | top cells (plan 32,000) | 35,079 cells, 4,687 um2 | synthesis |
-| SLVT at most 25% of cells | slice 0.1%, tile 3.1% | run `targets-10` (`scripts/check_targets.py`) |
+| SLVT at most 25% of cells | slice 0.1%, tile 3.1% | run `targets-11` (`scripts/check_targets.py`) |
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
-| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, routing rules and DRC deck clean (740 of 3,698 windows) | runs `signoff-slice-5`, `signoff-tile-8` |
+| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, routing rules and DRC deck clean (740 of 3,698 windows) | runs `signoff-slice-5`, `signoff-tile-10` |
 
 Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
 26) and 15 of 20 in control logic (bar 14); the slice's draw passes too. See
