@@ -137,11 +137,31 @@ scanshift-tile-9 (``scripts/scan_shift.sh tile`` on eco-slew-1's netlist):
 What is left
 ------------
 
-- Skew (the project's own target check): the slices' trees need their
-  nominal spread near R9's 25 ps and the tile's tree must bring the eight
-  slice pins and the top's registers within R9's 15 ps each; that means a
-  new clock tree in the slice (and its sign-off again) and in the tile,
-  and every stage after them.
+- Skew (the project's own target check). Read from flat-10's func SS
+  clock tree: the slices' roots (g_slice[i].u_slice/clkbuf_0_clk/Y) arrive
+  at 356.8 ps (slices 0 and 4), 360.6 (3, 7), 367.4 (1, 5) and 368.6 ps
+  (2, 6), late; 3,724 of the top's 6,479 registers arrive early before
+  462.3 ps (the band taps' leaves) and 534 late after 563.5 ps (the south
+  strip's taps and the crossbar's useful-skew leaves). With the eight
+  slice roots at one arrival, the slices alone would read about 96.5 ps
+  (slice 6's own 101.2 ps less the 4.7 ps credit), so the top's registers
+  must fit inside the slices' window and the slice roots must line up.
+- skew-probe-1 (a scratch session on eco-slew-1's database and extraction,
+  flow timer at SS, TT and FF; its script is not in the repository): the
+  clock buffers take flavour swaps without new wires. The top two levels
+  of the four band taps to R (8 cells) made the band's registers about 22
+  ps later (late arrival at SS, clk_band_tap1's first 401 sinks 516.5 to
+  544.7 ps before, 539.1 to 567.2 ps after); the top five levels of the
+  four south taps' delay chains to SL (20 cells) made the south strip
+  about 20 ps earlier (clk_south_tap0 571.7 to 584.3 ps before, 552.0 to
+  564.6 ps after). Setup stayed at +9.61 ps; hold went from +4.2 to +16.6
+  ps at SS and from +0.9 to +12.7 ps at TT, and to -0.69 ps at FF on one
+  endpoint (u_xbar.g_input[7].u_input.head_distance[28], one of the three
+  that the hold ECO could not mend for setup). The whole band trees to R
+  (730 cells) made them about 80 ps later, the whole south trees to SL (133
+  cells) about 64 ps earlier. So a swap-only clock stage, timed as the
+  last swap stage is and checked by flat timing, is the next trial; only
+  the sampled arrivals and the slack were read here, not the flat skew.
 - Hold margins are thin at sign-off: +0.3 ps at FF on
   mem_rsp_data[189] into u_mem_path.rsp_data_band[189]_reg, where the
   flow's timer reads +0.86 ps; the ring ports keep their 40 ps in the

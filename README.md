@@ -66,16 +66,18 @@ One target is still missed, and it is the project's own check, not one of
 `signoff`'s: clock skew. Flat timing across the hierarchy (run `flat-10`)
 meets setup (+5.0 ps) and hold (+0.7 ps) in every mode, and clock
 insertion (584.3 ps against 590 ps), but skew is 139.8 ps against 100 ps,
-with the derate's spread on the common clock path taken back as the
-design review's R9 budgets it (144.5 ps over whole paths; runs `flat-10`,
+with the derate's spread on the common clock path taken back as the design
+review's R9 budgets it (144.5 ps over whole paths; runs `flat-10`,
 `targets-11`). The top's own registers spread from 439.8 ps (the band's
 memory path) to 584.3 ps (the south strip and the useful-skew leaves), and
-the slices' registers alone from 451.7 to 563.5 ps: each slice's own tree
-spreads over about 50 ps before the derate (an estimate), about twice
-R9's 25 ps, so the fix
-reaches into the slice's clock tree as well as the tile's. Every open item
-stands in `signoff/pending`; `runs/route-14.rst` records this session's
-runs, and the earlier ones are in `runs/route-9.rst` to `runs/route-13.rst`.
+the slices' registers alone from 451.7 to 563.5 ps, with the slices' roots
+11.8 ps apart. With the roots lined up the slices alone would read about
+96.5 ps by estimate, so the tile's tree must bring the slice roots
+together and the top's registers inside the slices' window;
+`runs/route-14.rst` has a probe of clock-buffer flavour swaps for that
+(skew-probe-1), the next trial. Every open item stands in
+`signoff/pending`; `runs/route-14.rst` records this session's runs, and
+the earlier ones are in `runs/route-9.rst` to `runs/route-13.rst`.
 
 The patch trials that led here are kept in branches. `patch-6` (resized
 drivers, head buffers and M7 spacing for 241 long nets) took signoff's
