@@ -159,9 +159,15 @@ What is left
   endpoint (u_xbar.g_input[7].u_input.head_distance[28], one of the three
   that the hold ECO could not mend for setup). The whole band trees to R
   (730 cells) made them about 80 ps later, the whole south trees to SL (133
-  cells) about 64 ps earlier. So a swap-only clock stage, timed as the
-  last swap stage is and checked by flat timing, is the next trial; only
-  the sampled arrivals and the slack were read here, not the flat skew.
+  cells) about 64 ps earlier. A uniform shift does not serve, though:
+  the crossbar's useful-skew leaves (clkbuf_leaf_*_clk_band_tap1_clk_skew_*,
+  583.8 ps late in flat-9) hang below clk_band_tap1, so its top levels to
+  R would make them about 22 ps later still, and making them earlier takes
+  the setup that they give the crossbar's head registers (+9.6 ps now).
+  The next trial is a swap-only clock stage that shifts each tap and each
+  slice root by its own amount, read on every sink (this probe read the
+  first 401 sinks of each tap, late arrivals only) and checked by flat
+  timing.
 - Hold margins are thin at sign-off: +0.3 ps at FF on
   mem_rsp_data[189] into u_mem_path.rsp_data_band[189]_reg, where the
   flow's timer reads +0.86 ps; the ring ports keep their 40 ps in the
