@@ -168,6 +168,19 @@ What is left
   slice root by its own amount, read on every sink (this probe read the
   first 401 sinks of each tap, late arrivals only) and checked by flat
   timing.
+- The targets pull against each other there. The useful-skew leaves stand
+  about 39 ps after the band's other leaves (583.8 against about 545 ps
+  late in flat-9), and the crossbar's setup (+9.6 ps) rests on them. Kept
+  at 583.8 ps, they allow no early sink before 488.5 ps (583.8 less 100
+  less the 4.7 ps credit), and the slices' roots would then have to come
+  about 37 ps later, which takes the slices' latest register to about 600
+  ps, over the 590 ps insertion limit. Pulled in under 567 ps, they cost
+  the crossbar's head registers about 17 ps or more of setup. So the skew
+  target needs either less insertion (the derate's spread is about a
+  tenth of it: some 50 ps at today's 450 to 585 ps) or a faster crossbar
+  path that needs no useful skew; the design review's R9 split has no
+  share for useful skew. This is arithmetic on flat-9 and flat-10's
+  figures, not a run.
 - Hold margins are thin at sign-off: +0.3 ps at FF on
   mem_rsp_data[189] into u_mem_path.rsp_data_band[189]_reg, where the
   flow's timer reads +0.86 ps; the ring ports keep their 40 ps in the
