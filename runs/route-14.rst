@@ -168,18 +168,20 @@ What is left
   slice root by its own amount, read on every sink (this probe read the
   first 401 sinks of each tap, late arrivals only) and checked by flat
   timing.
-- The targets pull against each other there. The useful-skew leaves stand
-  about 39 ps after the band's other leaves (583.8 against about 545 ps
-  late in flat-9), and the crossbar's setup (+9.6 ps) rests on them. Kept
-  at 583.8 ps, they allow no early sink before 488.5 ps (583.8 less 100
-  less the 4.7 ps credit), and the slices' roots would then have to come
-  about 37 ps later, which takes the slices' latest register to about 600
-  ps, over the 590 ps insertion limit. Pulled in under 567 ps, they cost
-  the crossbar's head registers about 17 ps or more of setup. So the skew
-  target needs either less insertion (the derate's spread is about a
-  tenth of it: some 50 ps at today's 450 to 585 ps) or a faster crossbar
-  path that needs no useful skew; the design review's R9 split has no
-  share for useful skew. This is arithmetic on flat-9 and flat-10's
+- How much room there is, from flat-10's func SS clock tree (late and
+  early arrivals): the crossbar's useful-skew leaves (182 registers) 534.1
+  to 578.6 ps late, 466.5 to 504.4 ps early; the band's other registers
+  (5,777) 503.6 to 557.4 ps late, 439.8 to 484.7 ps early; the south
+  strip's (520) 559.7 to 584.3 ps late, 490.0 to 514.0 ps early. With the
+  4.7 ps credit, every late arrival must stand within 104.7 ps of every
+  early one. Kept where they are, the useful-skew leaves (which the
+  crossbar's setup of +9.6 ps rests on) allow no early arrival before
+  473.9 ps; the slices would then have to come about 22 ps later (their
+  latest register near 585.5 ps, inside the 590 ps insertion limit), the
+  south strip at least 6 ps earlier, and the band's other registers,
+  which span 117.6 ps from their earliest early to their latest late
+  arrival, more than the 104.7 ps allowed, need each tap shifted by its
+  own amount and their own spread cut. This is arithmetic on flat-10's
   figures, not a run.
 - Hold margins are thin at sign-off: +0.3 ps at FF on
   mem_rsp_data[189] into u_mem_path.rsp_data_band[189]_reg, where the
