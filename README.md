@@ -69,11 +69,11 @@ insertion (584.3 ps against 590 ps), but skew is 139.8 ps against 100 ps,
 with the derate's spread on the common clock path taken back as the design
 review's R9 budgets it (144.5 ps over whole paths; runs `flat-10`,
 `targets-11`). The top's own registers spread from 439.8 ps (the band's
-memory path) to 584.3 ps (the south strip and the useful-skew leaves), and
-the slices' registers alone from 451.7 to 563.5 ps, with the slices' roots
-11.8 ps apart. With the roots lined up the slices alone would read about
-96.5 ps by estimate, so the tile's tree must bring the slice roots
-together and the top's registers inside the slices' window;
+memory path) to 584.3 ps (the south strip; the useful-skew leaves reach
+578.6 ps), and the slices' registers alone from 451.7 to 563.5 ps, with
+the slices' roots 11.8 ps apart. With the roots lined up the slices alone
+would read about 96.5 ps by estimate, so the tile's tree must bring the
+slice roots together and the top's registers inside the slices' window;
 `runs/route-14.rst` has a probe of clock-buffer flavour swaps for that
 (skew-probe-1), the next trial. Every open item stands in
 `signoff/pending`; `runs/route-14.rst` records this session's runs, and
