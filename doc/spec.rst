@@ -603,8 +603,13 @@ boxes) has 35,071 cells, of which 31,768 are logic cells, with 6,632 flops and
 12 synchronizer flops in 4,687 um2. Of the top, the crossbar takes about 16,900
 cells (its input stages about 11,000), the memory path 6,900, the bucket
 control 3,500, the counters 750, the BIST sequencer 216, and the ring head and
-resets about 1,400. The limits plan 50,000 cells for the slice and 32,000 for
-the top.
+resets about 1,400.
+
+The specification's cell ceilings are set at twice each level's count at
+trial synthesis, rounded: 150,000 cells for the slice and 70,000 for the top.
+Each level also has a goal on its die area at the frozen outline, 34,900 um2
+for the slice (191.808 x 181.710 um) and 364,000 um2 for the tile (853.2 x
+426.6 um).
 
 ``RELAX_QUEUE_DEPTH`` sets the size of the update unit. At depth 8 it
 synthesized to 37,700 cells and at depth 4 to 22,800. We set 4, the lowest

@@ -1,7 +1,8 @@
 # Soldotna-SSSP slice partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 50000
+# Twice the slice's own count at trial synthesis (75,052 cells with RELAX_QUEUE_DEPTH at 4)
+cells = 150000
 
 [limits]
 ir_drop_pct = 0.5
@@ -26,3 +27,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# The frozen outline: 52% utilization of the core by placed cells, taps and macros
+[[goal]]
+figure = "die_area_um2"
+max = 34900

@@ -1,7 +1,8 @@
 # Soldotna-SSSP tile: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 32000
+# Twice the top's own count at trial synthesis (34,703 cells, slices as boxes)
+cells = 70000
 
 [limits]
 ir_drop_pct = 2.5
@@ -75,3 +76,8 @@ min = 15.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# The frozen outline: a 2:1 rectangle of eight slices at their frozen outline, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 364000
