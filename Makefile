@@ -373,24 +373,154 @@ check-targets:
 
 # ---------------------------------------------------------------- hand-off views
 
-# GDS, LEF, Liberty per corner, netlist, SPEF and the functional SDC of each
-# routed level in build/<level>/views. The Liberty comes from one session a
-# corner.
-.PHONY: views views-slice views-tile
+# The hand-off views of each routed level, from build/<level>/6_final.odb and
+# 6_final.gds, built afresh into build/<level>/views (flow/common/views.tcl):
+#
+#   <top>.v.gz                  netlist with scan (write_verilog, no supply pins),
+#                               the same as build/<level>/6_final.v
+#   <top>.gds.gz                GDS, the bytes of build/<level>/6_final.gds
+#   <top>.lef                   LEF abstract
+#   <top>_ss.lib, _tt, _ff      timing model at each corner (func), one session a corner
+#   <top>.spef.gz               extracted parasitics; the kit's rules have one RC
+#                               corner, so the SPEF is the same at SS, TT and FF
+#   <top>_<mode>_<corner>.sdc   func, shift and bist SDC as sign-off reads them at
+#                               each corner, resolved (one session each; times in
+#                               ps, the kit Liberty's unit)
+#   <top>_chains.tsv            the chain file that placement wrote (build/<level>/scan)
+#
+# The GDS, the SPEF and every other file over VIEWS_PLAIN_MAX bytes (the
+# netlist, and the slice's SDC) are compressed with gzip -n, which leaves out
+# the name and time, so the bytes repeat. The Liberty stays plain whatever its
+# size, so that signoff's rebuilt check compares it figure by figure.
+# No view carries a date: the SDC is written without its time stamp and the
+# SPEF's *DATE is blanked. write_timing_model orders some timing groups
+# differently from run to run, so views.tcl sorts them.
+#
+# make views builds both levels. Given the sign-off run that the layouts come
+# from, it also publishes them into the committed folders views/slice and
+# views/tile, with a row for each file in views/MANIFEST:
+#
+#   make views SLICE_RUN=signoff-slice-5 TILE_RUN=signoff-tile-10
+#   make views RUN=NAME                  both levels from one run
+#
+# A run name must be one of runs/README.rst. Without one, the committed views
+# stay as they are (as in make signoff), and signoff's rebuilt check compares
+# them with the ones just built. The GDS, the SPEF and the netlist are never
+# committed, since the repository holds no layout, parasitics or netlist, and
+# neither is any file over VIEWS_LIMIT bytes compressed: their rows in the
+# manifest name them and give their SHA-256 alone. make views-publish RUN=...
+# publishes views already built, without building them again.
+# The commit in the manifest is git rev-parse --short HEAD, marked -dirty when
+# the tree has changes outside views/.
+#
+# make chains then writes doc/chains_slice.rst and doc/chains_tile.rst from the
+# committed netlists (scripts/chain_description.py), and fails where they
+# disagree with the chain files or the gate-level shift run in SHIFT.
+.PHONY: views views-slice views-tile views-publish chains
 views: views-slice views-tile
 
+RUN ?=
+SLICE_RUN ?= $(RUN)
+TILE_RUN ?= $(RUN)
+VIEWS_CORNERS := ss tt ff
+VIEWS_MODES := func shift bist
+VIEWS_LIMIT := 50000000
+VIEWS_PLAIN_MAX := 1000000
+SHIFT ?= build/scanshift
+
+# $(1) run name: it must stand in the runs table
+define views_run_known
+	@grep -q -x -F -e '   * - $(1)' runs/README.rst \
+	  || { echo "views: run '$(1)' is not in runs/README.rst" >&2; exit 1; }
+endef
+
+# One openroad session of views.tcl
+# $(1) level folder, $(2) top cell, $(3) corner, $(4) SDC, $(5) log name, $(6) more environment
+views_session = echo "openroad flow/common/views.tcl $(5) > $(1)/views/logs/$(5).log"; start=$$(date +%s); \
+	  OUT=$(ROOT)/$(1) VIEWS=$(ROOT)/$(1)/views TOP=$(2) CORNER=$(3) SDC=$(ROOT)/$(4) $(6) \
+	  $(OPENROAD) -exit -no_splash flow/common/views.tcl > $(1)/views/logs/$(5).log 2>&1; status=$$?; \
+	  echo "elapsed $$(( $$(date +%s) - start )) s" >> $(1)/views/logs/$(5).log; \
+	  if [ $$status -ne 0 ]; then tail -n 30 $(1)/views/logs/$(5).log; exit $$status; fi
+
+# $(1) level folder, $(2) top cell, $(3) level, $(4) more environment
 define views_of
-	$(call openroad,flow/common/views.tcl,$(1)/logs/views_ff.log,OUT=$(ROOT)/$(1) TOP=$(2) CORNER=ff SDC=$(ROOT)/$(3) $(4))
-	$(call openroad,flow/common/views.tcl,$(1)/logs/views_tt.log,OUT=$(ROOT)/$(1) TOP=$(2) CORNER=tt SDC=$(ROOT)/$(3) $(4))
-	$(call openroad,flow/common/views.tcl,$(1)/logs/views_ss.log,OUT=$(ROOT)/$(1) TOP=$(2) CORNER=ss SDC=$(ROOT)/$(3) $(4))
-	cp $(1)/6_final.gds $(1)/views/$(2).gds
+	rm -rf $(1)/views
+	mkdir -p $(1)/views/logs
+	@for corner in $(VIEWS_CORNERS); do \
+	  $(call views_session,$(1),$(2),$$corner,constraints/$(3)_func.sdc,$$corner,$(4)); \
+	done
+	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  $(call views_session,$(1),$(2),$$corner,constraints/$(3)_$$mode.sdc,sdc_$${mode}_$$corner,MODE=$$mode $(4)); \
+	done; done
+	set -o pipefail; sed '1,/^\*DATE /s/^\*DATE .*/*DATE ""/' $(1)/views/extract_ss.spef | gzip -n > $(1)/views/$(2).spef.gz
+	rm $(1)/views/extract_ss.spef
+	gzip -n -c $(1)/6_final.gds > $(1)/views/$(2).gds.gz
+	cp $(1)/scan/chains.tsv $(1)/views/$(2)_chains.tsv
+	@if grep -l -i -E '[0-9]{2}:[0-9]{2}:[0-9]{2}|(mon|tue|wed|thu|fri|sat|sun)day' $(1)/views/*.lib $(1)/views/*.lef $(1)/views/*.sdc; then \
+	  echo "views: the files above carry a date" >&2; exit 1; fi
+	@for file in $(1)/views/*; do \
+	  case $$file in *.gz|*.lib|*/logs) continue ;; esac; \
+	  if [ $$(stat -c %s $$file) -gt $(VIEWS_PLAIN_MAX) ]; then echo "gzip -n $$file"; gzip -n $$file || exit 1; fi; \
+	done
+endef
+
+# Copies a level's views into views/<level> and renews its rows in views/MANIFEST.
+# $(1) level folder, $(2) level, $(3) run
+define views_publish
+	@set -e -o pipefail; \
+	commit=$$(git rev-parse --short HEAD); \
+	if [ -n "$$(git status --porcelain -- . ':(exclude)views')" ]; then commit=$$commit-dirty; fi; \
+	rm -rf views/$(2); mkdir -p views/$(2); rows=$(1)/views/manifest.rows; : > $$rows; \
+	for file in $$(cd $(1)/views && find . -maxdepth 1 -type f ! -name manifest.rows -printf '%P\n' | LC_ALL=C sort); do \
+	  bytes=$$(stat -c %s $(1)/views/$$file); \
+	  sha=$$(sha256sum < $(1)/views/$$file | cut -d' ' -f1); \
+	  case $$file in *.gz) content=$$(gzip -dc $(1)/views/$$file | sha256sum | cut -d' ' -f1) ;; *) content=$$sha ;; esac; \
+	  case $$file in \
+	    *.gds.gz|*.spef.gz|*.v.gz) where="not committed: no GDS, SPEF or netlist in the repository" ;; \
+	    *) if [ $$bytes -gt $(VIEWS_LIMIT) ]; then \
+	         where="not committed: over $(VIEWS_LIMIT) bytes compressed"; \
+	         echo "views: $(2)/$$file is $$bytes bytes, over $(VIEWS_LIMIT): only its SHA-256 goes into views/MANIFEST"; \
+	       else cp $(1)/views/$$file views/$(2)/$$file; where=committed; fi ;; \
+	  esac; \
+	  printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $(2)/$$file $$sha $$bytes $$content $(3) $$commit "$$where" >> $$rows; \
+	done; \
+	{ printf '%s\n' \
+	  '# Hand-off views of Soldotna-SSSP, written by make views (Makefile, hand-off views); do not edit.' \
+	  '# sha256 and bytes: the file as committed, so for a .gz file the compressed bytes (gzip -n).' \
+	  '# content_sha256: the uncompressed content (for the GDS, the SHA-256 that signoff lists for' \
+	  '#   build/<level>/6_final.gds); the same as sha256 for a plain file.' \
+	  '# run: the sign-off run whose layout (build/<level>/6_final.odb and .gds) the views come from.' \
+	  '# commit: git rev-parse --short HEAD of the tree that ran make views, -dirty with changes outside views/.' \
+	  '# The GDS, SPEF and netlist, and any file over $(VIEWS_LIMIT) bytes compressed, are not committed;' \
+	  '#   their rows give their SHA-256 alone,' \
+	  '#   which make views rebuilds into build/<level>/views.' \
+	  "$$(printf 'file\tsha256\tbytes\tcontent_sha256\trun\tcommit\tstate')"; \
+	  { if [ -f views/MANIFEST ]; then grep -v -e '^#' -e '^file	' -e '^$(2)/' views/MANIFEST || true; fi; cat $$rows; } | LC_ALL=C sort; \
+	} > $(1)/views/MANIFEST.new; \
+	rm $$rows; mv $(1)/views/MANIFEST.new views/MANIFEST; \
+	echo "views: views/$(2) published from $(3) at $$commit"
 endef
 
 views-slice: $(SLICE)/6_final.gds
-	$(call views_of,$(SLICE),sssp_slice,constraints/slice_func.sdc,)
+	$(if $(SLICE_RUN),$(call views_run_known,$(SLICE_RUN)))
+	$(call views_of,$(SLICE),sssp_slice,slice,)
+	$(if $(SLICE_RUN),$(call views_publish,$(SLICE),slice,$(SLICE_RUN)),@echo "views: slice built in $(SLICE)/views; views/slice left as it is (no SLICE_RUN or RUN)")
 
 views-tile: $(TILE)/6_final.gds
-	$(call views_of,$(TILE),sssp_tile,constraints/tile_func.sdc,SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	$(if $(TILE_RUN),$(call views_run_known,$(TILE_RUN)))
+	$(call views_of,$(TILE),sssp_tile,tile,SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	$(if $(TILE_RUN),$(call views_publish,$(TILE),tile,$(TILE_RUN)),@echo "views: tile built in $(TILE)/views; views/tile left as it is (no TILE_RUN or RUN)")
+
+views-publish:
+	$(if $(SLICE_RUN),$(call views_run_known,$(SLICE_RUN)))
+	$(if $(TILE_RUN),$(call views_run_known,$(TILE_RUN)))
+	$(if $(SLICE_RUN),$(call views_publish,$(SLICE),slice,$(SLICE_RUN)))
+	$(if $(TILE_RUN),$(call views_publish,$(TILE),tile,$(TILE_RUN)))
+
+# The netlists are the ones make views built, which views/MANIFEST lists.
+chains:
+	$(PYTHON) scripts/chain_description.py slice --views views --shift $(SHIFT)/slice/result.txt --output doc/chains_slice.rst
+	$(PYTHON) scripts/chain_description.py tile --views views --shift $(SHIFT)/tile/result.txt --output doc/chains_tile.rst
 
 # ---------------------------------------------------------------- sign-off
 

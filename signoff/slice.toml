@@ -59,3 +59,30 @@ input_ns = [0.0, 0.850]
 output_ns = [0.0, 0.850]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Hand-off views (make views, Makefile): each view committed in views/slice
+# equals the one just built into build/slice/views. signoff compares the
+# Liberty figure by figure (within 1% or 0.5 ps) and every other file word
+# by word; a .gz file in its compressed bytes, which repeat because make
+# views writes them with gzip -n. The GDS, SPEF and netlist are not
+# committed; views/MANIFEST gives their SHA-256.
+
+# LEF abstract
+[[rebuilt]]
+committed = "views/slice/sssp_slice.lef"
+built = "build/slice/views/sssp_slice.lef"
+
+# timing models at SS, TT and FF
+[[rebuilt]]
+committed = "views/slice/sssp_slice_*.lib"
+built = "build/slice/views/sssp_slice_*.lib"
+
+# SDC of each mode at each corner (.sdc, or .sdc.gz over 1 MB)
+[[rebuilt]]
+committed = "views/slice/sssp_slice_*.sdc*"
+built = "build/slice/views/sssp_slice_*.sdc*"
+
+# scan chain file
+[[rebuilt]]
+committed = "views/slice/sssp_slice_chains.tsv"
+built = "build/slice/views/sssp_slice_chains.tsv"
