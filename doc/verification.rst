@@ -82,11 +82,16 @@ Runs
    * - ``+test=overflow``
      - graphs that overflow the lists in slices 1 and 4, so rescan mode,
        repeated passes and the fill pass are exercised, with heavy edges from
-       the late leaves, distances checked
+       the late leaves, distances checked. The "passes" run then overflows
+       the future lists of slices 2 and 6, and their passes meet scan words
+       with a single match, one of them waiting in the second store slot
+       behind a word with three
    * - ``+test=latency``
      - the next-bucket and remote-update latencies in list mode and in rescan
        mode, as cycles from the last response beat to the marked offset
-       request
+       request, then the "heads" run, in which every slice opens bucket 1
+       from its head register and all eight offset requests must be taken
+       within 3 cycles of the first
    * - ``+test=reset_core``
      - a core reset with bursts outstanding and a ring access in flight,
        ring accesses refused during reset, a run right after the reset, every
@@ -106,7 +111,11 @@ Runs
      - a clean BIST, a run start and a distance read during BIST (both
        refused), and a BIST start during the "banks" run (refused, run and
        fail bits unharmed). The banks run sends back-to-back updates to the
-       four slots of one word from both lanes and checks a witness vertex
+       four slots of one word from both lanes and checks a witness vertex.
+       The "requeue" run then improves vertices of every bank of every slice
+       a second time, from lane 0, lane 1 and the landing input, after their
+       first relax queue entries have left, so that a freed entry at each of
+       the four queue positions still holds the vertex
    * - ``+test=ports``
      - ring forwarding, the wait for a free ring cycle, unmapped addresses,
        read-only and writable fields, a request during another, distance reads
@@ -117,7 +126,7 @@ Runs
 Figures
 -------
 
-All twelve runs pass. They simulate 385,795 core cycles, 34 to 38 s together on this machine under load.
+All twelve runs pass. They simulate 448,082 core cycles, 32 to 34 s of processor time together on this machine under load.
 
 .. list-table::
    :header-rows: 1
@@ -140,12 +149,7 @@ All twelve runs pass. They simulate 385,795 core cycles, 34 to 38 s together on 
 The latency run also prints the cycles from the last response beat to the
 offset request of a marked vertex. These include the memory latency of the HBM
 model (23 to 40 cycles in this run) and the fetch of the vertex's offsets, so
-they are a record and not the 12-cycle limit. The fixed stages of both
-latencies are checked by RTL assertions instead: ``a_next_bucket`` in
-``sssp_bucket_ctrl`` (advance to the slice pins in 2 cycles), the head-pop
-check in ``sssp_slice`` (pop register in the cycle after ``LIGHT``) and
-``a_fast_path`` in ``sssp_xbar`` (input head to transport register in 2
-cycles).
+they are a record and not the 12-cycle limit.
 
 .. list-table::
    :header-rows: 1
@@ -155,11 +159,70 @@ cycles).
      - List mode
      - Rescan mode
    * - ``*_next_bucket_request_cycles``
-     - 182
+     - 184
      - 283
    * - ``*_remote_update_request_cycles``
      - 33
      - 22
+
+The 12-cycle limits themselves are measured end to end by the latency
+monitors in ``tb/sssp_latency_monitor.sv``. They watch registers inside the
+slices and the top, which the sign-off bench must not do, so they run in a
+build of their own: ``sssp_latency_top`` instantiates the unchanged tile
+testbench and the monitors. An update is followed by its identity (slice,
+vertex, distance) from the cycle it leaves its relax lane to the cycle its
+bank write is driven, and it counts only if it met no contention: every
+place it passes is empty as it enters (crossbar input stage, landing FIFO,
+its bank's queue, read and compare stages), no other crossbar head asks for
+its output, and no other source or later update joins it at its bank. The
+advance is counted from the first cycle of the all-idle stretch that ends in
+the advance (every slice's idle pin at 1, crossbar and memory path empty) to
+the cycle in which the pop register of each slice whose head holds the new
+bucket takes a vertex of it. A figure is the cycle
+of the last event minus the first, plus one, as the specification numbers
+the stages. An update counts for rescan mode when the slice that sends or
+writes it is in rescan mode. The monitors fail the run (``BENCH FAIL``) when
+an event takes more than 12 cycles, and after the latency test's rescan run
+when one of the six saw no event. ``+latency_limit=N`` lowers all six limits
+and ``+<figure>_limit=N`` one of them. ``scripts/latency_monitors.sh`` builds
+them with Verilator, runs every bench run of ``designs/tile.json`` and prints
+each figure's worst case over all runs, failing when a run fails, a figure
+is over 12 cycles or no run printed it; ``--selftest`` runs the latency case
+with every limit at 3 cycles and passes only when that fails. CI runs both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure (``+test=latency``)
+     - List mode
+     - Rescan mode
+   * - ``update_latency_local_*``
+     - 4
+     - 4
+   * - ``update_latency_remote_*``
+     - 9
+     - 9
+   * - ``advance_latency_*``
+     - 7
+     - 7
+
+These are the specification's cycles (local write driven 3 cycles after the
+lane register, remote write in cycle 9, pop register in cycle 7). Most
+updates of the latency graphs meet contention, so the six figures rest on 6,
+1, 2, 1, 2 and 1 events (in the order of the table, list mode first). Run
+with the other eleven tests, the monitors see hundreds more and find the
+same worst cases wherever they see events (the BIST run has none).
+
+The fixed stages are also checked by RTL assertions: ``a_next_bucket`` in
+``sssp_bucket_ctrl`` (advance to the slice pins in 2 cycles), the head-pop
+check in ``sssp_slice`` (pop register in the cycle after ``LIGHT``) and
+``a_fast_path`` in ``sssp_xbar`` (input head to transport register in 2
+cycles). Inside the sign-off bench, the "heads" run checks the head pop from
+the ports: all eight slices must have the offsets of their head vertex taken
+within 3 cycles of one another (a pseudo-channel takes one request a cycle
+from four slices). It measured 3 cycles, 27 cycles after the last response
+beat.
 
 Sign-off
 --------

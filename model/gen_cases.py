@@ -151,7 +151,7 @@ def crossbar_minimum(graph, source, result):
     return len(remote - local)
 
 
-def run_text(name, case, source, delta_log2, checks, rescan_slices=0, markers=()):
+def run_text(name, case, source, delta_log2, checks, rescan_slices=0, markers=(), heads=None):
     result = model.delta_step(case.graph, source, delta_log2)
     reference = model.dijkstra(case.graph, source)
     if reference != result.distance:
@@ -187,6 +187,8 @@ def run_text(name, case, source, delta_log2, checks, rescan_slices=0, markers=()
     header[16:24] = result.relax_per_slice
     header[24] = crossbar_minimum(case.graph, source, result)
     header[25:27] = (list(markers) + [0xFFFFFFFF, 0xFFFFFFFF])[:2]
+    if heads is not None:
+        header[27], header[28] = heads
 
     lines = [HEADER]
     lines.append("// run %s on image %s: source %d, delta_log2 %d, %d reached, %d buckets, last %d"
@@ -196,6 +198,8 @@ def run_text(name, case, source, delta_log2, checks, rescan_slices=0, markers=()
     lines.append("// last bucket, bucket bound, ideal relaxations, reached, checks, slices in rescan mode, max distance,")
     lines.append("// buckets, ideal relaxations of slices 0 to 7, fewest crossbar updates,")
     lines.append("// next-bucket and remote marker vertices, spare")
+    if heads is not None:
+        lines.append("// words 27 and 28: slices with a head marker, and its local vertex")
     for position in range(0, RUN_HEADER_WORDS, 8):
         lines.append(" ".join("%08x" % value for value in header[position:position + 8]))
     lines.append("// checked vertices: vertex, distance")
@@ -458,6 +462,137 @@ def banks_case():
     return case, source, 5, [source] + hubs + witnesses + bypass + [tile(k, 4090) for k in range(8)]
 
 
+def passes_case():
+    """Slices 2 and 6 overflow their future lists, then rescan passes meet words with one match.
+
+    A hub in each of the two slices lowers eight leaves 140 times each with
+    heavy edges of falling weight, so 1,120 appends reach the future list in
+    the heavy phase of bucket 0, and both slices drop appends and rescan from
+    then on. The leaves end in bucket 3. Heavier edges reach vertices of
+    bucket 4, each alone in its scan word for that bucket and never in bank
+    0, slot 0 (the pass must hand out exactly the one match, and slot 0 of
+    bank 0 of these words is unreached and has no row burst, so a wrong pop
+    of it reads outside the image). Word 61 follows word 60, which holds three
+    matches, so it waits in the second store slot. The fill pass after bucket
+    3 finds bucket 4, and the one after bucket 4 finds nothing and must leave
+    the head empty.
+    """
+    adjacency = {}
+    source = tile(0, 11)
+    hubs = [tile(2, 0), tile(6, 0)]
+    adjacency[source] = [(hub, 0) for hub in hubs]
+    vertices = [source] + hubs
+    checks = [source] + hubs
+    for hub in hubs:
+        k = model.slice_of(hub)
+        leaves = [tile(k, 2048 + index) for index in range(8)]
+        alone = [tile(k, 1024 + 4 * word + 1) for word in (40, 44, 48)]
+        alone.append(tile(k, 3072 + 4 * 80 + 2))
+        crowded = [tile(k, 1024 + 4 * 60 + bank) for bank in range(3)]
+        follower = tile(k, 1024 + 4 * 61 + 3)
+        later = alone + crowded + [follower]
+        adjacency[hub] = ([(leaf, weight) for weight in range(255, 115, -1) for leaf in leaves]
+                          + [(vertex, 130 + 3 * index) for index, vertex in enumerate(later)])
+        vertices += leaves + later
+        checks += leaves + later + [tile(k, 4 * word) for word in (40, 44, 48, 61, 80)]
+    case = Case("passes", 0x30000000, 0x30000000, 0x30100000, adjacency, vertices)
+    return case, source, 5, checks
+
+
+def heads_case():
+    """Every slice opens bucket 1 from its head register, behind 64 later entries.
+
+    Hub k in slice k appends 64 vertices of bucket 6 to its future list and
+    then the marked vertex of bucket 1. Only the head register can hand the
+    marked vertex out right at the advance, so all eight slices must request
+    its offsets within a few cycles of one another.
+    """
+    adjacency = {}
+    source = tile(0, 12)
+    marked_local = 3000
+    hubs = [tile(k, 64) for k in range(8)]
+    adjacency[source] = [(hub, 0) for hub in hubs]
+    vertices = [source] + hubs
+    checks = [source] + hubs
+    for k, hub in enumerate(hubs):
+        crowd = [tile(k, 200 + index) for index in range(64)]
+        marked = tile(k, marked_local)
+        adjacency[hub] = [(vertex, 200) for vertex in crowd] + [(marked, 33)]
+        vertices += crowd + [marked]
+        checks += crowd[:1] + [marked]
+    case = Case("heads", 0x38000000, 0x38000000, 0x38100000, adjacency, vertices)
+    return case, source, 5, checks, (0xFF, marked_local)
+
+
+def requeue_case():
+    """Vertices improved again from each source after their relax queue entry has left.
+
+    Every bank of every slice gets three groups of four targets. Each group
+    gets one update and, once those entries have left the queue, a lower one
+    to the same four vertices in the same order, so the second updates find
+    their own vertex in a freed entry at each of the four queue positions and
+    must take a new entry. Relay R_k in slice k sends group 0's second
+    updates on lane 0 and group 1's on lane 1 (heavy self-loops, ignored in
+    the light phase, hold the other lane and space the rounds), and relay Q_k
+    in the next slice sends group 2 through the crossbar a bucket later. A
+    decoy opens bucket 1 in every slice, so Q_k leaves its list once and not
+    also from the head register, which would send group 2 twice.
+    """
+    delta_log2 = 4
+    source = tile(0, 14)
+    relays = [tile(k, 8) for k in range(8)]
+    remote_relays = [tile((k + 1) % 8, 9) for k in range(8)]
+    decoys = [tile(k, 10) for k in range(8)]
+
+    def group(k, number):
+        return [tile(k, 1024 * index + 4 * (40 + 4 * number + k % 4) + bank) for index in range(4)
+                for bank in range(4)]
+
+    def hold(relay):
+        return (relay, 16)
+
+    def spaced(targets, weight, lane, relay):
+        edges = []
+        for target in targets:
+            pair = [hold(relay), hold(relay)]
+            pair[lane] = (target, weight)
+            edges += pair
+        return edges
+
+    pads = {}
+    for _ in range(4):
+        adjacency = {}
+        adjacency[source] = ([(relay, 1) for relay in relays] + [(decoy, 16) for decoy in decoys]
+                             + [(relay, 16) for relay in remote_relays])
+        for k in range(8):
+            relay = relays[k]
+            first, second = group(k, 0), group(k, 1)
+            adjacency[relay] = ([hold(relay)] * pads.get(relay, 0)
+                                + [(target, 13) for target in first] + [hold(relay)] * 32
+                                + spaced(first, 1, 0, relay) + [hold(relay)] * 32
+                                + [(target, 13) for target in second] + [hold(relay)] * 32
+                                + spaced(second, 1, 1, relay))
+            remote = remote_relays[k]
+            third = group(k, 2)
+            adjacency[remote] = ([(target, 13) for target in third] + [hold(remote)] * 32
+                                 + [(target, 1) for target in third])
+        graph = model.Graph.from_adjacency(adjacency)
+
+        # The spaced rounds need each relay's edges to start on a lane 0 word.
+        odd = [relay for relay in relays if graph.row[relay] % 2]
+        if not odd:
+            break
+        for relay in odd:
+            pads[relay] = pads.get(relay, 0) + 1
+    else:
+        raise AssertionError("requeue: relay edges do not settle on even words")
+
+    targets = [vertex for k in range(8) for number in range(3) for vertex in group(k, number)]
+    case = Case("requeue", 0x3C000000, 0x3C000000, 0x3C100000, adjacency,
+                [source] + relays + remote_relays + decoys + targets)
+    return case, source, delta_log2, targets
+
+
 def reset_value_case():
     """A graph for a run with every register at its reset value of 0."""
     rng = Random(0x5EED0007)
@@ -475,8 +610,8 @@ def build():
     files = {}
     runs = []
 
-    def add_run(name, case, source, delta_log2, checks, rescan_slices=0, markers=()):
-        result, text = run_text(name, case, source, delta_log2, checks, rescan_slices, markers)
+    def add_run(name, case, source, delta_log2, checks, rescan_slices=0, markers=(), heads=None):
+        result, text = run_text(name, case, source, delta_log2, checks, rescan_slices, markers, heads)
         files[name + ".run"] = text
         runs.append((name, case.name, source, delta_log2, result))
         return result
@@ -541,6 +676,18 @@ def build():
     mid, rng = random_case("mid", 0x5EED0400, 24, 0x00C00000, 0x00C20000, 0x00C00000)
     add_image(mid)
     add_run("mid_0", mid, pick_source(mid, rng), 0, mid.vertices[::8])
+
+    case, source, delta_log2, checks = passes_case()
+    add_image(case)
+    add_run("passes", case, source, delta_log2, checks, rescan_slices=0x44)
+
+    case, source, delta_log2, checks, heads = heads_case()
+    add_image(case)
+    add_run("heads", case, source, delta_log2, checks, heads=heads)
+
+    case, source, delta_log2, checks = requeue_case()
+    add_image(case)
+    add_run("requeue", case, source, delta_log2, checks)
 
     summary = [HEADER.replace("//", "#", 1)]
     summary.append("# run  image  source  delta_log2  reached  buckets  ideal relaxations  ERROR")

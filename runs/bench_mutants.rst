@@ -59,9 +59,152 @@ change the design:
   and its only reader, the ring core, is held in reset over both edges by its
   own reset synchronizer.
 
-Control survivors 93, 100, 101, 104 and 105 remain (rescan in slice 2 and a
-queue match that ignores the valid bit); the draw passes with them, and they
-are listed as weaknesses in the verification notes.
+Control survivors 93, 100, 101, 104 and 105 remained (rescan in slices 2 and
+6, the head pop of slice 5 and a queue match that ignores the valid bit); the
+draw passed with them.
 
-The twelve runs now simulate 385,795 core cycles, 34 to 38 s together on this
-machine under load, close to the 40 s that the bench may take.
+The twelve runs then simulated 385,795 core cycles, 34 to 38 s together on
+this machine under load, close to the 40 s that the bench may take.
+
+Latency monitors and the control survivors
+------------------------------------------
+
+The README's latency line came from single-stage RTL assertions. We wanted
+both 12-cycle limits measured end to end, but the ``design`` check refuses a
+bench that names anything inside ``dut`` or binds into it (its
+``bench/inside`` item), and the gate-level runs could not see those names
+anyway. The monitors therefore live in ``tb/sssp_latency_monitor.sv`` with a
+top of their own, ``sssp_latency_top``, which instantiates the unchanged tile
+testbench. The build command is in the verification notes. It is not part of
+the ``signoff`` bench, so ``designs/*.json`` and ``signoff/*.toml`` are
+unchanged. An update is followed by its identity (slice, vertex, distance)
+from the cycle it leaves its relax lane to the cycle its bank write is
+driven, and counts only if every place it passes was empty as it entered. The
+advance is counted from the first all-idle cycle with the crossbar and memory
+path empty to each slice's pop of the new bucket. On ``+test=latency``::
+
+    FIGURE update_latency_local_list 4
+    FIGURE update_latency_local_rescan 4
+    FIGURE update_latency_remote_list 9
+    FIGURE update_latency_remote_rescan 9
+    FIGURE advance_latency_list 7
+    FIGURE advance_latency_rescan 7
+
+These are the specification's cycles 4 (local), 9 and 7, within the 12-cycle
+limit. The other eleven tests give the same worst cases. Each monitor fails
+when its limit is driven below the measured value, for example::
+
+    +update_latency_local_list_limit=3
+    BENCH FAIL: slice 1 lane 0 local update of slice 1 vertex 3000 distance 34:
+      left its lane in cycle 2157, accepted by the update unit 2157 took 4 cycles, more than 3
+    +update_latency_remote_rescan_limit=8
+    BENCH FAIL: slice 6 lane 0 remote update of slice 1 vertex 77 distance 41:
+      left its lane in cycle 43333, crossbar input 43334, head 43335, granted 43335,
+      slice pin 43338, accepted by the update unit 43338 took 9 cycles, more than 8
+    +advance_latency_rescan_limit=6
+    BENCH FAIL: slice 6 popped bucket 1 in cycle 43247, the tile went idle in cycle 43241
+      took 7 cycles, more than 6
+
+The other three fail the same way (local rescan at 3, remote list at 8,
+advance list at 6). A first version that sorted remote updates by the mode
+of the writing slice alone failed with ``monitor update_latency_remote_rescan
+saw no event``, because the latency graph sends no remote update into the
+rescanning slice. An update now counts for rescan mode when the slice that
+sends or writes it rescans.
+
+Three cases were added to ``model/gen_cases.py`` (``python3
+model/gen_cases.py --check`` passes), each as one more run of an existing
+test, so the bench keeps its twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Case
+     - Test
+     - What it catches
+   * - ``passes``
+     - ``overflow``
+     - Slices 2 and 6 overflow their future lists in a heavy phase and
+       rescan. Their bucket 4 pass meets words with one match outside bank
+       0, slot 0, one of them behind a word with three matches. A wrong
+       ``last`` flag hands out slot 0 of bank 0 as well, whose unreached
+       vertex has no row burst, so the memory model fails (93). The last
+       fill pass finds nothing, and an inverted ``fill_found`` opens bucket
+       0x7FFFFFF (100).
+   * - ``heads``
+     - ``latency``
+     - Every slice opens bucket 1 from its head register behind 64 later
+       entries. The eight offset requests must be taken within 3 cycles of
+       the first; without the head pop slice 5 comes 115 cycles late (101).
+   * - ``requeue``
+     - ``bist_conflict``
+     - In every bank of every slice, four vertices are improved a second
+       time from lane 0, from lane 1 and from the landing input after their
+       first queue entries have left, so each freed entry still holds its
+       vertex at each of the four queue positions. A match that ignores the
+       valid bit drops the second update (105).
+
+Before they were run as mutants, the new cases were tried on a scratch copy
+of the RTL with each fault switchable by plusarg: the ``last`` flag forced
+to 0 at each of its three assignments and ``fill_found`` inverted in slices 2
+and 6, the head pop removed in each of the eight slices, and the stale match
+for all 384 combinations of slice, bank, source and entry. Every one failed
+the bench. The landing group of ``requeue`` first passed with the stale
+match, because its relay opened bucket 1 from the head register and also
+left its list, so its updates came twice; a decoy now opens the bucket.
+
+Mutant results before and after (the draws are the tool's and did not
+change). The slice's "before" run is the same command on a copy of the
+commit before this work:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Run
+     - All modules
+     - Control logic
+   * - tile ``mut1`` (before)
+     - 27 of 30 (bar 26)
+     - 15 of 20 (bar 14), survivors 93, 100, 101, 104, 105
+   * - tile ``final`` (after)
+     - 27 of 30
+     - 19 of 20, survivor 104
+   * - slice ``slice_before``
+     - 28 of 30, 13 set aside
+     - 18 of 20, survivors 93 (a stale match of the same kind, in bank 0
+       of the slice) and 107
+   * - slice ``final_slice``
+     - 28 of 30, 13 set aside
+     - 19 of 20, survivor 107
+
+93 and 100 are now caught by ``test=overflow``, 101 by ``test=latency`` and
+105 by ``test=bist_conflict``. 104 (``sssp_bucket_scan.sv:281``,
+``level2_valid`` in slice 2 ignoring ``clear``) differs only when ``CLEAR``
+reaches the slice while its fill tree holds a word. A fill pass runs only in
+a heavy phase and keeps the slice from reporting idle until it ends, and
+``CLEAR`` is sent only by a run start, which the bucket control takes only
+in its idle state, reached when a quiet tile has ended the previous run. A core reset clears the tree with its
+synchronous reset. No test can reach it without a design change. A probe in
+the scratch copy saw no such cycle in any of the twelve runs.
+
+Slice survivor 107 (``sssp_update.sv:106``, ``!join_12`` stuck at 1 in the
+landing input's lead flag) was not part of this work and is not answered
+yet.
+
+The added runs take the bench from 385,795 to 448,082 core cycles. The
+``bench`` checks report 33.7 s (``final``) and 32.1 s (``final_slice``) of
+processor time for the twelve runs, under the 40 s that the bench may take,
+against 25.6 s for the unchanged bench in ``slice_before`` on the same
+afternoon. The three new runs cost about 4.5 s: ``requeue`` 2.2 s, mostly its
+384 distance reads over the ring, ``passes`` 1.7 s and ``heads`` 0.6 s. The
+runs of this work were:
+
+.. code-block:: text
+
+    signoff run signoff/tile.toml --only mutants -j 4 --out <folder>                         # mut1
+    signoff run signoff/tile.toml --only lock,design,bench,mutants -j 4 --out <folder>       # final
+    signoff run signoff/slice.toml --only lock,design,bench,mutants -j 4 --out <folder>      # final_slice
+    signoff run signoff/slice.toml --only lock,design,bench,mutants -j 4 --out <folder>      # slice_before, on a copy
+    build/latency/bench +test=latency +period_ns=1.111                                       # monitors

@@ -14,6 +14,11 @@ tile_job=$!
 { scripts/coverage.sh && scripts/coverage.sh --selftest; } > build/ci_coverage.log 2>&1 &
 coverage_job=$!
 
+# both 12-cycle latencies end to end, and the monitors' refusal of a
+# 3-cycle limit
+{ scripts/latency_monitors.sh && scripts/latency_monitors.sh --selftest; } > build/ci_latency.log 2>&1 &
+latency_job=$!
+
 # slice through placement, then the floorplan and scan targets
 if ! make place-slice THREADS=4; then
   echo "CI: slice flow failed"
@@ -45,6 +50,8 @@ signoff run signoff/tile.toml --early build/tile/synth/synth.v -j 2 --out $out/c
 
 wait $coverage_job || status=1
 cat build/ci_coverage.log
+wait $latency_job || status=1
+cat build/ci_latency.log
 wait $slice_job || status=1
 cat build/ci_slice.log
 wait $tile_job || status=1

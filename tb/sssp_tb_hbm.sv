@@ -27,6 +27,7 @@ module sssp_tb_hbm #(
 
   localparam logic [31:0] POISON = 32'hDEADBEEF;
   localparam int LANE_BURSTS = 32;
+  localparam int MARKERS = 10;
 
   // knobs
   int          stall_percent = 25;
@@ -35,13 +36,14 @@ module sssp_tb_hbm #(
   logic [31:0] window_base = 32'h0;
   logic [31:0] row_base = 32'h0;
   bit          row_check = 1'b0;
-  logic [26:0] marker_burst [2] = '{'1, '1};
+  logic [26:0] marker_burst [MARKERS] = '{default: '1};
   logic [31:0] random_state = 32'h1234_5678;
 
   // statistics
   longint      accepted [2];
   longint      beats;
-  longint      marker_gap [2] = '{-1, -1};
+  longint      marker_gap [MARKERS] = '{default: -1};
+  longint      marker_cycle [MARKERS] = '{default: -1};
   longint      last_beat_cycle;
 
   logic [31:0] memory [WINDOW_WORDS];
@@ -145,9 +147,10 @@ module sssp_tb_hbm #(
       fail($sformatf("lane %0d fetched row burst %0d of another slice", lane, row_burst));
     end
 
-    for (int marker = 0; marker < 2; marker++) begin
+    for (int marker = 0; marker < MARKERS; marker++) begin
       if (address == marker_burst[marker] && marker_gap[marker] < 0) begin
         marker_gap[marker] = now - last_beat_cycle;
+        marker_cycle[marker] = now;
       end
     end
 

@@ -755,6 +755,11 @@ module sssp_tile_tb;
     load_run("overflow");
     load_image("overflow");
     full_run("overflow", 600_000);
+
+    // slices 2 and 6 rescan, and their passes meet words with a single match
+    load_run("passes");
+    load_image("passes");
+    full_run("passes", 100_000);
   endtask
 
   // Cycles from the last response beat to the offset request of the vertex
@@ -772,6 +777,54 @@ module sssp_tile_tb;
     end
     $display("FIGURE %s_next_bucket_request_cycles %0d", name, hbm.marker_gap[0]);
     $display("FIGURE %s_remote_update_request_cycles %0d", name, hbm.marker_gap[1]);
+  endtask
+
+  // Offset requests of the vertices that open bucket 1 from the head
+  // registers. All slices advance in one cycle, and a pseudo-channel takes one
+  // request a cycle from its four slices, so without stalls they are all taken
+  // within HEAD_SPREAD cycles of the first.
+  localparam int HEAD_SPREAD = 3;
+
+  task automatic arm_head_markers();
+    for (int slice_number = 0; slice_number < 8; slice_number++) begin
+      hbm.marker_burst[2+slice_number] = '1;
+      hbm.marker_gap[2+slice_number] = -1;
+      hbm.marker_cycle[2+slice_number] = -1;
+      if (run_words[27][slice_number]) begin
+        hbm.marker_burst[2+slice_number] = 27'((run_words[2] >> 5) + ((32'(slice_number) * 4096 + run_words[28]) >> 3));
+      end
+    end
+  endtask
+
+  task automatic check_head_markers(string name);
+    longint first_cycle;
+    longint last_cycle;
+    longint first_gap;
+    first_cycle = -1;
+    last_cycle = -1;
+    first_gap = -1;
+    for (int slice_number = 0; slice_number < 8; slice_number++) begin
+      if (run_words[27][slice_number]) begin
+        if (hbm.marker_cycle[2+slice_number] < 0) begin
+          fail($sformatf("the head vertex of slice %0d never fetched its offsets", slice_number));
+        end
+        if (first_cycle < 0 || hbm.marker_cycle[2+slice_number] < first_cycle) begin
+          first_cycle = hbm.marker_cycle[2+slice_number];
+          first_gap = hbm.marker_gap[2+slice_number];
+        end
+        if (hbm.marker_cycle[2+slice_number] > last_cycle) begin
+          last_cycle = hbm.marker_cycle[2+slice_number];
+        end
+      end
+    end
+    $display("INFO %s: first head vertex request %0d cycles after the last response beat, the last %0d cycles after the first",
+             name, first_gap, last_cycle - first_cycle);
+    for (int slice_number = 0; slice_number < 8; slice_number++) begin
+      if (run_words[27][slice_number] && hbm.marker_cycle[2+slice_number] - first_cycle > HEAD_SPREAD) begin
+        fail($sformatf("slice %0d requested its head vertex %0d cycles after the first slice, more than %0d",
+                       slice_number, hbm.marker_cycle[2+slice_number] - first_cycle, HEAD_SPREAD));
+      end
+    end
   endtask
 
   task automatic test_latency();
@@ -794,6 +847,16 @@ module sssp_tile_tb;
     wait_done(400_000);
     check_results();
     report_markers("latency_rescan");
+
+    // every slice opens the next bucket from its head register
+    load_run("heads");
+    load_image("heads");
+    configure();
+    arm_head_markers();
+    start_run();
+    wait_done(200_000);
+    check_results();
+    check_head_markers("heads");
   endtask
 
   task automatic test_reset_core();
@@ -1131,6 +1194,11 @@ module sssp_tile_tb;
     check_results(1'b0);
     expect_register(BIST_FAIL_LO, 32'h0, "BIST_FAIL_LO after the run");
     expect_register(BIST_FAIL_HI, 32'h0, "BIST_FAIL_HI after the run");
+
+    // vertices of every bank improved again from each source after their queue entries have left
+    load_run("requeue");
+    load_image("requeue");
+    full_run("requeue", 200_000, 1'b0);
   endtask
 
   task automatic test_ports();
