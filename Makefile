@@ -135,18 +135,20 @@ $(SLICE)/4_cts.odb: $(call stale,$(SLICE)/4_cts.odb,$(slice_cts)) | $(SLICE)/3_p
 	$(call openroad,flow/slice/cts.tcl,$(SLICE)/logs/4_cts.log,OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC))
 	echo $(slice_cts) > $@.sha256
 
+# The slice's routing stages run at 8 threads whatever THREADS says, since
+# the detailed router's result depends on its thread count.
 $(SLICE)/5_1_grt.odb: $(call stale,$(SLICE)/5_1_grt.odb,$(slice_grt)) | $(SLICE)/4_cts.odb
-	$(call openroad,flow/slice/grt.tcl,$(SLICE)/logs/5_1_grt.log,OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC))
+	$(call openroad,flow/slice/grt.tcl,$(SLICE)/logs/5_1_grt.log,THREADS=8 OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC))
 	echo $(slice_grt) > $@.sha256
 
 $(SLICE)/5_2_route.odb: $(call stale,$(SLICE)/5_2_route.odb,$(slice_route)) | $(SLICE)/5_1_grt.odb
-	$(call openroad,flow/slice/route.tcl,$(SLICE)/logs/5_2_route.log,OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC))
+	$(call openroad,flow/slice/route.tcl,$(SLICE)/logs/5_2_route.log,THREADS=8 OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC))
 	echo $(slice_route) > $@.sha256
 
 # Timing ECO on the routed database; with nothing to repair it passes the
 # database through
 $(SLICE)/5_3_eco.odb: $(call stale,$(SLICE)/5_3_eco.odb,$(slice_eco)) | $(SLICE)/5_2_route.odb
-	$(call openroad,flow/slice/eco.tcl,$(SLICE)/logs/5_3_eco.log,OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC))
+	$(call openroad,flow/slice/eco.tcl,$(SLICE)/logs/5_3_eco.log,THREADS=8 OUT=$(ROOT)/$(SLICE) SDC=$(ROOT)/$(SLICE_SDC))
 	echo $(slice_eco) > $@.sha256
 
 $(SLICE)/6_final.gds: $(call stale,$(SLICE)/6_final.gds,$(slice_final)) | $(SLICE)/5_3_eco.odb
@@ -360,6 +362,22 @@ FLAT ?= build/flat
 flat-timing: $(LIB_DIR)/.done
 	scripts/flat_timing.sh --tile $(FINAL_TILE_NETLIST) --slice $(FINAL_SLICE_NETLIST) \
 	  --tile-spef $(FINAL_TILE_SPEF) --slice-spef $(FINAL_SLICE_SPEF) --out $(FLAT)
+
+# Flat timing after the clock trees, on placement-estimated parasitics: how
+# a clock tree is judged before any routing (func at SS by default)
+SLICE_CTS_DB ?= $(SLICE)/4_cts.odb
+TILE_CTS_DB ?= $(TILE)/4_cts.odb
+FLAT_CTS ?= build/flat_cts
+FLAT_CTS_MODES ?= func
+FLAT_CTS_CORNERS ?= ss
+
+.PHONY: flat-cts
+flat-cts: $(LIB_DIR)/.done
+	$(call openroad,flow/common/estimate.tcl,$(FLAT_CTS)/logs/estimate_slice.log,DB=$(ROOT)/$(SLICE_CTS_DB) ESTIMATE_OUT=$(ROOT)/$(FLAT_CTS)/slice CLOCK_LAYER=M5)
+	$(call openroad,flow/common/estimate.tcl,$(FLAT_CTS)/logs/estimate_tile.log,DB=$(ROOT)/$(TILE_CTS_DB) ESTIMATE_OUT=$(ROOT)/$(FLAT_CTS)/tile CLOCK_LAYER=M6 SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	scripts/flat_timing.sh --tile $(FLAT_CTS)/tile/netlist.v --slice $(FLAT_CTS)/slice/netlist.v \
+	  --tile-spef $(FLAT_CTS)/tile --slice-spef $(FLAT_CTS)/slice --modes "$(FLAT_CTS_MODES)" \
+	  --corners "$(FLAT_CTS_CORNERS)" --jobs 1 --out $(FLAT_CTS)
 
 # Every check runs and reports before the target fails.
 check-targets:

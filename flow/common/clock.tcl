@@ -75,7 +75,9 @@ proc attach_to_leaves {pins root_name master} {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation {*}$best_location
+    # Beside the pin, so that the 25 fF pin hangs on a short wire; the
+    # legaliser takes it out of the macro to the nearest row.
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr count
     puts [format "%s/%s on %s beside %s, %.1f um away" [[$iterm getInst] getName] \
@@ -109,4 +111,108 @@ proc report_sink_spread {clock} {
 proc report_clock_tree {} {
   report_clock_skew -digits 1
   report_clock_latency -digits 1
+}
+
+# Mean SS arrival of the sinks below each leaf buffer, in ps
+proc leaf_arrivals {clock} {
+  sta::worst_slack_cmd max
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver == "NULL"} {
+      continue
+    }
+    dict lappend sums [[$driver getInst] getName] [sta::time_sta_ui [dict get $corners ss]]
+  }
+  set means {}
+  dict for {name values} $sums {
+    dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# Steps clock buffers along a ladder of drive strengths to bring the
+# earliest and the latest leaves into a window of the given width (ps)
+# around the median. Each round looks from the root down for the highest
+# buffer whose leaves all lie on one side of the window's middle and reach
+# past its edge: it steps down if they are early and up if they are late,
+# and nothing below it steps in that round. A leaf buffer only steps down:
+# a stronger leaf loads its branch and makes its siblings later. Only
+# masters change, so the tree keeps its shape and its wires.
+proc balance_tree {clock width ladder {rounds 8}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set stepped {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set means [leaf_arrivals $clock]
+    set values [lsort -real [dict values $means]]
+    set median [lindex $values [expr {[llength $values] / 2}]]
+    set low [expr {$median - $width / 2.0}]
+    set high [expr {$median + $width / 2.0}]
+
+    # every buffer above each leaf, root first
+    set below {}
+    set paths {}
+    dict for {name mean} $means {
+      set inst [$block findInst $name]
+      set path {}
+      while {$inst != "NULL" && [lsearch -exact $ladder [[$inst getMaster] getName]] >= 0} {
+        set path [linsert $path 0 [$inst getName]]
+        dict lappend below [$inst getName] $mean
+        set feed [[$inst findITerm A] getNet]
+        if {$feed == "NULL" || [$feed getFirstOutput] == "NULL"} {
+          break
+        }
+        set inst [[$feed getFirstOutput] getInst]
+      }
+      lappend paths $path
+    }
+
+    set steps {}
+    foreach path $paths {
+      foreach name $path {
+        if {[dict exists $steps $name]} {
+          break
+        }
+        set sorted [lsort -real [dict get $below $name]]
+        set first [lindex $sorted 0]
+        set last [lindex $sorted end]
+        set step 0
+        if {$last < $median && $first < $low} {
+          set step -1
+        } elseif {$first > $median && $last > $high && $name != [lindex $path end]} {
+          set step 1
+        }
+        # a buffer never steps back, or two rounds undo each other, and one
+        # at the end of the ladder leaves the step to the buffers below it
+        set index [lsearch -exact $ladder [[[$block findInst $name] getMaster] getName]]
+        set next [expr {$index + $step}]
+        if {$step != 0 && $next >= 0 && $next < [llength $ladder]
+            && (![dict exists $stepped $name] || [dict get $stepped $name] == $step)} {
+          dict set steps $name $step
+          dict set stepped $name $step
+          break
+        }
+      }
+    }
+
+    set count 0
+    dict for {name step} $steps {
+      set inst [$block findInst $name]
+      set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+      set next [expr {$index + $step}]
+      if {$next < 0 || $next >= [llength $ladder]} {
+        continue
+      }
+      $inst swapMaster [$db findMaster [lindex $ladder $next]]
+      incr count
+    }
+    puts [format "balance_tree %d: %d leaves, median %.1f ps, spread %.1f ps, %d buffers stepped" \
+      $round [llength $values] $median [expr {[lindex $values end] - [lindex $values 0]}] $count]
+    if {$count == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }

@@ -34,10 +34,13 @@ if {$source_db == "$out_dir/6_final.odb"} {
 }
 
 # The slice registers' mean insertion, which the tile's own tree is
-# balanced to
+# balanced to, with the clock slew that the tile's slice buffers give at the
+# pin (31.6 ps at SS in tile-cts-probe-3; an ideal edge reads 5 ps early).
+set_input_transition 31.6 [get_ports clk]
 set file [open $views/sssp_slice_$corner.latency w]
 puts $file [format %.1f [mean_clock_arrival clk]]
 close $file
+set_input_transition 0 [get_ports clk]
 
 # The tile applies its own 5% to the model's arcs.
 unset_timing_derate

@@ -31,6 +31,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree
 report_sink_spread clk
+
+# Tree balance
+# The builder left the fourth-level branch nearest the root 10 ps early
+# and bank 3's corner late (45 to 70 um of wire below its fourth level), 32
+# ps from first to last register at SS in cts-2's tree. Whole branches
+# step along the ladder; leaves only step down (cts-probe-j).
+balance_tree clk 22.0 {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+report_sink_spread clk
 write_db $out_dir/4_1_tree.odb
 
 detailed_placement

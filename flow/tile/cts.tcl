@@ -42,21 +42,27 @@ proc clock_buffer {name master in_net x y} {
 
 # Taps
 #
-# The clk pin is at the south centre. A root buffer beside it drives two
-# spines. The band spine runs up the middle channel to the band centre and
-# splits east and west to a buffer at the centre of each half. The south
-# spine does the same along the south strip. Each half buffer drives a tap at
-# the centre of each of its two slice columns, and in the band also one
-# buffer beside the clock pin of each of its four slices. Every register of
-# the top joins the tap of its strip and column, and the tree builder makes a
-# local tree below each tap only. The top's registers lie in the band and the
-# south strip, the north strip holds ring_clk registers only.
+# The clk pin is at the south centre. A root buffer beside it drives one
+# trunk up the middle channel to a buffer at the band centre, which every
+# sink reaches before its own branch, so that the derate counts only on the
+# branches. The centre buffer drives the band spine east and west, to a
+# buffer at the centre of each half, and the south spine, which runs back
+# down the channel and splits the same way along the south strip.
+# Each half buffer drives a tap at the centre of each of its two slice
+# columns, and in the band also one buffer beside the clock pin of each of
+# its four slices. Every register of the top joins the tap of its strip and
+# column, and the tree builder makes a local tree below each tap only. The
+# top's registers lie in the band and the south strip, the north strip holds
+# ring_clk registers only. The channel has no rows, so the trunk and the
+# south spine are single wires of about 185 um on M6 and M7.
 set die [$block getDieArea]
 set width [expr {double([$die dx]) / $dbu}]
 set centre_x [expr {$width / 2.0}]
 set band_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 set south_y 3.0
 set clk_net [$block findNet clk]
+
+set tap_columns 4
 
 set slice_pins {}
 set tap_pins {}
@@ -68,7 +74,7 @@ foreach iterm [$clk_net getITerms] {
   }
   lassign [$inst getLocation] x y
   set strip [expr {$y < $band_y * $dbu / 2 ? "south" : "band"}]
-  set column [expr {min(3, int(double($x) / $dbu / ($width / 4)))}]
+  set column [expr {min($tap_columns - 1, int(double($x) / $dbu / ($width / $tap_columns)))}]
   dict lappend tap_pins "$strip $column" $iterm
 }
 foreach iterm [$clk_net getITerms] {
@@ -92,19 +98,25 @@ if {[llength $pin_x] != 4} {
 set half_x [list [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}] [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2}]]
 
 set root [clock_buffer clk_root BUFx16f_ASAP7_75t_L $clk_net $centre_x $south_y]
+set centre [clock_buffer clk_centre BUFx16f_ASAP7_75t_L $root $centre_x $band_y]
 set spines [dict create \
-  south [clock_buffer clk_south BUFx16f_ASAP7_75t_L $root $centre_x $south_y] \
-  band [clock_buffer clk_band BUFx16f_ASAP7_75t_L $root $centre_x $band_y]]
+  south [clock_buffer clk_south BUFx16f_ASAP7_75t_L $centre $centre_x $south_y] \
+  band $centre]
 set taps {}
 foreach strip {south band} y [list $south_y $band_y] {
   foreach half {0 1} {
-    set half_net [clock_buffer clk_${strip}_half$half BUFx16f_ASAP7_75t_L [dict get $spines $strip] [lindex $half_x $half] $y]
+    # A buffer midway keeps both halves' wires alike; left to the clock
+    # net repair, the west half got two repeaters and the east one, 35 ps
+    # apart (tile-cts-probe-1).
+    set mid_x [expr {($centre_x + [lindex $half_x $half]) / 2.0}]
+    set mid_net [clock_buffer clk_${strip}_mid$half BUFx16f_ASAP7_75t_L [dict get $spines $strip] $mid_x $y]
+    set half_net [clock_buffer clk_${strip}_half$half BUFx16f_ASAP7_75t_L $mid_net [lindex $half_x $half] $y]
     dict set halves "$strip $half" $half_net
-    foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+    for {set column [expr {$half * $tap_columns / 2}]} {$column < ($half + 1) * $tap_columns / 2} {incr column} {
       if {![dict exists $tap_pins "$strip $column"]} {
         continue
       }
-      set tap_x [expr {$width * (0.125 + 0.25 * $column)}]
+      set tap_x [expr {$width * (0.5 + $column) / $tap_columns}]
       set tap [clock_buffer clk_${strip}_tap$column BUFx12f_ASAP7_75t_L $half_net $tap_x $y]
       foreach iterm [dict get $tap_pins "$strip $column"] {
         $iterm connect $tap
@@ -129,9 +141,92 @@ set tree_nets [list [[$block findNet ring_clk] getName]]
 dict for {key tap} $taps {
   lappend tree_nets [$tap getName]
 }
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+# Clusters of at most 20 um: with the builder's default the south strip's
+# registers, 6 um tall and 213 um wide under each tap, took leaf wires of up
+# to 18 ps (tile-cts-probe-4).
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_max_diameter 20 \
+  -repair_clock_nets -dont_use_dummy_load \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -clk_nets $tree_nets
+
+# Stray registers
+#
+# The builder can hang a register on a buffer far from it: in
+# tile-cts-probe-7 u_mem_path's rsp_data_band[383] register stood 84 um from
+# the buffer that clocked it, 18 ps after its neighbours, and set both the
+# insertion and the skew, and no buffer of its own tap stood nearer. Each
+# register more than stray_um from its clock buffer moves to the nearest
+# buffer of its strip's trees that clocks registers, or, where there is
+# none within stray_um, gets a buffer of its own beside it, driven from the
+# net that feeds the buffer that clocked it.
+set stray_um 20.0
+set drivers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set clocks_registers 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set clocks_registers 1
+      break
+    }
+  }
+  if {!$clocks_registers} {
+    continue
+  }
+  # the tap above it
+  set above $inst
+  while {$above != "NULL" && ![string match clk_*_tap* [$above getName]]} {
+    set feed [[$above findITerm A] getNet]
+    set above [expr {$feed == "NULL" || [$feed getFirstOutput] == "NULL" ? "NULL" : [[$feed getFirstOutput] getInst]}]
+  }
+  if {$above != "NULL" && [regexp {^clk_([a-z]+)_tap} [$above getName] -> strip]} {
+    dict lappend drivers $strip $inst
+  }
+}
+set strays 0
+dict for {strip buffers} $drivers {
+  set buffers [lsort -unique $buffers]
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] bx by
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {$inst == $buffer || [string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $bx) + abs($y - $by) <= $stray_um * $dbu} {
+        continue
+      }
+      set best $buffer
+      set best_distance [expr {abs($x - $bx) + abs($y - $by)}]
+      foreach other $buffers {
+        lassign [$other getLocation] ox oy
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best_distance > $stray_um * $dbu} {
+        $iterm disconnect
+        set net [clock_buffer clkbuf_stray_$strays BUFx4_ASAP7_75t_L [[$buffer findITerm A] getNet] \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        $iterm connect $net
+        lappend buffers [[$net getFirstOutput] getInst]
+        puts [format "stray: %s from %s to a buffer of its own" [$inst getName] [$buffer getName]]
+        incr strays
+      } elseif {$best != $buffer} {
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        puts [format "stray: %s from %s to %s, %.1f um" [$inst getName] [$buffer getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+        incr strays
+      }
+    }
+  }
+}
+puts "stray registers moved: $strays"
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -143,10 +238,16 @@ write_db $out_dir/4_1_tree.odb
 # Balance
 #
 # A slice register sees the clock at its slice pin plus the slice's own
-# insertion, which its views carry in every arc. Each tap and each slice
-# buffer gets delay buffers at its input until its mean arrival is within
-# 10 ps of the latest.
+# insertion, which its views carry in every arc. Each slice buffer gets
+# delay buffers at its input until its slice's mean arrival is within 12 ps
+# of the latest slice's. Each tap is then brought to the slices' mean, not
+# to the latest sink, so that the top's registers sit in the middle of the
+# slices' window and no branch carries more delay than it needs.
 set slice_insertion [string trim [read [open $slice_views/sssp_slice_ss.latency]]]
+
+# The slices' insertion is nominal, so the taps are balanced without the
+# derate too; with it, tile-cts-probe-3 put every tap 11 ps early.
+unset_timing_derate
 
 proc pin_arrival {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -175,19 +276,49 @@ proc tap_arrivals {} {
   return $arrivals
 }
 
-# The target is the latest arrival before any delay goes in. A BUFx4 adds
-# about 24 ps, so each round adds the whole estimated count at once and later
-# rounds only trim.
-set step 24.0
-set target {}
-for {set round 0} {$round < 6} {incr round} {
-  set arrivals [tap_arrivals]
-  if {$target == {}} {
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+# Takes the delay buffer next to a clock point's input out again
+proc remove_delay {inst} {
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match *_delay* [$driver getName]]} {
+    return 0
   }
-  set added 0
+  set upstream [[$driver findITerm A] getNet]
+  $input disconnect
+  $input connect $upstream
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  return 1
+}
+
+# A BUFx4 adds 24 to 30 ps, so each round adds or takes out the whole
+# estimated count at once. What is left under a step is trimmed by the
+# point's own buffer strength, a few ps a step. The slices' targets are fixed
+# before any delay goes in, the taps' once the slices are done.
+set step 26.0
+set trim_ladder {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set slice_target {}
+set tap_target {}
+for {set round 0} {$round < 10} {incr round} {
+  set arrivals [tap_arrivals]
+  set slice_times [dict filter $arrivals script {inst arrival} {string match clk_slice* [$inst getName]}]
+  if {$slice_target == {}} {
+    set slice_target [tcl::mathfunc::max {*}[dict values $slice_times]]
+  }
+  set changed 0
   dict for {inst arrival} $arrivals {
-    set count [expr {int(round(($target - $arrival) / $step))}]
+    if {[string match clk_slice* [$inst getName]]} {
+      set target $slice_target
+    } elseif {$tap_target == {}} {
+      continue
+    } else {
+      set target $tap_target
+    }
+    set error [expr {$target - $arrival}]
+    # whole steps only past three quarters, so that a point never swings
+    # a step either side of its target (tile-cts-probe-5)
+    set count [expr {int($error / $step + ($error > 0 ? 0.25 : -0.25))}]
     puts [format "balance %d: %-18s %.1f ps, target %.1f ps, %d more" $round [$inst getName] $arrival $target $count]
     for {set index 0} {$index < $count} {incr index} {
       set input [$inst findITerm A]
@@ -196,16 +327,32 @@ for {set round 0} {$round < 6} {incr round} {
       $input disconnect
       $input connect [clock_buffer [$inst getName]_delay${round}_$index BUFx4_ASAP7_75t_L $net \
         [expr {double($x) / $dbu - 1.0 - $index}] [expr {double($y) / $dbu}]]
-      incr added
+      incr changed
+    }
+    for {set index 0} {$index < -$count} {incr index} {
+      incr changed [remove_delay $inst]
+    }
+    if {$count == 0 && abs($error) > 5.0} {
+      set ladder_index [lsearch -exact $trim_ladder [[$inst getMaster] getName]]
+      set next [expr {$ladder_index + ($error > 0 ? -1 : 1)}]
+      if {$ladder_index >= 0 && $next >= 0 && $next < [llength $trim_ladder]} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $trim_ladder $next]]
+        incr changed
+      }
     }
   }
-  if {$added == 0} {
-    break
+  if {$changed == 0} {
+    if {$tap_target != {}} {
+      break
+    }
+    set tap_target [expr {[tcl::mathop::+ {*}[dict values $slice_times]] / [dict size $slice_times]}]
+    continue
   }
   global_connect
   detailed_placement
   estimate_parasitics -placement
 }
+set_variation
 report_clock_tree
 report_sink_spread clk
 
