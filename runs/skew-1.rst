@@ -179,6 +179,13 @@ from their clock buffer move to the nearest buffer of their strip's trees.
      - 461.7 to 604.0
      - 127.0
      - 15.3
+   * - tile-cts-probe-12
+     - tile-cts-probe-7 with stray registers rehung (143 to a nearer
+       buffer, 8 buffers of their own)
+     - cts-5
+     - 481.1 to 589.3
+     - 91.6
+     - 15.3
 
 The trunk raises the credit from 5 to 15 to 18 ps. Left to the clock net
 repair, the west half spine got two repeaters and the east one, and the
@@ -189,10 +196,23 @@ window, except the south strip's stray register. Eight taps a strip loaded
 the half buffers and moved the slices 12 ps later; it was dropped.
 
 With both trees, tile-cts-probe-7 and cts-5 read 97.0 ps with the common
-path credited: late ``u_mem_path.rsp_data_band[383]_reg`` 596.1 ps, early
+path credited, but 596.1 ps of insertion, over the 590 ps limit, both set
+by the south strip's stray register (late 596.1 ps). With stray registers
+rehung (tile-cts-probe-12, the committed script), both targets are met
+after the clock trees: 91.6 ps with the common path credited (108.2 ps
+over whole paths) and 481.1 to 589.3 ps of insertion. The worst pair is
+``u_bucket_ctrl.pending_in[121]_reg`` late at 588.0 ps against
 ``g_slice[0].u_slice/u_update/bank[3].pipeline.queue.entry_valid[2]_reg``
-481.1 ps. Insertion is 596.1 ps, over the 590 ps limit, and set by that
-same stray register.
+early at 481.1 ps, common ``clk_centre/Y`` (15.3 ps of credit). The latest
+sink is still ``u_mem_path.rsp_data_band[383]_reg``, now on a buffer of
+its own (589.3 ps).
+
+These are placement estimates, and the margins are thin. The slice's mean
+insertion reads 216.0 ps on placement estimates of cts-2's tree and 198.9
+ps routed and extracted (the views of signoff-slice-5), so routing may
+well take insertion down, but nothing here shows what it does to the
+skew. The rebuild routes this tree and reads it again with extracted
+parasitics.
 
 Attempt 3: the crossbar
 -----------------------
