@@ -1092,6 +1092,123 @@ at FF after the clock tree.
      -
      - 136 of 136 chains pass, 1,084 cycles
 
+   * - bench-bist-1
+     - tile
+     - RTL bench, test=bist (signoff run --only bench)
+     -
+     -
+     -
+     -
+     -
+     - 16 of 16 items pass; bist_cycles 5,239 ring port to ring port
+   * - bist-gate-1
+     - tile
+     - gate-level BIST on signoff-tile-10's and signoff-slice-5's netlists (scripts/bist_gate.sh, Icarus), clean and two planted faults
+     -
+     -
+     -
+     -
+     -
+     - 5,239 cycles; each fault found at exactly its fail bit (49, 7); see ``bist-gate-1.rst``
+   * - collar-1
+     - slice
+     - paths through the SRAM collars on signoff-slice-5's extraction, func at SS (scripts/collar_slack.tcl)
+     - +26.5
+     -
+     -
+     -
+     -
+     - worst path through a collar (bank 1 read to address); +101.3 ps without the collar's 74.8 ps; see ``collar-1.rst``
+   * - scanshift-slice-10
+     - slice
+     - gate-level scan shift on signoff-slice-5's netlist, for the chain descriptions, 84 s
+     -
+     -
+     -
+     -
+     -
+     - 16 of 16 chains pass, 883 cycles
+   * - scanshift-tile-10
+     - tile
+     - gate-level scan shift on signoff-tile-10's netlist, for the chain descriptions, 1,183 s, 9.6 GB
+     -
+     -
+     -
+     -
+     -
+     - 136 of 136 chains pass, 1,084 cycles
+   * - latency-1
+     - tile
+     - end-to-end latency monitors over the twelve bench runs (scripts/latency_monitors.sh)
+     -
+     -
+     -
+     -
+     -
+     - local 4, remote 9, advance 7 cycles in list and rescan mode; the 3-cycle self-test fails as it should
+   * - budgets-1
+     - tile and slice
+     - slack of each slice port group at each of the eight placements, flat timing on flat-10's netlists and extraction, func, shift and bist at SS and FF, 3,891 s (scripts/budget_slack.py)
+     - +136.4
+     -
+     - +18.1 (FF)
+     -
+     -
+     - the one set of budgets holds at all eight placements; see ``budgets-1.rst`` and doc/budgets.rst
+   * - pins-1
+     - tile
+     - pin table of the integration notes from signoff-tile-10's DEF (scripts/pin_table.py)
+     -
+     -
+     -
+     -
+     -
+     - 975 signal pins on the south and north edges, M5
+   * - bumps-1
+     - tile
+     - scripts/bump_points.py on signoff-tile-10's database
+     -
+     -
+     -
+     -
+     -
+     - the same bump points as signoff/tile.toml
+   * - flat-cts-0
+     - tile and slice
+     - flat timing after the clock trees, placement estimates (cts-2 and the recorded tile tree), func at SS
+     -
+     -
+     -
+     -
+     -
+     - insertion 463.1 to 577.8 ps, skew_common 109.7 ps (whole path 114.8)
+   * - cts-5
+     - slice
+     - clock tree with the branch balance (balance_tree), then repair, 239 s
+     - +24.8
+     - 0
+     - +6.7
+     -
+     -
+     - registers 239.4 to 266.2 ps nominal from the slice pin (26.8 ps; cts-2 32.5 ps)
+   * - slice-rebuild-1
+     - slice
+     - cts-5 routed (grt 1,542 s, route 2,473 s, both at 8 threads), ECO stage, final and views
+     - +7.8 (own extraction)
+     - 0
+     - +0.6
+     - 0
+     - 0 (router)
+     - ECO: nothing to repair; slice views' insertion 207.0 ps at SS (198.9 ps before)
+   * - tile-cts-probe-12
+     - tile and slice
+     - trunk to the band centre, midway spine buffers, taps to the slices' mean, stray registers rehung; flat after the clock trees with cts-5
+     -
+     -
+     -
+     -
+     -
+     - insertion 481.1 to 589.3 ps, skew_common 91.6 ps (whole path 108.2); see ``skew-1.rst``
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
 mutants), ``route-1.rst`` (clock trees, the tile band, and the first routes),
@@ -1112,7 +1229,10 @@ routing and DRC met at the tile; the long nets' trial), ``route-12.rst``
 credited), ``route-13.rst`` (the hold and long-net ECO, the ring ports'
 budget reference, and the tile's whole run on main's new layout),
 ``route-14.rst`` (the crossing nets routed straight over the slices, and
-the tile's whole run on that layout).
+the tile's whole run on that layout), ``skew-1.rst`` (the slice and tile
+clock trees judged after the clock stage), ``tile-restructure-1.rst`` (the
+tile's structural fixes moved ahead of the route), ``bist-gate-1.rst`` and
+``collar-1.rst``.
 
 tile-place-1 is the first placement of the top on the slice's abstract and
 timing views. Its worst path in the flow's report runs from the crossbar's

@@ -40,6 +40,9 @@ scripts/spef_repin_selftest.sh || status=1
 python3 scripts/clock_skew.py --selftest || status=1
 python3 scripts/check_targets.py --selftest || status=1
 
+# the integration notes' pin table reader, and its refusal of damaged DEF
+python3 scripts/pin_table.py --selftest || status=1
+
 # four-state reset check, and its refusal of a flop without reset
 scripts/reset_xcheck.sh || status=1
 scripts/reset_xcheck.sh --selftest || status=1
