@@ -61,7 +61,7 @@ SYNTH := flow/synth/*
 
 .PHONY: all synth-slice floorplan-slice pdn-slice place-slice cts-slice grt-slice route-slice eco-slice \
 	final-slice abstract-slice \
-	synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile eco-repair-tile eco-tile eco-swap-tile eco-patch-tile eco-touch-tile eco-hold-tile eco-last-tile eco-slew-tile final-tile ci-place \
+	synth-tile floorplan-tile pdn-tile place-tile cts-tile ring-tile grt-tile route-tile eco-timing-tile eco-flavours-tile final-tile ci-place \
 	check-floorplan check-floorplan-selftest FORCE
 all: place-slice place-tile
 
@@ -186,35 +186,25 @@ tile_netlist := $(call digest,$(TILE_NETLIST))
 endif
 tile_floorplan := $(call digest,$(COMMON) flow/tile/floorplan.tcl flow/scan/scan_replace.tcl,$(tile_netlist) $(slice_abstract))
 tile_pdn := $(call digest,$(COMMON) flow/tile/pdn.tcl,$(tile_floorplan))
-tile_place := $(call digest,$(COMMON) flow/tile/place.tcl flow/scan/scan_stitch.tcl constraints/tile_*.sdc,$(tile_pdn) $(TILE_SDC))
+tile_place := $(call digest,$(COMMON) flow/tile/place.tcl flow/tile/crossing.tcl flow/scan/scan_stitch.tcl constraints/tile_*.sdc,$(tile_pdn) $(TILE_SDC))
 tile_cts := $(call digest,$(COMMON) $(CLOCK) flow/tile/cts.tcl constraints/tile_*.sdc,$(tile_place) $(TILE_SDC))
-tile_grt := $(call digest,$(COMMON) $(ROUTE) flow/tile/grt.tcl flow/tile/channels.tcl constraints/tile_*.sdc,$(tile_cts) $(TILE_SDC))
+tile_ring := $(call digest,$(COMMON) $(CLOCK) $(ECO) flow/tile/ring_clock.tcl flow/tile/eco_clock.tcl constraints/tile_*.sdc,$(tile_cts) $(TILE_SDC))
+tile_grt := $(call digest,$(COMMON) $(ROUTE) flow/tile/grt.tcl flow/tile/channels.tcl flow/tile/crossing.tcl constraints/tile_*.sdc,$(tile_ring) $(TILE_SDC))
 tile_route := $(call digest,$(COMMON) $(ROUTE) flow/tile/route.tcl,$(tile_grt))
-tile_eco_repair := $(call digest,$(COMMON) $(CLOCK) $(ECO) flow/tile/eco.tcl flow/tile/eco_clock.tcl flow/tile/spef_without.py constraints/tile_*.sdc,$(tile_route) $(TILE_SDC))
-tile_eco := $(call digest,$(COMMON) $(ROUTE) flow/common/extract.tcl flow/tile/eco_route.tcl flow/tile/channels.tcl constraints/tile_*.sdc,$(tile_eco_repair) $(TILE_SDC))
-tile_eco_swap := $(call digest,$(COMMON) $(ECO) flow/tile/eco_swap.tcl flow/tile/eco_vt.tcl constraints/tile_*.sdc,$(tile_eco) $(TILE_SDC))
-tile_eco_patch := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_vt.tcl flow/tile/eco_patch.tcl flow/tile/eco_patch_route.tcl flow/tile/nets_on_layer.py flow/tile/spef_repin.py constraints/tile_*.sdc,$(tile_eco_swap) $(TILE_SDC))
-tile_eco_touch := $(call digest,$(COMMON) $(ECO) flow/tile/eco_swap.tcl flow/tile/eco_touch.tcl flow/tile/eco_vt.tcl constraints/tile_*.sdc,$(tile_eco_patch) $(TILE_SDC))
-tile_eco_hold := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_vt.tcl flow/tile/eco_hold.tcl flow/tile/eco_hold_route.tcl flow/tile/eco_patch_route.tcl flow/tile/channels.tcl flow/tile/nets_on_layer.py constraints/tile_*.sdc,$(tile_eco_touch) $(TILE_SDC))
-tile_eco_last := $(call digest,$(COMMON) $(ECO) flow/tile/eco_last.tcl flow/tile/eco_vt.tcl constraints/tile_*.sdc,$(tile_eco_hold) $(TILE_SDC))
-tile_eco_slew := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/common/extract.tcl flow/tile/channels.tcl flow/tile/eco_slew.tcl flow/tile/m7_columns.py flow/tile/eco_slew_last.tcl flow/tile/eco_last.tcl flow/tile/eco_vt.tcl constraints/tile_*.sdc,$(tile_eco_last) $(TILE_SDC))
-tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_slew) sssp_tile $(slice_final))
+tile_eco_timing := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_vt.tcl flow/tile/eco_timing.tcl flow/tile/eco_timing_route.tcl flow/tile/channels.tcl flow/tile/crossing.tcl flow/tile/spef_repin.py constraints/tile_*.sdc,$(tile_route) $(TILE_SDC))
+tile_eco_flavours := $(call digest,$(COMMON) $(ECO) flow/tile/eco_flavours.tcl flow/tile/eco_vt.tcl constraints/tile_*.sdc,$(tile_eco_timing) $(TILE_SDC))
+tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_flavours) sssp_tile $(slice_final))
 
 synth-tile: $(TILE_NETLIST)
 floorplan-tile: $(TILE)/1_floorplan.odb
 pdn-tile: $(TILE)/2_pdn.odb
 place-tile: $(TILE)/3_place.odb
 cts-tile: $(TILE)/4_cts.odb
+ring-tile: $(TILE)/4_2_ring.odb
 grt-tile: $(TILE)/5_1_grt.odb
 route-tile: $(TILE)/5_2_route.odb
-eco-repair-tile: $(TILE)/5_3_eco_repair.odb
-eco-tile: $(TILE)/5_3_eco.odb
-eco-swap-tile: $(TILE)/5_4_eco_swap.odb
-eco-patch-tile: $(TILE)/5_5_eco_patch.odb
-eco-touch-tile: $(TILE)/5_6_eco_touch.odb
-eco-hold-tile: $(TILE)/5_7_eco_hold.odb
-eco-last-tile: $(TILE)/5_8_eco_last.odb
-eco-slew-tile: $(TILE)/5_9_eco_slew.odb
+eco-timing-tile: $(TILE)/5_3_timing.odb
+eco-flavours-tile: $(TILE)/5_4_flavours.odb
 final-tile: $(TILE)/6_final.gds
 
 $(TILE)/synth/synth.v: $(call stale,$(TILE)/synth/synth.v,$(tile_synth))
@@ -239,73 +229,42 @@ $(TILE)/4_cts.odb: $(call stale,$(TILE)/4_cts.odb,$(tile_cts)) | $(TILE)/3_place
 	$(call openroad,flow/tile/cts.tcl,$(TILE)/logs/4_cts.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_cts) > $@.sha256
 
-$(TILE)/5_1_grt.odb: $(call stale,$(TILE)/5_1_grt.odb,$(tile_grt)) | $(TILE)/4_cts.odb
+# The ring clock's tree, built again by hand after the clock stage
+$(TILE)/4_2_ring.odb: $(call stale,$(TILE)/4_2_ring.odb,$(tile_ring)) | $(TILE)/4_cts.odb
+	$(call openroad,flow/tile/ring_clock.tcl,$(TILE)/logs/4_2_ring.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_ring) > $@.sha256
+
+$(TILE)/5_1_grt.odb: $(call stale,$(TILE)/5_1_grt.odb,$(tile_grt)) | $(TILE)/4_2_ring.odb
 	$(call openroad,flow/tile/grt.tcl,$(TILE)/logs/5_1_grt.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_grt) > $@.sha256
 
+# The detailed router's result depends on its thread count, so the
+# sessions that route are pinned to one count, whatever THREADS says.
+ROUTE_THREADS := 8
+
 $(TILE)/5_2_route.odb: $(call stale,$(TILE)/5_2_route.odb,$(tile_route)) | $(TILE)/5_1_grt.odb
-	$(call openroad,flow/tile/route.tcl,$(TILE)/logs/5_2_route.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	$(call openroad,flow/tile/route.tcl,$(TILE)/logs/5_2_route.log,THREADS=$(ROUTE_THREADS) OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_route) > $@.sha256
 
-# Timing ECO in two parts: clock edits and repair on extracted parasitics,
-# then a new route
-$(TILE)/5_3_eco_repair.odb: $(call stale,$(TILE)/5_3_eco_repair.odb,$(tile_eco_repair)) | $(TILE)/5_2_route.odb
-	$(call openroad,flow/tile/eco.tcl,$(TILE)/logs/5_3_eco_repair.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
-	echo $(tile_eco_repair) > $@.sha256
+# After the route, the tile's ECO is two stages: clocks balanced on the
+# routed wires, useful skew and hold cells, found in one session and made
+# and routed in a second with the other wires kept; then threshold-flavour
+# swaps timed as sign-off times the layout, which change no wire.
 
-$(TILE)/5_3_eco.odb: $(call stale,$(TILE)/5_3_eco.odb,$(tile_eco)) | $(TILE)/5_3_eco_repair.odb
-	$(call openroad,flow/tile/eco_route.tcl,$(TILE)/logs/5_3_eco.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
-	echo $(tile_eco) > $@.sha256
+$(TILE)/5_3_timing.odb: $(call stale,$(TILE)/5_3_timing.odb,$(tile_eco_timing)) | $(TILE)/5_2_route.odb
+	$(call openroad,flow/tile/eco_timing.tcl,$(TILE)/logs/5_3_timing.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	$(call openroad,flow/tile/eco_timing_route.tcl,$(TILE)/logs/5_3_timing_route.log,THREADS=$(ROUTE_THREADS) OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_eco_timing) > $@.sha256
 
-# Threshold-flavour swaps on the routed tile for what the route left
+$(TILE)/5_4_flavours.odb: $(call stale,$(TILE)/5_4_flavours.odb,$(tile_eco_flavours)) | $(TILE)/5_3_timing.odb
+	$(call openroad,flow/tile/eco_flavours.tcl,$(TILE)/logs/5_4_flavours.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_eco_flavours) > $@.sha256
 
-$(TILE)/5_4_eco_swap.odb: $(call stale,$(TILE)/5_4_eco_swap.odb,$(tile_eco_swap)) | $(TILE)/5_3_eco.odb
-	$(call openroad,flow/tile/eco_swap.tcl,$(TILE)/logs/5_4_eco_swap.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
-	echo $(tile_eco_swap) > $@.sha256
-
-# Repair with the routed wires kept: edits found in one session, made and
-# routed in a second
-#
-# The detailed router's result depends on its thread count, so the ECO
-# sessions that route are pinned to the count that made the recorded
-# layout (runs/route-11.rst to route-14.rst), whatever THREADS says.
-
-$(TILE)/5_5_eco_patch.odb: $(call stale,$(TILE)/5_5_eco_patch.odb,$(tile_eco_patch)) | $(TILE)/5_4_eco_swap.odb
-	$(call openroad,flow/tile/eco_patch.tcl,$(TILE)/logs/5_5_eco_patch.log,THREADS=10 OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
-	$(call openroad,flow/tile/eco_patch_route.tcl,$(TILE)/logs/5_5_eco_patch_route.log,THREADS=10 OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
-	echo $(tile_eco_patch) > $@.sha256
-
-# Threshold-flavour swaps on the patched tile for what the patch's route left
-
-$(TILE)/5_6_eco_touch.odb: $(call stale,$(TILE)/5_6_eco_touch.odb,$(tile_eco_touch)) | $(TILE)/5_5_eco_patch.odb
-	$(call openroad,flow/tile/eco_touch.tcl,$(TILE)/logs/5_6_eco_touch.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
-	echo $(tile_eco_touch) > $@.sha256
-
-# Delay cells for the hold misses that the touch stage leaves, found in one
-# session, made and routed in a second
-
-$(TILE)/5_7_eco_hold.odb: $(call stale,$(TILE)/5_7_eco_hold.odb,$(tile_eco_hold)) | $(TILE)/5_6_eco_touch.odb
-	$(call openroad,flow/tile/eco_hold.tcl,$(TILE)/logs/5_7_eco_hold.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
-	$(call openroad,flow/tile/eco_hold_route.tcl,$(TILE)/logs/5_7_eco_hold_route.log,THREADS=10 OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
-	echo $(tile_eco_hold) > $@.sha256
-
-# Threshold swaps timed with the port budgets taken on the routed tree
-
-$(TILE)/5_8_eco_last.odb: $(call stale,$(TILE)/5_8_eco_last.odb,$(tile_eco_last)) | $(TILE)/5_7_eco_hold.odb
-	$(call openroad,flow/tile/eco_last.tcl,$(TILE)/logs/5_8_eco_last.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
-	echo $(tile_eco_last) > $@.sha256
-
-# The crossing nets still at the slew limit, routed again straight over
-# their slices on free M7 tracks, then the last swaps again
-
-$(TILE)/5_9_eco_slew.odb: $(call stale,$(TILE)/5_9_eco_slew.odb,$(tile_eco_slew)) | $(TILE)/5_8_eco_last.odb
-	$(call openroad,flow/tile/eco_slew.tcl,$(TILE)/logs/5_9_eco_slew.log,THREADS=12 OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
-	$(call openroad,flow/tile/eco_slew_last.tcl,$(TILE)/logs/5_9_eco_slew_last.log,THREADS=12 OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
-	echo $(tile_eco_slew) > $@.sha256
+# ---------------------------------------------------------------- tile, final
 
 # The slices' layout comes from their own GDS
 
-$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_9_eco_slew.odb $(SLICE)/6_final.gds
+$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_4_flavours.odb $(SLICE)/6_final.gds
 	$(call openroad,flow/tile/final.tcl,$(TILE)/logs/6_final.log,OUT=$(ROOT)/$(TILE))
 	$(call stream,$(TILE),sssp_tile,$(ROOT)/$(SLICE)/abstract/sssp_slice.lef,$(ROOT)/$(SLICE)/6_final.gds)
 	echo $(tile_final) > $@.sha256

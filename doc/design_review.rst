@@ -162,3 +162,88 @@ Second review
        strip and column with a local tree, and each tap delayed to the
        latest. Clock nets run on M6 and M7.
      - flat timing (``make flat-timing``) and ``scripts/check_targets.py``
+
+Closure review
+--------------
+
+The first routed tile met timing through eight ECO stages but missed the
+skew target, and its checks had gaps. These findings were worked from the
+routed tile's reports and from the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The tile tree split at the root buffer beside the pin, so sinks in
+       different slices shared 5 ps of credited path and the derate counted
+       on the rest. flat-10 read 139.8 ps of skew against 100 ps.
+     - high
+     - One trunk runs from the root up the middle channel to a buffer at the
+       band centre, which every sink takes, the south strip's too. A buffer
+       midway on each half spine keeps both halves alike, so the eight slice
+       pins arrive within 3 ps with no delay buffer.
+     - ``make flat-cts`` (runs/skew-1.rst), then flat timing of the rebuilt
+       tile
+   * - C2
+     - The slice tree spread 32.5 ps nominal at SS against 25 ps planned: the
+       fourth-level branch next to the root arrived 10 ps early and bank 3's
+       corner, behind 45 to 70 um of fourth-level wire, 18 ps late.
+     - medium
+     - The slice's tree stage steps whole branches along a ladder of buffer
+       strengths until their earliest and latest leaves sit in a 22 ps
+       window (26.8 ps nominal after it). The late corner is left as it is.
+     - cts-5 (runs/skew-1.rst)
+   * - C3
+     - Every tap was delayed to the latest sink, a stray register in the
+       south strip hung 84 um from its clock buffer, and the ECO stages
+       added useful skew to the crossbar's and memory path's registers, so
+       the top's sinks stood outside the slices' window.
+     - high
+     - Taps are balanced to the slices' mean arrival, without the derate,
+       and registers more than 20 um from their clock buffer are rehung.
+       Useful skew is no longer part of the flow; whether the crossbar's
+       paths need it is read on the rebuilt tile.
+     - tile-cts-probe-12 (runs/skew-1.rst), then flat timing of the rebuilt
+       tile
+   * - C4
+     - Both 12-cycle latencies were checked only by assertions on single
+       stages, so a stage added or a bypass lost elsewhere on the way would
+       pass, and no run measured a latency end to end.
+     - medium
+     - Monitors follow each uncontended update by its identity from its lane
+       to its bank write, and each advance from the tile's last idle cycle
+       to every slice's pop, in list and rescan mode (local 4, remote 9,
+       advance 7 cycles).
+     - ``scripts/latency_monitors.sh`` in CI, with its 3-cycle self-test
+   * - C5
+     - Control mutants 93, 100, 101, 104 and 105 (rescan passes in slice 2,
+       a queue match that ignores its valid bit, the head register's pop)
+       survived the bench.
+     - medium
+     - Cases ``passes``, ``heads`` and ``requeue`` catch 93, 100, 101 and
+       105. Mutant 104 differs only when ``CLEAR`` meets a fill pass, which
+       no run start allows, and stays listed.
+     - ``signoff`` mutants (runs/bench_mutants.rst)
+   * - C6
+     - The tile reached sign-off through eight ECO stages, and several of
+       them mended structure: M7 tracks and guides for the crossing nets,
+       the channels closed below M7, the band's strap ends cut back under
+       the north slices, the scan-enable fan-out split, driver sizing and
+       head buffers on the long nets, and a net named from one run's
+       database routed again for pin access. A rebuild from empty could not
+       repeat them.
+     - high
+     - Each fix moved to the stage that makes the structure: strap ends in
+       the power grid, drivers, head buffers and the scan-enable split in
+       placement, the ring tree in a stage after the clock tree, and the
+       channels closed up to M7 (a lane left for the clock trunk) with a
+       check of every crossing net's guides in global route. After the
+       route two ECO stages remain: clock balance, useful skew and hold
+       cells, then threshold swaps. No script names a net or instance.
+     - runs/tile-restructure-1.rst, then the tile's rebuild

@@ -1173,6 +1173,15 @@ at FF after the clock tree.
      -
      -
      - the same bump points as signoff/tile.toml
+   * - restructure-p4
+     - tile
+     - structural fixes in grid, placement, ring stage and global route (signoff-tile-10's slice views and netlist, the earlier clock stage), global route at 8 threads
+     - -71.65 (-45.64 with ideal clocks)
+     - -1,492.0
+     - -21.34
+     - 231
+     -
+     - crossing nets: 174.6 mm of M7 over the slices, none in the gaps outside the trunk lane; 331 pins over the slew limit (411 before); see ``tile-restructure-1.rst``
    * - flat-cts-0
      - tile and slice
      - flat timing after the clock trees, placement estimates (cts-2 and the recorded tile tree), func at SS

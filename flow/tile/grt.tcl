@@ -5,7 +5,7 @@ source $::env(ROOT)/flow/common/route.tcl
 set out_dir $::env(OUT)
 set slice_views $::env(SLICE_VIEWS)
 
-read_db $out_dir/4_cts.odb
+read_db $out_dir/4_2_ring.odb
 read_corners {ss ff}
 read_liberty -corner ss $slice_views/sssp_slice_ss.lib
 read_liberty -corner ff $slice_views/sssp_slice_ff.lib
@@ -19,17 +19,8 @@ set_wire_rc -clock -layer M6
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
-# The global router blocks the top routing layer over a block whose
-# obstructions reach the layer below it, so with M7 on top no net crossed a
-# slice: they ran through the 11.7 um channels on M3, with detours of 100 um
-# and slews up to 1.6 ns (890 misses). M8 is therefore in range with no
-# capacity, which leaves M7 open over the slices.
-set_routing_layers -signal M2-M8 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M8 1.0
-set_macro_extension 2
 source $::env(ROOT)/flow/tile/channels.tcl
-close_channels_below_m7
+tile_routing_setup
 
 # The wires between the south strip and the band run 200 um and more, and
 # plain layer assignment left them on M2 and M3 (-294 ps on the trial), so
@@ -56,6 +47,8 @@ proc tile_global_route {report} {
     -resistance_aware -critical_nets_percentage 5
 }
 tile_global_route $out_dir/reports/congestion.rpt
+
+lassign [crossing_guides $out_dir/reports/crossing_nets.txt] crossing in_lane m7_in_gaps low_in_gaps on_m8
 estimate_parasitics -global_routing
 
 # No repair here. One round of repair on these parasitics (722 buffers for
@@ -67,3 +60,14 @@ estimate_parasitics -global_routing
 report_stage grt
 report_worst_slack -min
 write_db $out_dir/5_1_grt.odb
+
+# Crossing nets on M7 over the slices
+#
+# Wherever a crossing net's guide has M7 or a lower layer in a gap, the
+# detailed router takes the gap's M5 and M3, and a guide on M8 becomes a
+# wire above the top signal layer. The stage fails on any such net, after
+# the database is written for a look. M7 in the clock trunk's lane is
+# reported only.
+if {$m7_in_gaps + $low_in_gaps + $on_m8 > 0} {
+  utl::error FLW 41 "of $crossing crossing nets, $m7_in_gaps have M7 and $low_in_gaps lower layers in the gaps; $on_m8 nets are on M8 (reports/crossing_nets.txt)"
+}

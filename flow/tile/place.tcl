@@ -170,11 +170,131 @@ global_connect
 
 # Buffers on the wires that cross a slice land over it, where there are no
 # rows, and move to the nearest band, strip or channel row, up to 91 um away.
-# A second round repairs the slews that those moves leave.
+# A second round repairs the slews that those moves leave, and those of the
+# edits below.
 detailed_placement -max_displacement {120 120}
+
+# Drivers of the crossing nets
+#
+# A net that crosses a slice has about 188 um of minimum-width M7, some 5
+# kohm and 50 fF, and no cell can stand beside it. The patch stage found
+# such nets at the slew limit on the routed tile and gave each a BUFx12f or
+# INVx11 driver of its own flavour, or a BUFx12f head buffer after a port
+# (eco-patch-6 to eco-patch-9). Here every crossing net gets that driver
+# before the clock stage's repair sees it.
+source $::env(ROOT)/flow/tile/crossing.tcl
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set strong [dict create BUF BUFx12f INV INVx11]
+set resized 0
+set heads 0
+foreach net [crossing_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL"} {
+    set port [lindex [$net getBTerms] 0]
+    if {$port == "" || [$port getIoType] != "INPUT" || [$port getName] in $clock_ports} {
+      continue
+    }
+    # a port's net: its loads move behind a head buffer at the port
+    set name [string map {\\ "" [ _ ] _} [$net getName]]_head
+    set head [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    set loads_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $loads_net
+    }
+    [$head findITerm A] connect $net
+    [$head findITerm Y] connect $loads_net
+    set box [$port getBBox]
+    $head setLocation [$box xMin] [$box yMin]
+    $head setPlacementStatus PLACED
+    incr heads
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(L|R|SL)$} [$master getName] -> kind drive flavour]} {
+    continue
+  }
+  if {$drive < 11} {
+    [$driver getInst] swapMaster [[ord::get_db] findMaster [dict get $strong $kind]_ASAP7_75t_$flavour]
+    incr resized
+  }
+}
+puts "crossing nets: $resized drivers resized, $heads head buffers after ports"
+
+# Scan enable fan-out
+#
+# repair_design leaves the scan enable's last buffers driving 20 to 90 SE
+# pins over up to 150 um of M2 to M4, the most resistive layers, and the
+# placement estimate does not show it: signoff-tile-5 read 77 SE pins over
+# the 320 ps slew limit, up to 0.41 ns, until the patch stage split their
+# nets. Here every net of the scan enable's buffer tree with more than
+# se_fanout loads is split, leaves first: its loads, sorted along the
+# longer side of their box, go in groups of at most se_fanout to copies of
+# the driving buffer at the groups' centroids.
+set se_fanout 16
+set tree {}
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  lappend tree $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+set copies 0
+foreach net [lreverse $tree] {
+  set driver [$net getFirstOutput]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {$driver == "NULL" || [llength $loads] <= $se_fanout} {
+    continue
+  }
+  set points {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set groups [expr {([llength $points] + $se_fanout - 1) / $se_fanout}]
+  set size [expr {([llength $points] + $groups - 1) / $groups}]
+  set buffer [$driver getInst]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name [$buffer getName]_se$group
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach point $members {
+      lassign $point x y iterm
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+puts "scan enable: [llength $tree] nets in its tree, $copies buffers added"
+global_connect
+
 estimate_parasitics -placement
 repair_design
 global_connect
+
 detailed_placement -max_displacement {120 120}
 optimize_mirroring
 check_placement -verbose

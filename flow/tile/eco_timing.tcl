@@ -1,0 +1,423 @@
+# Tile timing ECO, first session: clock balance, useful skew and hold cells
+# found on the routed tile, with its wires kept
+#
+# The second session (eco_timing_route.tcl) makes these edits on the routed
+# database, legalises the new and resized cells and routes the changed nets
+# alone. The resizer cannot serve on a routed tile here (its buffer removal
+# and resizing crashed in the global router's callbacks, eco-patch-1), so
+# the edits are made by hand and timed on the routed tile's extraction, read
+# again after each batch.
+
+source $::env(ROOT)/flow/common/platform.tcl
+source $::env(ROOT)/flow/common/eco.tcl
+source $::env(ROOT)/flow/tile/eco_clock.tcl
+source $::env(ROOT)/flow/tile/eco_vt.tcl
+set out_dir $::env(OUT)
+set slice_views $::env(SLICE_VIEWS)
+
+# Margins in ps
+set hold_margin 8.0
+set setup_guard 10.0
+set skew_target 25.0
+
+read_db $out_dir/5_2_route.odb
+read_corners {ss tt ff}
+foreach corner {ss tt ff} {
+  read_liberty -corner $corner $slice_views/sssp_slice_$corner.lib
+}
+set ::clock_tree_built 1
+set_parasitics
+set_variation
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# The ports' budgets count from the clock's mean arrival at the registers,
+# which the timer takes when it reads the constraints, so the extraction
+# comes first (eco-last-1).
+set spef $out_dir/eco_timing_before.spef
+extract_for_timing $spef {ss tt ff}
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+proc reannotate {} {
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $::spef
+  }
+}
+puts "before the ECO:"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+
+set block [ord::get_db_block]
+set state [inst_state $block]
+set original_nets [net_signatures]
+
+# Clocks on the routed wires
+#
+# The tree stages balanced the clk points and the ring tree on placement
+# estimates. Each clk point (a tap or a slice buffer) that is a whole delay
+# step or more before the latest gets that many BUFx4 after it, the ring
+# root's delay chain loses as many buffers as the band's ring registers are
+# late against the latest clk point, and the ring tree's north branch gets
+# delay buffers to meet the band (eco-patch-2). Where a new buffer takes
+# over a routed net's pin, the extraction's copy names the new pin at the
+# old pin's node (spef_repin.py), or the timer would take the net as an
+# ideal wire.
+set slice_insertion [string trim [read [open $slice_views/sssp_slice_ss.latency]]]
+set pin_moves {}
+proc record_move {net old new master} {
+  if {[dict exists $::original_nets $net]} {
+    dict set ::pin_moves [list $net $old] [list $new $master]
+  }
+}
+proc repin {} {
+  set block [ord::get_db_block]
+  set map [open $::out_dir/eco_timing_moves.txt w]
+  dict for {key value} $::pin_moves {
+    lassign $key net old
+    if {[$block findNet $net] != "NULL"} {
+      puts $map [list $net $old {*}$value]
+    }
+  }
+  close $map
+  puts [exec $::env(PYTHON) $::env(ROOT)/flow/tile/spef_repin.py $::out_dir/eco_timing_before.spef \
+    $::out_dir/eco_timing_clock.spef $::out_dir/eco_timing_moves.txt]
+  set ::spef $::out_dir/eco_timing_clock.spef
+  reannotate
+}
+
+# Takes off up to count of the delay buffers named PREFIX_N next to inst's
+# input, nearest first; returns how many went
+proc remove_input_delays {inst prefix count} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm A]
+  set pattern "^[string map {. \\.} $prefix]_\\d+\$"
+  set removed 0
+  while {$removed < $count} {
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![regexp $pattern [$buffer getName]]} {
+      break
+    }
+    set in_net [[$buffer findITerm A] getNet]
+    set name [$buffer getName]
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $input connect $in_net
+    record_move [$in_net getName] $name:A [$inst getName]:A [[$inst getMaster] getName]
+    incr removed
+  }
+  return $removed
+}
+
+# count delay buffers after inst, with the routed net of its loads moved to
+# the last one
+proc delay_after {inst count tag} {
+  set loads [[$inst findITerm Y] getNet]
+  add_delay_after $inst $count $tag
+  record_move [$loads getName] [$inst getName]:Y [$inst getName]_${tag}_[expr {$count - 1}]:Y BUFx4_ASAP7_75t_L
+}
+
+sta::worst_slack_cmd max
+set clk_points {}
+set clk_arrivals {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(south|band)_tap\d$|^clk_slice\d$} [$inst getName]]} {
+    lappend clk_points $inst
+    dict set clk_arrivals $inst [point_arrival $inst clk $slice_insertion]
+  }
+}
+if {[llength $clk_points] != 16} {
+  utl::error FLW 64 "expected 8 taps and 8 slice buffers of clk, found [llength $clk_points]"
+}
+set clk_target [tcl::mathfunc::max {*}[dict values $clk_arrivals]]
+set clock_edits 0
+dict for {inst arrival} $clk_arrivals {
+  set count [expr {max(0, int(floor(($clk_target - $arrival) / $::delay_step)))}]
+  puts [format "clock: %-24s %.1f ps, target %.1f ps, %d more" [$inst getName] $arrival $clk_target $count]
+  if {$count > 0} {
+    delay_after $inst $count timing
+    incr clock_edits $count
+  }
+}
+
+set ring_root [$block findInst ring_clk_root]
+set ring_band [$block findInst ring_clk_band]
+set ring_north [$block findInst ring_clk_north]
+for {set round 0} {$round < 3} {incr round} {
+  sta::worst_slack_cmd max
+  set band [point_arrival $ring_band ring_clk 0.0]
+  set count [expr {max(0, int(floor(($band - $clk_target) / $::delay_step)))}]
+  set removed [remove_input_delays $ring_root ring_clk_root_ring_root0 $count]
+  puts [format "clock %d: ring band %.1f ps, target %.1f ps, %d of the root's delay buffers taken off" $round $band $clk_target $removed]
+  incr clock_edits $removed
+  if {$removed == 0} {
+    break
+  }
+  repin
+}
+for {set round 0} {$round < 3} {incr round} {
+  sta::worst_slack_cmd max
+  set band [point_arrival $ring_band ring_clk 0.0]
+  set north [point_arrival $ring_north ring_clk 0.0]
+  set count [expr {max(0, int(floor(($band - $north) / $::delay_step)))}]
+  puts [format "clock %d: ring north %.1f ps, band %.1f ps, %d more" $round $north $band $count]
+  if {$count == 0} {
+    break
+  }
+  delay_after $ring_north $count timing$round
+  incr clock_edits $count
+  global_connect
+  repin
+}
+global_connect
+repin
+puts "clock: $clock_edits delay buffers added or taken off"
+report_worst_slack -max
+report_worst_slack -min
+
+# Useful skew
+#
+# Each leaf of the top's trees whose registers have an input under
+# skew_target of setup slack gets BUFx4 delay buffers after it, as many as
+# its worst input needs and as its registers' own outputs allow (each keeps
+# skew_target). A leaf that clocks a macro or a slice is left alone. The
+# route of the changed nets took about 14 ps off the worst endpoint that
+# this timer read before it (eco-patch-4-probe), hence 25 ps.
+sta::worst_slack_cmd max
+set leaf_slack [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max $skew_target -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set clock_pin [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
+  if {$clock_pin == "NULL" || [$clock_pin getNet] == "NULL"} {
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver == "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set leaf [[$driver getInst] getName]
+  set slack [get_property $path_end slack]
+  if {![dict exists $leaf_slack $leaf] || $slack < [dict get $leaf_slack $leaf]} {
+    dict set leaf_slack $leaf $slack
+  }
+}
+set skew_edits 0
+dict for {leaf worst} $leaf_slack {
+  set inst [$block findInst $leaf]
+  set room 1e9
+  set macro 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {$sink == $inst} {
+      continue
+    }
+    if {[[$sink getMaster] isBlock]} {
+      set macro 1
+    }
+    foreach output [$sink getITerms] {
+      if {![$output isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [$sink getName]/[[$output getMTerm] getName]]
+      if {$pin == ""} {
+        utl::error FLW 69 "pin [$sink getName]/[[$output getMTerm] getName] not found in the timer"
+      }
+      set value [get_property $pin slack_max]
+      if {$value != "" && $value < $room} {
+        set room $value
+      }
+    }
+  }
+  set need [expr {int(ceil(($skew_target - $worst) / $::delay_step))}]
+  set allowed [expr {int(floor(($room - $skew_target) / $::delay_step))}]
+  set count [expr {$macro ? 0 : max(0, min($need, $allowed))}]
+  puts [format "useful skew: %s, worst input %.1f ps, outputs %.1f ps, %d of %d buffers" \
+    $leaf $worst $room $count $need]
+  if {$count > 0} {
+    delay_after $inst $count skew
+    incr skew_edits $count
+  }
+}
+if {$skew_edits > 0} {
+  global_connect
+  repin
+}
+puts "useful skew: $skew_edits delay buffers on [dict size $leaf_slack] leaves"
+report_worst_slack -max
+report_worst_slack -min
+
+# Hold
+#
+# Each round gives every endpoint under hold_margin at SS, TT or FF one
+# step: its last delay cell a size up (HB1 to HB4), two sizes if it lacks
+# more than jump_deficit, or a new cell once it has HB4. A step that takes
+# the endpoint's setup slack under the smaller of its slack before the ECO
+# and setup_guard is taken back, and that endpoint gets no more.
+set ladder {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set jump_deficit 12.0
+proc pin_setup_slack {name} {
+  set paths [find_timing_paths -path_delay max -to [get_pins $name]]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+proc insert_delay {iterm name master} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set sink [$iterm getInst]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  $iterm connect $new_net
+  $inst setLocation {*}[$sink getLocation]
+  $inst setPlacementStatus PLACED
+}
+proc take_out_delay {iterm name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  $iterm connect $in_net
+}
+
+set added 0
+set chains [dict create]
+set floors [dict create]
+set stopped [dict create]
+for {set round 1} {$round <= 12} {incr round} {
+  # the path ends are read out first, since each later search frees them
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                      -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {![$pin is_top_level_port]} {
+      lappend ends [list [sta::sta_to_db_pin $pin] [get_property $path_end slack]]
+    }
+  }
+  set steps {}
+  foreach end $ends {
+    lassign $end iterm slack
+    set name [iterm_name $iterm]
+    if {[dict exists $stopped $name]} {
+      continue
+    }
+    if {![dict exists $floors $name]} {
+      dict set floors $name [expr {min([pin_setup_slack $name], $setup_guard)}]
+    }
+    set size [expr {$hold_margin - $slack > $jump_deficit ? 2 : 1}]
+    set chain [expr {[dict exists $chains $name] ? [dict get $chains $name] : {}}]
+    set last [lindex $chain end]
+    set index [expr {$last == "" ? -1 : [lsearch $ladder [[[$block findInst $last] getMaster] getName]]}]
+    if {$index >= 0 && $index < [llength $ladder] - 1} {
+      set next [expr {min($index + $size, [llength $ladder] - 1)}]
+      [$block findInst $last] swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
+      lappend steps [list $iterm resize $last [lindex $ladder $index]]
+    } else {
+      set cell timing_hold_$added
+      incr added
+      insert_delay $iterm $cell [lindex $ladder [expr {$size - 1}]]
+      dict lappend chains $name $cell
+      lappend steps [list $iterm insert $cell {}]
+    }
+  }
+  if {[llength $steps] == 0} {
+    break
+  }
+  reannotate
+  set undone 0
+  foreach step $steps {
+    lassign $step iterm kind cell master
+    set name [iterm_name $iterm]
+    if {[pin_setup_slack $name] >= [dict get $floors $name]} {
+      continue
+    }
+    if {$kind == "resize"} {
+      [$block findInst $cell] swapMaster [[ord::get_db] findMaster $master]
+    } else {
+      take_out_delay $iterm $cell
+      dict set chains $name [lrange [dict get $chains $name] 0 end-1]
+    }
+    dict set stopped $name 1
+    incr undone
+  }
+  if {$undone > 0} {
+    reannotate
+  }
+  puts "hold round $round: [llength $steps] endpoints under $hold_margin ps, $undone steps taken back for setup; worst setup [worst max], hold [worst min]"
+}
+set cells 0
+dict for {name chain} $chains {
+  incr cells [llength $chain]
+}
+puts "hold: $cells delay cells on [dict size $chains] endpoints, [dict size $stopped] endpoints stopped by setup"
+dict for {name floor} $stopped {
+  puts "hold: stopped by setup at $name"
+}
+puts "after the ECO, on extracted parasitics and unrouted new nets:"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+foreach corner {ss tt ff} {
+  puts "corner $corner:"
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format end
+}
+
+# The edits: cells removed, cells new or resized, and the pin lists of the
+# nets that changed. The supply nets' pins come from global_connect in the
+# second session.
+set removed {}
+dict for {name record} $state {
+  if {[$block findInst $name] == "NULL"} {
+    lappend removed $name
+  }
+}
+set cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set record [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {![dict exists $state $name] || [dict get $state $name] != $record} {
+    lappend cells [list $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+set nets {}
+dict for {name pins} [net_signatures] {
+  if {[[$block findNet $name] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $original_nets $name] || [dict get $original_nets $name] != $pins} {
+    lappend nets [list $name $pins]
+  }
+}
+set gone {}
+dict for {name pins} $original_nets {
+  if {[$block findNet $name] == "NULL"} {
+    lappend gone $name
+  }
+}
+set edits [open $out_dir/eco_timing_edits.tcl w]
+puts $edits "# Generated by flow/tile/eco_timing.tcl: the edits of the tile's timing ECO"
+puts $edits [list set edit_removed $removed]
+puts $edits [list set edit_cells $cells]
+puts $edits [list set edit_nets $nets]
+puts $edits [list set edit_gone $gone]
+close $edits
+puts "timing ECO: [llength $removed] cells removed, [llength $cells] new or resized, [llength $nets] nets changed, [llength $gone] nets gone"

@@ -1,0 +1,137 @@
+# Tile timing ECO, second session: the first session's edits
+# (eco_timing.tcl) made on the routed tile as read, the new and resized
+# cells legalised, and only the changed nets routed again
+#
+# The global route runs incrementally with the tile's own routing setup
+# (channels.tcl), and the detailed router keeps every other wire.
+
+source $::env(ROOT)/flow/common/platform.tcl
+source $::env(ROOT)/flow/common/route.tcl
+source $::env(ROOT)/flow/common/eco.tcl
+source $::env(ROOT)/flow/tile/eco_clock.tcl
+source $::env(ROOT)/flow/tile/channels.tcl
+set out_dir $::env(OUT)
+set slice_views $::env(SLICE_VIEWS)
+
+read_db $out_dir/5_2_route.odb
+read_corners {ss tt ff}
+foreach corner {ss tt ff} {
+  read_liberty -corner $corner $slice_views/sssp_slice_$corner.lib
+}
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_parasitics
+set_variation
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+tile_routing_setup
+set block [ord::get_db_block]
+source $out_dir/eco_timing_edits.tcl
+
+remove_fillers
+set state [inst_state $block]
+global_route -start_incremental
+
+foreach name $edit_removed {
+  odb::dbInst_destroy [$block findInst $name]
+}
+set reroute [dict create]
+foreach record $edit_cells {
+  lassign $record name master x y orient
+  set inst [$block findInst $name]
+  set cell [[ord::get_db] findMaster $master]
+  if {$inst == "NULL"} {
+    set inst [odb::dbInst_create $block $cell $name]
+  } elseif {[[$inst getMaster] getName] != $master} {
+    $inst swapMaster $cell
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set reroute [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach record $edit_nets {
+  lassign $record name pins
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  foreach pin $pins {
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {[$iterm getNet] == "NULL" || [[$iterm getNet] getName] != $name} {
+      $iterm connect $net
+    }
+  }
+  dict set reroute $name 1
+}
+foreach name $edit_gone {
+  set net [$block findNet $name]
+  if {$net != "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# New cells stand on their sinks until legalised; only new and resized
+# cells move.
+legalize_changed $state
+check_placement -verbose
+
+# The changed nets lose their wires; a pin taken off and put back marks
+# each for the incremental global route.
+set taken 0
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    continue
+  }
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm != ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "timing ECO: [dict size $reroute] nets to route, wires of $taken taken off"
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_timing.rpt
+set unguided {}
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net != "NULL" && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] > 1} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 62 "[llength $unguided] changed nets have no guides: [lrange $unguided 0 9]"
+}
+lassign [crossing_guides $out_dir/reports/crossing_nets_timing.txt] crossing in_lane m7_in_gaps low_in_gaps on_m8
+if {$m7_in_gaps + $low_in_gaps + $on_m8 > 0} {
+  utl::error FLW 41 "of $crossing crossing nets, $m7_in_gaps have M7 and $low_in_gaps lower layers in the gaps; $on_m8 nets are on M8 (reports/crossing_nets_timing.txt)"
+}
+
+# The ECO routes that ran pin_access with M8 in range in the session of
+# their detailed route left 154 to 200 nets with wires on M8
+# (tile-eco-route-1, tile-m7-eco-route-1), while the tile's own route, in a
+# session of its own, left none. The detailed router most likely keeps the
+# layers that pin access read, so pin access is not run here.
+set_routing_layers -signal M2-M7 -clock M6-M7
+fill_rows
+detailed_route -output_drc $out_dir/reports/5_timing_drc.rpt -droute_end_iter 64 -drc_report_iter_step 4 -verbose 1
+check_antennas
+
+# Extraction drops the router's patches, so the database is written before it.
+write_db $out_dir/5_3_timing.odb
+extract_for_timing $out_dir/eco_timing_after.spef {ss tt ff}
+puts "after the timing ECO's route:"
+report_stage eco_timing
+report_worst_slack -min
+puts "slew misses [sta::max_slew_violation_count]"

@@ -20,78 +20,51 @@ in `runs/slice_place.png`, and the routed tile of `signoff-tile-10` in
 
 ## Status
 
-The slice is **signed off**: its whole `signoff` run ends in SIGNOFF PASS,
-with +5.0 ps setup and +2.8 ps hold on extracted parasitics, no slew miss,
-0.350% IR drop on VDD and 0.408% on VSS, and clean DRC and LVS (run
-`signoff-slice-4`; `signoff-slice-5` rebuilt the slice from an empty build
-folder and gave the same figures). Its figures are in `runs/signoff.csv`.
+Both levels passed sign-off on the layouts of the earlier flow: the slice in
+`signoff-slice-5` (SIGNOFF PASS, +5.0 ps setup, +2.8 ps hold, IR drop 0.350%
+on VDD and 0.408% on VSS, DRC and LVS clean) and the tile in
+`signoff-tile-10` (SIGNOFF PASS, 30 checks, +9.6 ps setup, +0.2 ps hold at
+TT and +0.3 ps at FF, IR drop 1.930% and 2.294% against 2.5%, DRC deck clean
+on 740 of 3,698 windows, LVS clean). Flat timing of those layouts (`flat-10`)
+meets setup (+5.0 ps) and hold (+0.7 ps) in every mode and insertion (584.3
+ps against 590 ps), but reads 139.8 ps of clock skew against 100 ps
+(144.5 ps over whole paths), the one target missed. That tile was reached
+through eight ECO stages on its routed database, several of which mended
+structure, and it had not been rebuilt from an empty build folder.
 
-The tile is **signed off** too: its latest whole `signoff` run
-(`signoff-tile-10`, on the layout of the ECO's eighth stage) ends in
-**SIGNOFF PASS**: 30 checks pass and none is open. Setup is met by +9.6 ps
-and hold by +0.2 ps (at TT; +0.3 ps at FF) in every mode and corner, and
-no pin is over the 320 ps slew limit (the worst is 0.316 ns at
-place18087/A). Routing, the DRC deck (740 of 3,698 windows), LVS, IR drop
-(1.930% on VDD, 2.294% on VSS, against 2.5%), power (563.1 mW), clocks,
-the bench, gate-level simulation, the RTL proof, equivalence, crossings
-and the constraint checks pass, and the record check finds every figure
-within 2% of `runs/signoff.csv` (written by `signoff-tile-8`). The
-gate-level scan shift passes on all 136 chains (run `scanshift-tile-9`).
-The ECO runs in eight stages: clock edits and repair on the extracted tile
-(`eco-repair-tile`), a new route (`eco-tile`), threshold-flavour swaps on
-the routed tile (`eco-swap-tile`), a patch on the routed tile
-(`eco-patch-tile`) that balances both clock trees again on the extracted
-wires, skews the clock of the registers that miss setup, splits the
-scan-enable fan-out, resizes the drivers of the long nets and puts head
-buffers on them, adds delay cells for hold, cuts back the band's supply
-straps where they ended 72 nm under the north slices, and routes only the
-changed nets with the channels beside the slices closed below M7, a round
-of threshold swaps on the patched tile (`eco-touch-tile`), a hold and
-long-net ECO (`eco-hold-tile`: M7 spacing for the crossing nets at the
-slew limit, mid buffers for the long nets along the band, delay cells for
-the hold misses that the patch's route left, and a route of the changed
-nets), a last round of swaps timed with the extraction read before the
-constraints (`eco-last-tile`), which gives the paths from the ring's input
-ports 40 ps of hold in the flow's timer, since their budgets count from a
-register that the flow and sign-off pick differently, and a route of the
-crossing nets still at the slew limit (`eco-slew-tile`): each gets the
-free M7 track nearest its pins over its slice and global-route guides of
-its own, since the global router had sent them to the channels between the
-slices, where the detailed router left M7 for the channels' M5 and M3; the
-last swaps then run again. The routed tile is in
-`runs/tile_eco_slew1.png`, and its M7 over slice 1 and part of slice 2 in
-`runs/tile_eco_slew1_m7.png`.
+This round reworks the flow so that `make signoff` rebuilds both levels
+from a clean checkout with the skew target in reach:
 
-One target is still missed, and it is the project's own check, not one of
-`signoff`'s: clock skew. Flat timing across the hierarchy (run `flat-10`)
-meets setup (+5.0 ps) and hold (+0.7 ps) in every mode, and clock
-insertion (584.3 ps against 590 ps), but skew is 139.8 ps against 100 ps,
-with the derate's spread on the common clock path taken back as the design
-review's R9 budgets it (144.5 ps over whole paths; runs `flat-10`,
-`targets-11`). The top's own registers spread from 439.8 ps (the band's
-memory path) to 584.3 ps (the south strip; the useful-skew leaves reach
-578.6 ps), and the slices' registers alone from 451.7 to 563.5 ps, with
-the slices' roots 11.8 ps apart. With the roots lined up the slices alone
-would read about 96.5 ps by estimate, so the tile's tree must bring the
-slice roots together and the top's registers inside the slices' window;
-`runs/route-14.rst` has a probe of clock-buffer flavour swaps for that
-(skew-probe-1), the next trial. Every open item stands in
-`signoff/pending`; `runs/route-14.rst` records this session's runs, and
-the earlier ones are in `runs/route-9.rst` to `runs/route-13.rst`.
+- **Clock trees** (`runs/skew-1.rst`). The tile's tree now runs one trunk
+  from the pin to the band centre, shared by every sink, with a buffer
+  midway on each spine so that the eight slice pins arrive within 3 ps;
+  taps are balanced to the slices' mean arrival and stray registers are
+  rehung. The slice's tree stage balances whole branches by buffer
+  strength (32.5 to 26.8 ps nominal). Judged by flat timing after the
+  clock stage on placement estimates (`make flat-cts`), skew went from
+  109.7 to 91.6 ps and insertion is 481.1 to 589.3 ps
+  (tile-cts-probe-12). The third attempt, a crossbar path that needs no
+  useful skew, was not run.
+- **Structure ahead of the route** (`runs/tile-restructure-1.rst`). The
+  strap cut, driver sizing, head buffers, scan-enable split, ring tree and
+  the crossing nets' M7 now come from the grid, placement, a ring stage
+  and global route, so the routed tile needs two ECO stages
+  (`eco-timing-tile`, `eco-flavours-tile`). The eight ECO stages that made
+  `signoff-tile-10` are no longer in the flow; their scripts stand in the
+  history at commit b68ca61.
+- **Rebuild.** The slice was rebuilt from its clock stage with the new
+  tree (`slice-rebuild-1`: route clean, ECO with nothing to repair); its
+  whole sign-off run is `signoff-slice-6`. The tile's rebuild from an
+  empty build folder was started on the new flow; see "Rebuilding" below
+  for how far it went and how to resume.
 
-The patch trials that led here are kept in branches. `patch-6` (resized
-drivers, head buffers and M7 spacing for 241 long nets) took signoff's
-slew count from 142 to 64, but its route left the channels beside the
-slices open, so the spaced crossing nets ran round the slices on M2 and
-M3, and its port head nets went unannotated through bracketed names (run
-`signoff-tile-p6`). `patch-7` added a 0.16 um M6 and M7 clock trunk,
-balanced on an estimate of it; the band's wide M6 net broke into narrow
-pieces and hold failed by 38.7 ps (run `eco-patch-7`). `patch-8` and
-`patch-9` mended the names and closed the channels in the patch's route
-(68 slews, run `signoff-tile-p9`), but the patch's route moved a neighbour
-off the clk trunk's M7 track, the clk launch came 31 ps earlier and the
-ring paths failed hold by 24.8 ps. `patch-10`, which adds the hold and
-last stages, is the flow on main.
+The hand-off views (`views/`, `views/MANIFEST`), chain descriptions
+(`doc/chains_slice.rst`, `doc/chains_tile.rst`), the BIST description and
+its gate-level run (`doc/bist.rst`, `bist-gate-1`), the collar-slack note
+(`doc/collar.rst`, `collar-1`), the partition budgets (`doc/budgets.rst`,
+`budgets-1`) and the integration notes are made by committed scripts from
+the signed-off layouts, and are made again from the rebuild's. Every open
+item stands in `signoff/pending`.
 
 The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
 a report, a review finding or a failing test.
@@ -100,10 +73,10 @@ a report, a review finding or a failing test.
 |---|---|---|
 | core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | slice: +5.0 ps routed, extracted; tile: +9.6 ps after its ECO; flat: +5.0 ps | runs `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
 | hold at FF, 8 ps uncertainty | slice: +2.8 ps; tile: +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat: +0.7 ps at FF | runs `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
-| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | insertion 439.8 to 584.3 ps (meets), skew 139.8 ps with the common path credited, 144.5 ps over whole paths (misses) | runs `flat-10`, `targets-11` |
+| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | signed-off layout: insertion 439.8 to 584.3 ps (meets), skew 139.8 ps with the common path credited, 144.5 ps over whole paths (misses); reworked trees after the clock stage, placement estimates: 481.1 to 589.3 ps, 91.6 ps | runs `flat-10`, `targets-11`; `tile-cts-probe-12` (`runs/skew-1.rst`) |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
-| BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port; 5,139 in the core | bench `test=bist` |
-| both 12-cycle latencies | remote update writes its bank in cycle 9; next-bucket pop in cycle 7 | RTL assertions in every bench run |
+| BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port, RTL and gate level; 5,139 in the core | runs `bench-bist-1`, `bist-gate-1` |
+| both 12-cycle latencies | local update 4, remote update 9, next-bucket pop 7 cycles, in list and rescan mode | end-to-end monitors over every bench run, `scripts/latency_monitors.sh` (run `latency-1`, in CI) |
 | coverage at least 90% of lines and branches | 99.6% of lines, 99.1% of branches | `scripts/coverage.sh`, in CI |
 | slice at 52% utilization | 51.9% after placement, 53.5% after the clock tree and repair; core 189.648 x 179.550 um, die 191.808 x 181.710 um | runs `place-3`, `grt-2` |
 | tile 2:1, channels at most 12 um | 853.2 x 426.6 um, channels 11.664 um, band 49.68 um, strips 6.21 um | tile trial floorplan |
@@ -114,9 +87,16 @@ a report, a review finding or a failing test.
 | IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | slice: 0.350% VDD, 0.408% VSS, DRC and LVS clean; tile: 1.93% VDD, 2.29% VSS, LVS clean, routing rules and DRC deck clean (740 of 3,698 windows) | runs `signoff-slice-5`, `signoff-tile-10` |
 
 Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
-26) and 15 of 20 in control logic (bar 14); the slice's draw passes too. See
+26) and 19 of 20 in control logic (bar 14; 104 differs only when a clear
+meets a fill pass, which no run start allows); the slice catches 28 of 30
+and 19 of 20. See
 `runs/bench_mutants.rst`. A four-state reset check in Icarus passes and is in
-CI; the gate-level scan shift passes on the routed netlists of both levels.
+CI; the gate-level scan shift passes on the routed netlists of both levels
+(runs `scanshift-slice-10`, `scanshift-tile-10`). The worst functional path
+through an SRAM collar has +26.5 ps at SS (bank 1's read-to-address loop,
+74.8 ps of collar cells on it; run `collar-1`), and the one set of slice
+budgets holds at all eight placements (least setup +136.4 ps at SS, hold
++18.1 ps at FF; run `budgets-1`).
 
 ## Building and testing
 
@@ -124,16 +104,27 @@ The test command that CI runs is `.ci/run`, which calls `make ci`: the
 `signoff` function checks of both levels (lock, design, bench, mutants), line
 and branch coverage with its self-check, the four-state reset check, the
 patch stage's SPEF pin mover's self-test (`scripts/spef_repin_selftest.sh`),
-the self-tests of the clock skew script (`scripts/clock_skew.py`) and of
-the targets check, the
-slice flow through placement, the floorplan and scan check, the case
-generator's check, and `signoff run --early` on both levels.
+the self-tests of the clock skew script (`scripts/clock_skew.py`), of
+the targets check and of the pin table reader, the end-to-end latency
+monitors with their self-test (`scripts/latency_monitors.sh`), the slice
+flow through placement, the floorplan and scan check, the case generator's
+check, and `signoff run --early` on both levels.
 
 The flow runs by level and stage: `make synth-slice`, `place-slice`,
 `cts-slice`, `grt-slice`, `route-slice`, `final-slice` (DEF, netlist and GDS),
 `abstract-slice` (the LEF and one Liberty view a corner for the tile), and the
-same stages for the tile. `make views` writes the hand-off views of both
-levels, and `make signoff` rebuilds both levels to GDS and runs `signoff` at
+same stages for the tile, where the clock stage is followed by the ring
+tree (`ring-tile`) and the route by two ECO stages (`eco-timing-tile`,
+`eco-flavours-tile`). `make flat-cts` times both levels flat after their
+clock stages on placement estimates, which is how a clock tree is judged
+before routing. `make views` writes the hand-off views of both levels into
+`build/<level>/views`; `make views RUN=<run>` (or `views-publish`) also
+copies the LEF, Liberty, SDC and chain files into `views/` and renews
+`views/MANIFEST`, which gives every view's SHA-256, the GDS, SPEF and
+netlist included, since those are not committed. `make chains` writes the
+chain descriptions, `scripts/bist_gate.sh` runs BIST on the final netlists,
+`scripts/collar_slack.py` and `scripts/budget_slack.py` write the collar
+and budget tables. `make signoff` rebuilds both levels to GDS and runs `signoff` at
 each level with the project's own checks: `make flat-timing` (both levels'
 netlists and parasitics, all eight slice copies, SS and FF in every mode),
 `make check-targets` (utilization, outline, channels, chains, SLVT share,
