@@ -31,6 +31,17 @@ if {[file exists $scan_stitch]} {
   puts "note: $scan_stitch is not there yet, chains stay open"
 }
 
+# Scan inputs
+# The stitch ties each scan_in port straight to the SI pin of its chain's
+# first flop, and sign-off wants a buffer between every port and its logic.
+# In slice-rebuild-1 hold repair happened to buffer all but scan_in[0]
+# (signoff-slice-6, port_buffers).
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match "scan_in*" [$bterm getName]]} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$bterm getName]]
+  }
+}
+
 # Stitching edits the netlist in odb, so parasitics are estimated after it.
 estimate_parasitics -placement
 repair_design
