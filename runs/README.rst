@@ -1218,6 +1218,16 @@ at FF after the clock tree.
      -
      -
      - insertion 481.1 to 589.3 ps, skew_common 91.6 ps (whole path 108.2); see ``skew-1.rst``
+   * - flat-cts-1
+     - tile and slice
+     - flat timing of the rebuild's tile clock and ring stages (placement estimates) with slice-rebuild-1 routed and extracted, func at SS
+     - +1.2
+     - 0
+     - +16.0 (SS)
+     -
+     -
+     - insertion 457.4 to 572.1 ps, skew_common 98.1 ps (whole path 114.7); see ``skew-1.rst``
+
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
 mutants), ``route-1.rst`` (clock trees, the tile band, and the first routes),

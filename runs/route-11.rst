@@ -1,5 +1,5 @@
 Tile: strap ends cut back, useful skew, a last swap stage, and the long nets
-===========================================================================
+============================================================================
 
 Runs of 2026-12-25 (seventh session). Timing is at SS with 5% OCV unless a
 line says otherwise; "own extraction" means the flow's extraction with the

@@ -1,5 +1,5 @@
 Tile: the long nets routed, a wide clock trunk, and skew with the common path credited
-=====================================================================================
+======================================================================================
 
 Runs of 2026-12-25 (eighth session). Timing is at SS with 5% OCV unless a
 line says otherwise; "own extraction" means the flow's extraction with the

@@ -1,5 +1,5 @@
 Router patches, the tile's top layer, and the slice rebuilt
-==========================================================
+===========================================================
 
 Runs of the session after ``route-2.rst``. Timing is at SS and FF with 5%
 OCV, 33 ps setup and 8 ps hold uncertainty.

@@ -1,5 +1,5 @@
 Slice signed off, tile grid and strips, flat timing
-==================================================
+===================================================
 
 Runs of the session after ``route-3.rst``. Timing is at SS and FF with 5%
 OCV, 33 ps setup and 8 ps hold uncertainty.

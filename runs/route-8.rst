@@ -1,5 +1,5 @@
 Tile: the patched layout signed off in part; crossing nets onto M7
-=================================================================
+==================================================================
 
 Runs of 2026-12-24 (fourth session). Timing is at SS with 5% OCV unless a
 line says otherwise; "own extraction" means the flow's extraction with the

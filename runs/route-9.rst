@@ -1,5 +1,5 @@
 Tile: the new layout's patch, balanced on its routed wires, and its sign-off
-===========================================================================
+============================================================================
 
 Runs of 2026-12-25 (fifth session). Timing is at SS with 5% OCV unless a
 line says otherwise; "own extraction" means the flow's extraction with the

@@ -1,5 +1,5 @@
 Clock skew: the slice tree and the tile tree, judged after the clock tree
-========================================================================
+=========================================================================
 
 Runs of 2026-12-26 (eleventh session). flat-10 read the routed tile at
 139.8 ps of skew with the common path credited, against the specification's
@@ -223,3 +223,20 @@ path's channel 0 address registers from ``mem_req0_ready`` and into the
 crossbar's input heads. A tree built as above leaves no useful skew in
 place, so whether those paths need it again is only known after the
 rebuilt tile's route.
+
+The rebuild's clock stage
+-------------------------
+
+flat-cts-1 times the rebuild's first tile clock and ring stages (committed
+scripts, placement estimates) against the routed slice of slice-rebuild-1
+(cts-5's tree, netlist and parasitics as signoff-slice-6 extracted them),
+func at SS: setup +1.2 ps, hold +16.0 ps, insertion 457.4 to 572.1 ps and
+98.1 ps of skew with the common path credited (114.7 ps over whole paths).
+The worst pair is
+``g_slice[6].u_slice/u_bucket/scan.level2_key[67]_reg`` late at 570.7 ps
+against ``u_ring_core.core_ring_addr[11]_reg`` early at 457.4 ps (band tap
+0), common ``clk_centre/Y`` (15.2 ps of credit). The routed slice spreads
+wider than its estimate (its registers 527.0 to 570.7 ps late), and the
+slices alone read 96.8 ps, so the margin is thin. That tile stage was
+stopped at global route when the slice was rebuilt again with buffered
+scan inputs; its figures are those of the same scripts.

@@ -137,6 +137,35 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 Python 3. The ASAP7 platform of OpenROAD-flow-scripts is read from
 `$FLOW_HOME/platforms/asap7`.
 
+## Rebuilding
+
+`make signoff` on a clean checkout rebuilds both levels from the RTL and
+runs every check. Each stage stores the digest of its inputs' contents next
+to its database, so a run that stops resumes where it stopped: run `make
+signoff` again with the same `build/` (which may be a link to a cache
+folder). The detailed router's result depends on its thread count, so the
+routing stages are pinned in the Makefile (8 threads at both levels);
+the other stages repeat at the default of 4.
+
+Wall times of this round's rebuild, on this machine while other runs shared
+it (slice-rebuild-1 and the tile's rebuild; seconds):
+
+| Stage | Slice | Tile |
+|---|---|---|
+| floorplan, grid | 54 | 174 |
+| placement | 616 | 317 |
+| clock tree (and the tile's ring tree) | 239 | 409 + 164 |
+| global route | 1,542 | about 450 |
+| detailed route (8 threads) | 2,473 | not yet measured on this flow (5,488 at 12 threads on the earlier one) |
+| ECO, final, GDS | 108 | not yet run |
+| views (three corners, nine SDC) | 586 | about 540 |
+
+`signoff` takes about 25 minutes for the slice and an hour for the tile,
+flat timing about 30 minutes and the tile's gate-level scan shift about 20,
+so a rebuild with all checks takes most of a working day. The tile's
+rebuild on the new flow was started in this round and had not reached its
+ECO stages when the round closed; it resumes with `make signoff`.
+
 ## Layout of the repository
 
 | Folder | Contents |
