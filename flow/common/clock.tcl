@@ -75,9 +75,10 @@ proc attach_to_leaves {pins root_name master} {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    # Beside the pin, so that the 25 fF pin hangs on a short wire; the
-    # legaliser takes it out of the macro to the nearest row.
-    $buffer setLocation $x $y
+    # At the leaf's place: beside the SRAM pin, the legaliser put one into a
+    # short row by the macro whose supply reads 0.83% of drop
+    # (signoff-slice-6).
+    $buffer setLocation {*}$best_location
     $buffer setPlacementStatus PLACED
     incr count
     puts [format "%s/%s on %s beside %s, %.1f um away" [[$iterm getInst] getName] \
