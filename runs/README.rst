@@ -1226,7 +1226,25 @@ at FF after the clock tree.
      - +16.0 (SS)
      -
      -
-     - insertion 457.4 to 572.1 ps, skew_common 98.1 ps (whole path 114.7); see ``skew-1.rst``
+     - insertion 457.4 to 572.1 ps, skew_common 98.1 ps (whole path 114.7); hold +4.4 ps at FF; see ``skew-1.rst``
+   * - signoff-slice-6
+     - slice
+     - whole run on slice-rebuild-1 (-j 4, 3,358 s)
+     - +7.8
+     -
+     - +3.1 (shift SS)
+     -
+     - 0
+     - SIGNOFF FAIL: 27 pass; port_buffers (scan_in[0] straight into a flop's SI), IR drop VSS 0.834% at clkbuf_macro_0 (179.7, 178.7 um), rebuilt (views not yet published from this layout); fixed in the scripts for slice-rebuild-2
+   * - slice-rebuild-2
+     - slice
+     - slice from placement again: a buffer after each scan_in port, SRAM clock buffers back at their leaf's place
+     -
+     -
+     -
+     -
+     -
+     - under way when the round closed
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its

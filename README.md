@@ -53,10 +53,15 @@ from a clean checkout with the skew target in reach:
   `signoff-tile-10` are no longer in the flow; their scripts stand in the
   history at commit b68ca61.
 - **Rebuild.** The slice was rebuilt from its clock stage with the new
-  tree (`slice-rebuild-1`: route clean, ECO with nothing to repair); its
-  whole sign-off run is `signoff-slice-6`. The tile's rebuild from an
-  empty build folder was started on the new flow; see "Rebuilding" below
-  for how far it went and how to resume.
+  tree (`slice-rebuild-1`: route clean, ECO with nothing to repair). Its
+  whole sign-off run (`signoff-slice-6`) met setup (+7.8 ps) and hold
+  (+3.1 ps) in every mode and corner, DRC and LVS, but failed on two
+  things the new scripts had changed: `scan_in[0]` met its first flop with
+  no buffer (hold repair had happened to buffer it before) and an SRAM
+  clock buffer moved beside its pin landed in a short row with 0.83% of
+  VSS drop. Both are fixed in the scripts, and the slice is being rebuilt
+  again from placement (`slice-rebuild-2`), with the tile after it; see
+  "Rebuilding" below for how far it went and how to resume.
 
 The hand-off views (`views/`, `views/MANIFEST`), chain descriptions
 (`doc/chains_slice.rst`, `doc/chains_tile.rst`), the BIST description and
