@@ -36,11 +36,28 @@ if {[file exists $scan_stitch]} {
 # first flop, and sign-off wants a buffer between every port and its logic.
 # In slice-rebuild-1 hold repair happened to buffer all but scan_in[0]
 # (signoff-slice-6, port_buffers).
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[string match "scan_in*" [$bterm getName]]} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$bterm getName]]
+# insert_buffer stops with a segmentation fault on a port's net here, so
+# the buffers are made with odb, each at its port.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    continue
   }
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+  set buffered [odb::dbNet_create $block scan_in_buffered_$index]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
 }
+global_connect
 
 # Stitching edits the netlist in odb, so parasitics are estimated after it.
 estimate_parasitics -placement
