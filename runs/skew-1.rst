@@ -214,15 +214,27 @@ well take insertion down, but nothing here shows what it does to the
 skew. The rebuild routes this tree and reads it again with extracted
 parasitics.
 
-Attempt 3: the crossbar
------------------------
+Attempt 3: the paths that wanted useful skew
+--------------------------------------------
 
-Not run. The useful skew of the routed tile came from the patch stage's
-setup repair (runs/route-10.rst, route-11.rst), on paths into the memory
-path's channel 0 address registers from ``mem_req0_ready`` and into the
-crossbar's input heads. A tree built as above leaves no useful skew in
-place, so whether those paths need it again is only known after the
-rebuilt tile's route.
+Not run; this is the reading that it would start from. The useful skew of
+the routed tile came from the patch stage's setup repair
+(runs/route-10.rst, route-11.rst): its leaves sat under ``clk_band_tap1``,
+and the misses it answered were mostly paths from ``mem_req0_ready`` into
+``u_mem_path.u_channel0``'s address registers, with the crossbar's input
+heads next. flat-cts-1 shows the same path as the worst input path of the
+rebuild at its clock stage, the worst of that run (+1.2 ps on placement
+estimates): the port's 450 ps input delay counts from the mean
+clock arrival, the net crosses slice 1 to the band (135 ps in a BUFx12f
+repeater), and ``ready`` then passes about twelve gates of the request
+arbiter before ``mem_addr[6]``. The cause is logic, not placement:
+``ready`` is used early in the arbiter's next-state logic. The fix at its
+cause is an RTL change in the memory path channel that computes the next
+request for both values of ``ready`` and uses ``ready`` only as the select
+of the last multiplexer ahead of the request registers, which would cut
+about ten gates from the path and leave the tree balanced. It is not made
+here: the RTL is frozen, and the rebuild's route will show whether the
+reworked tree needs useful skew at all.
 
 The rebuild's clock stage
 -------------------------
