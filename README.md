@@ -43,8 +43,12 @@ from a clean checkout with the skew target in reach:
   strength (32.5 to 26.8 ps nominal). Judged by flat timing after the
   clock stage on placement estimates (`make flat-cts`), skew went from
   109.7 to 91.6 ps and insertion is 481.1 to 589.3 ps
-  (tile-cts-probe-12). The third attempt, a crossbar path that needs no
-  useful skew, was not run.
+  (tile-cts-probe-12), and the rebuild's own clock stage read 98.1 ps and
+  457.4 to 572.1 ps with the routed slice (flat-cts-1). The third attempt,
+  request logic that lets `mem_req0_ready` arrive late so that no useful
+  skew is needed, was worked out from the paths but not made, since the
+  RTL is frozen and the rebuild's route will show whether the new tree
+  needs useful skew at all.
 - **Structure ahead of the route** (`runs/tile-restructure-1.rst`). The
   strap cut, driver sizing, head buffers, scan-enable split, ring tree and
   the crossing nets' M7 now come from the grid, placement, a ring stage
