@@ -157,14 +157,16 @@ routing stages are pinned in the Makefile (8 threads at both levels);
 the other stages repeat at the default of 4.
 
 Wall times of this round's rebuild, on this machine while other runs shared
-it (slice-rebuild-1 and the tile's rebuild; seconds):
+it (seconds; slice from slice-rebuild-1 and slice-rebuild-2, tile from the
+first tile run of the new flow, which was stopped at global route when the
+slice was rebuilt again, and from restructure-p4 for global route):
 
 | Stage | Slice | Tile |
 |---|---|---|
 | floorplan, grid | 54 | 174 |
-| placement | 616 | 317 |
-| clock tree (and the tile's ring tree) | 239 | 409 + 164 |
-| global route | 1,542 | about 450 |
+| placement | 1,859 | 317 |
+| clock tree (and the tile's ring tree) | 221 | 409 + 164 |
+| global route | 1,579 | 442 |
 | detailed route (8 threads) | 2,473 | not yet measured on this flow (5,488 at 12 threads on the earlier one) |
 | ECO, final, GDS | 108 | not yet run |
 | views (three corners, nine SDC) | 586 | about 540 |
