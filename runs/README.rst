@@ -1245,6 +1245,15 @@ at FF after the clock tree.
      -
      -
      - under way when the round closed
+   * - restructure-route-1
+     - tile
+     - detailed route of restructure-p4 (make route-tile, 8 threads, 6,296 s, 18.2 GB), then the timing stage's first session by hand (restructure-eco-1)
+     - -136.14 (-86.54 with ideal clocks)
+     - -13,088.2
+     - -49.61
+     -
+     - 0 (router)
+     - routes clean; 506 pins over the slew limit; the crossbar's and bucket control's paths lost their margin at global route, and the two-stage ECO cannot close setup on this layout; see ``tile-restructure-1.rst``
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its

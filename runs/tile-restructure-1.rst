@@ -41,7 +41,7 @@ What moved where
      - global route (check on guides) and the routes' sessions
      - the guides of tile-m7-eco-route-1 have none on M8, so its M8 wires
        came from the detailed router, most likely because pin access had run
-       with M8 in range in the same session; the tile's route runs alone, and
+       with M8 in range in the same session. The tile's route runs alone, and
        the timing ECO's incremental route runs no pin access
    * - drivers of the crossing nets
      - patch (BUFx12f or INVx11, head buffers after ports)
@@ -58,10 +58,11 @@ What moved where
      - the same tree and balance on placement estimates, the ring root
        delayed to clk's mean arrival, then hold repair
    * - net23071 routed again for pin access
-     - patch route
-     - nowhere
-     - the scan-enable nets are split in placement and routed once, by the
-       tile's own route, so no ECO route touches them
+     - patch route (the net named)
+     - timing ECO's route (eco_timing_route.tcl)
+     - found by query: every net of the scan enable's buffer tree, and the
+       nets of every cell that a new or moved cell abuts, lose their wires
+       and are routed from their access points
 
 The tile's own route kept the crossing nets on the M7 that their guides
 gave them, in the gaps too: in tile-m7-route-1 one crossing net of 999 has
@@ -143,10 +144,10 @@ count is not pinned.
 - restructure-g2: M7 at full capacity over the slices by region adjustments
   of 25% over the strips and band. The router's M7 resources read -550%,
   so the setting was dropped.
-- restructure-p1: the first rebuild stopped in the clock stage: the head
-  buffers had put clk behind a buffer. Clock ports are now skipped.
-- restructure-p2: rebuild to global route (the route still read the clock
-  stage's database): 313 overflows, 190 of them on M6.
+- restructure-p1: the first rebuild stopped in the clock stage, because
+  the head buffers had put clk behind a buffer. Clock ports are now skipped.
+- restructure-p2: rebuild to global route, whose script still read the
+  clock stage's database. 313 overflows, 190 of them on M6.
 - restructure-p3, restructure-g3: M7 without its 25% adjustment gave 176 to
   187 overflows but ideal-clock setup of -70.3 and -83.3 ps.
 - restructure-g4: the same setting on the old clock-tree database stopped
@@ -162,8 +163,8 @@ head buffers after ports and added 321 scan-enable buffers (275 nets in the
 tree), and read -40.21 ps setup and 67 slew misses on its own estimate.
 The ring stage rebuilt the tree (17 leaves over 147 clock pins), gave the north
 branch two delay buffers, delayed the ring root by 14 buffers to 514.7 ps
-against clk's mean of 508.6 ps, and placed 266 hold buffers: setup +9.29
-ps and hold +10.02 ps on placement estimates.
+against clk's mean of 508.6 ps, and placed 266 hold buffers, leaving setup
+at +9.29 ps and hold at +10.02 ps on placement estimates.
 
 Global route before and after
 -----------------------------
@@ -216,6 +217,56 @@ ideal clocks. restructure-g1 shows that the closure alone costs that much
 on the old placement (-47.3 ps), so the band's own routing, not the new
 placement, pays for the crossing nets' M7.
 
+The route
+---------
+
+The global route was judged clean enough for the detailed route: every
+crossing net on M7 over a slice or in the lane, nothing on M8, and overflow
+of the order that the tile's route has always cleared. restructure-route-1
+(``make route-tile THREADS=8``, the route's count now pinned to 8) took
+6,296 s at a peak of 18.2 GB. Its passes left 26,169, 5,377, 5,131, 180, 3,
+2, 2 and 0 violations, with 1,050,444 um of wire (none on M8), 650,691 vias
+and no antenna violation. tile-route-3 had 26,380 and 5,962 after its first
+two passes and 1,044,601 um.
+
+The crossing nets' wires, read with odb, hold 187.7 mm of M7 and 35.0 mm on
+M2 to M6 (tile-m7-route-1: 186.1 mm and 35.7 mm). Two of them have more than
+10 um below M7 in a gap (net22837, 12.2 um, and ring_in_data_0__head_net,
+22.0 um, at the middle channel's ends), against one in tile-m7-route-1.
+
+The first session of the new timing stage (eco_timing.tcl, run by hand in a
+scratch folder on this route, restructure-eco-1) extracted it at SS, TT and
+FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-m7-route-1 (eco-repair-4)
+     - restructure-route-1
+   * - setup WNS / TNS
+     - -77.93 ps / not read
+     - -136.14 / -13,088.2 ps
+   * - setup with ideal clocks
+     - not read
+     - -86.54 / -4,281.7 ps
+   * - hold WNS
+     - -117.50 ps
+     - -49.61 ps
+   * - pins over the slew limit
+     - 563
+     - 506
+
+Hold and slew improved, setup did not. The 400 worst setup endpoints are
+all in the crossbar (head_distance 132, output_distance 108, head_vertex
+44) and u_bucket_ctrl.minimum (32), the paths that lost their margin at
+global route. The stage's first session then added 24 clock delay buffers,
+227 useful-skew buffers on 176 leaves and 754 hold cells on 652 endpoints
+(37 endpoints stopped by setup): setup -108.44 ps and hold -43.12 ps before
+its own route, with 1,004 cells new or resized and 1,739 nets changed.
+That is no last-violation ECO. The chain after the route, as it stands,
+cannot close setup on this layout.
+
 The chain after the route
 -------------------------
 
@@ -246,30 +297,37 @@ The old stages eco-repair, eco (its full route), eco-swap, eco-patch,
 eco-touch, eco-hold, eco-last and eco-slew are out of the flow, and their
 scripts out of the repository (they stand at commit b68ca61). eco-repair and its full route
 existed for the ring tree, for slews of crossing nets in the channels and
-for repair on extracted wires; the ring tree is built before the route, the
-crossing nets stay on M7, and the timing stage repairs by hand as the patch
-did. The three swap stages (eco-swap, eco-touch, eco-last) become one, after
+for repair on extracted wires. The ring tree is now built before the route,
+the crossing nets stay on M7, and the timing stage repairs by hand as the
+patch did (but see below for setup). The three swap stages (eco-swap, eco-touch, eco-last) become one, after
 the only ECO route. The patch's structural parts have moved (above), and its
 clock balance, useful skew and hold cells form eco-timing. The hold stage's
 spaced M7 was the cause of the 15 slew misses that eco-slew then mended, and
-its hold cells answered a trunk neighbour that a later route moved; with no
-crossing net routed after the tile's route, neither is needed.
+its hold cells answered a trunk neighbour that a later route had moved. The
+timing stage's route keeps the gaps closed and puts no spacing rule on any
+net, and the flavours stage times the layout after the last route, so
+neither stage is needed.
 
 What was not run or checked
 ---------------------------
 
-- The detailed route, the ECO stages and the final stage did not run on
-  this placement, so nothing here is extracted or signed off. eco_timing.tcl,
-  eco_timing_route.tcl and eco_flavours.tcl are taken from the patch, hold
-  and last swap stages but have never run.
-- Whether the detailed router keeps the crossing nets on M7 over the slices
-  and in the lane is for the route to show, as are the lane's clock trunk
-  and its neighbours.
-- The 35 ps that the crossbar loses at global route, and the overflow of
-  231, are not mended. The old ECO chain met setup with about 950 swaps to
-  SL after its route; whether eco-flavours does as much here is not known.
+- The timing stage's second session, the flavours stage and the final
+  stage did not run in the flow's own folder, so nothing here is signed
+  off.
+- The crossbar's setup is the open problem. Closing the gaps up to M7 cost
+  it about 35 ps at global route on the old placement (restructure-g1) and
+  the extracted route reads -86.5 ps on ideal clocks. Whether the band's
+  own placement or a setup repair before the route (the slice repairs at
+  global route) wins this back was not tried. The old chain repaired setup
+  on the extraction and routed the tile again (eco-repair), which this
+  chain leaves out.
+- The useful skew of the timing stage delayed 176 leaves on this layout
+  and made most of the hold work. Its target (25 ps) was set on the old
+  layout, where setup was within 13 ps.
 - eco_timing.tcl still finds the clk points by the clock stage's names
   (clk_south_tap, clk_band_tap, clk_slice) and the ring tree by the ring
   stage's, and must follow the new clock tree.
 - The mid buffers that the hold stage put on long nets along the band were
   not carried over; their slews are left to the swaps.
+- The M8 part of the crossing check was not seen to fail, since no database
+  at hand has a guide on M8.

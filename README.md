@@ -55,7 +55,12 @@ from a clean checkout with the skew target in reach:
   and global route, so the routed tile needs two ECO stages
   (`eco-timing-tile`, `eco-flavours-tile`). The eight ECO stages that made
   `signoff-tile-10` are no longer in the flow; their scripts stand in the
-  history at commit b68ca61.
+  history at commit b68ca61. On the earlier clock tree the new structure
+  routes clean (`restructure-route-1`), but its extracted setup is -136.1
+  ps (-86.5 ps with ideal clocks), on crossbar and bucket-control paths
+  that lost their margin at global route, and the two ECO stages cannot
+  close that: the crossing nets' M7 and the closed channels cost the band's
+  own wires, and this is the next work.
 - **Rebuild.** The slice was rebuilt from its clock stage with the new
   tree (`slice-rebuild-1`: route clean, ECO with nothing to repair). Its
   whole sign-off run (`signoff-slice-6`) met setup (+7.8 ps) and hold
