@@ -245,5 +245,9 @@ routed tile's reports and from the bench.
        channels closed up to M7 (a lane left for the clock trunk) with a
        check of every crossing net's guides in global route. After the
        route two ECO stages remain: clock balance, useful skew and hold
-       cells, then threshold swaps. No script names a net or instance.
-     - runs/tile-restructure-1.rst, then the tile's rebuild
+       cells, then threshold swaps. No script names a net or instance. On
+       the earlier clock tree this routes clean but misses setup by 136 ps
+       after its route, on the band's crossbar paths, so the fix is not yet
+       complete.
+     - runs/tile-restructure-1.rst (restructure-route-1), then the tile's
+       rebuild
