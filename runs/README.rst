@@ -1238,13 +1238,13 @@ at FF after the clock tree.
      - SIGNOFF FAIL: 27 pass; port_buffers (scan_in[0] straight into a flop's SI), IR drop VSS 0.834% at clkbuf_macro_0 (179.7, 178.7 um), rebuilt (views not yet published from this layout); fixed in the scripts for slice-rebuild-2
    * - slice-rebuild-2
      - slice
-     - slice from placement again: a buffer after each scan_in port, SRAM clock buffers back at their leaf's place
-     -
-     -
-     -
-     -
-     -
-     - under way when the round closed
+     - slice from placement again: a buffer after each scan_in port, SRAM clock buffers back at their leaf's place; place 1,859 s, grt 1,579 s, route 2,331 s (8 threads)
+     - -7.90 (own extraction)
+     - -14.38
+     - +2.10
+     - 0
+     - 0 (router)
+     - the ECO stage's repair_timing stopped with a segmentation fault on the 2 setup endpoints (u_bucket/scan.output_fifo.store[0][18]); the slice has no final database on this flow yet
    * - restructure-route-1
      - tile
      - detailed route of restructure-p4 (make route-tile, 8 threads, 6,296 s, 18.2 GB), then the timing stage's first session by hand (restructure-eco-1)

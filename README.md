@@ -69,8 +69,11 @@ from a clean checkout with the skew target in reach:
   no buffer (hold repair had happened to buffer it before) and an SRAM
   clock buffer moved beside its pin landed in a short row with 0.83% of
   VSS drop. Both are fixed in the scripts, and the slice is being rebuilt
-  again from placement (`slice-rebuild-2`), with the tile after it; see
-  "Rebuilding" below for how far it went and how to resume.
+  again from placement (`slice-rebuild-2`). That rebuild routed clean but
+  read -7.9 ps of setup on its own extraction (two endpoints), and the
+  slice's ECO stage stopped with a segmentation fault in `repair_timing`,
+  so the slice has no final database on the new flow yet and the tile's
+  rebuild has not started; see "Rebuilding" below for how to resume.
 
 The hand-off views (`views/`, `views/MANIFEST`), chain descriptions
 (`doc/chains_slice.rst`, `doc/chains_tile.rst`), the BIST description and
