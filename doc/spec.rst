@@ -195,8 +195,10 @@ bucket ``j`` from ``cmd_index << delta_log2`` up to, but not including,
   vertex in bucket ``j`` in its place. L2 is emptied at every ``LIGHT`` and,
   in rescan mode, at ``HEAVY``. At the end of every heavy phase in rescan mode
   a fill pass finds the lowest distance above bucket ``j`` over all reached
-  vertices and loads the head register with it, or empties the head if no
-  vertex above ``j`` is reached. No result depends on list capacity, only the
+  vertices. It loads the head register with that vertex only if its bucket is
+  below the head's and below any append or move that reaches the head in the
+  same cycle; otherwise the head keeps what it holds or takes, because an
+  append made after the pass read its word is not in the pass's result. No result depends on list capacity, only the
   run time does.
 
 Edge fetch unit

@@ -116,6 +116,9 @@ module sssp_bucket (
   logic        candidate_lower;
   logic        move_lower;
   logic        candidate_first;
+  logic [31:0] fill_bucket;
+  logic        fill_lower;
+  logic        fill_first;
   logic        skip_allowed;
 
   // moves and settled vertices
@@ -403,6 +406,14 @@ module sssp_bucket (
   assign move_lower      = move_valid && move_track && (!head_valid || (move_bucket < head_bucket));
   assign candidate_first = !(move_valid && move_track) || (candidate_bucket <= move_bucket);
 
+  // The fill pass's result is a bound, not a replacement: an append made after
+  // the pass read its word is not in it, so it is loaded only when it is
+  // below the head, and below any append or move that reaches the head in the
+  // same cycle.
+  assign fill_bucket = fill_distance >> delta_log2;
+  assign fill_lower  = fill_end && fill_found && (!head_valid || (fill_bucket < head_bucket));
+  assign fill_first  = (!candidate_lower || (fill_bucket < candidate_bucket)) && (!move_lower || (fill_bucket < move_bucket));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid    <= 1'b0;
@@ -411,9 +422,9 @@ module sssp_bucket (
       head_distance <= '0;
     end else if (clear_command || light_command) begin
       head_valid <= 1'b0;
-    end else if (fill_end) begin
-      head_valid    <= fill_found;
-      head_bucket   <= fill_distance >> delta_log2;
+    end else if (fill_lower && fill_first) begin
+      head_valid    <= 1'b1;
+      head_bucket   <= fill_bucket;
       head_vertex   <= fill_vertex;
       head_distance <= fill_distance;
     end else if (candidate_lower && candidate_first) begin
