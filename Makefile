@@ -36,7 +36,7 @@ COMMON := flow/common/platform.tcl flow/common/plan.tcl
 CLOCK := flow/common/clock.tcl
 ROUTE := flow/common/route.tcl
 FINAL := flow/common/final.tcl
-ECO := flow/common/eco.tcl flow/common/extract.tcl
+ECO := flow/common/eco.tcl flow/common/eco_vt.tcl flow/common/extract.tcl
 
 # GDS: the final DEF with the cells' layouts. The SRAM models have no layout.
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -191,8 +191,8 @@ tile_cts := $(call digest,$(COMMON) $(CLOCK) flow/tile/cts.tcl constraints/tile_
 tile_ring := $(call digest,$(COMMON) $(CLOCK) $(ECO) flow/tile/ring_clock.tcl flow/tile/eco_clock.tcl constraints/tile_*.sdc,$(tile_cts) $(TILE_SDC))
 tile_grt := $(call digest,$(COMMON) $(ROUTE) flow/tile/grt.tcl flow/tile/channels.tcl flow/tile/crossing.tcl constraints/tile_*.sdc,$(tile_ring) $(TILE_SDC))
 tile_route := $(call digest,$(COMMON) $(ROUTE) flow/tile/route.tcl,$(tile_grt))
-tile_eco_timing := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_vt.tcl flow/tile/eco_timing.tcl flow/tile/eco_timing_route.tcl flow/tile/channels.tcl flow/tile/crossing.tcl flow/tile/spef_repin.py constraints/tile_*.sdc,$(tile_route) $(TILE_SDC))
-tile_eco_flavours := $(call digest,$(COMMON) $(ECO) flow/tile/eco_flavours.tcl flow/tile/eco_vt.tcl constraints/tile_*.sdc,$(tile_eco_timing) $(TILE_SDC))
+tile_eco_timing := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_timing.tcl flow/tile/eco_timing_route.tcl flow/tile/channels.tcl flow/tile/crossing.tcl flow/tile/spef_repin.py constraints/tile_*.sdc,$(tile_route) $(TILE_SDC))
+tile_eco_flavours := $(call digest,$(COMMON) $(ECO) flow/tile/eco_flavours.tcl constraints/tile_*.sdc,$(tile_eco_timing) $(TILE_SDC))
 tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_flavours) sssp_tile $(slice_final))
 
 synth-tile: $(TILE_NETLIST)

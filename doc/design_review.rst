@@ -207,8 +207,9 @@ routed tile's reports and from the bench.
      - high
      - Taps are balanced to the slices' mean arrival, without the derate,
        and registers more than 20 um from their clock buffer are rehung.
-       Useful skew is no longer part of the flow; whether the crossbar's
-       paths need it is read on the rebuilt tile.
+       The post-route timing stage keeps the same targets, and the useful
+       skew it adds leaves no register later than the latest clk arrival
+       of the balanced tree, so it cannot widen the clock's window.
      - tile-cts-probe-12 (runs/skew-1.rst), then flat timing of the rebuilt
        tile
    * - C4
@@ -244,8 +245,9 @@ routed tile's reports and from the bench.
        placement, the ring tree in a stage after the clock tree, and the
        channels closed up to M7 (a lane left for the clock trunk) with a
        check of every crossing net's guides in global route. After the
-       route two ECO stages remain: clock balance, useful skew and hold
-       cells, then threshold swaps. No script names a net or instance. On
+       route two ECO stages remain: clock balance to the clock stage's
+       targets, useful skew inside the clock's window and hold cells, then
+       threshold swaps. No script names a net or instance. On
        the earlier clock tree this routes clean but misses setup by 136 ps
        after its route, on the band's crossbar paths, so the fix is not yet
        complete.

@@ -1,9 +1,19 @@
-# Slice timing ECO on the routed database (flow/common/eco.tcl)
+# Slice timing ECO on the routed database: threshold-flavour swaps only
+#
+# The swaps keep every footprint, so no cell moves and no wire changes. A
+# resizer round with a new route crashed in repair_timing on this slice
+# (slice-rebuild-2), and a route from scratch had cost 48 ps of setup before
+# (eco-2).
 
 source $::env(ROOT)/flow/common/platform.tcl
-source $::env(ROOT)/flow/common/route.tcl
 source $::env(ROOT)/flow/common/eco.tcl
+source $::env(ROOT)/flow/common/eco_vt.tcl
 set out_dir $::env(OUT)
+
+# Margins in ps
+set setup_margin 5.0
+set hold_margin 10.0
+set hold_guard 20.0
 
 read_db $out_dir/5_2_route.odb
 read_corners {ss ff}
@@ -13,27 +23,49 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_parasitics
 set_variation
-set_routing_layers -signal M2-M6 -clock M4-M6
 
-if {[eco_repair $out_dir {ss ff} 10]} {
-  set_global_routing_layer_adjustment M2-M6 0.25
-  set_macro_extension 2
-  global_route_checked $out_dir/reports/congestion_eco.rpt
-  fill_rows
-  detailed_route_checked $out_dir/reports/5_eco_drc.rpt
-
-  # Extraction drops the router's patches (138,092 on the slice), so the
-  # database is written before it.
-  write_db $out_dir/5_3_eco.odb
-  extract_for_timing $out_dir/eco_after.spef {ss ff}
-} else {
-  set swaps [slew_swaps $out_dir]
-  if {[dict size $swaps] > 0} {
-    apply_swaps $out_dir/5_2_route.odb $out_dir/5_3_eco.odb $swaps
-  } else {
-    file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
+set spef $out_dir/eco_before.spef
+extract_for_timing $spef {ss ff}
+proc reannotate {} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::spef
   }
 }
-
-report_stage eco
+puts "before the swaps:"
+report_tns
+report_worst_slack -max
 report_worst_slack -min
+puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+
+set swaps [dict create]
+dict for {name master} [slew_swaps $out_dir] {
+  vt_swap $name $master
+  dict set swaps $name $master
+}
+if {[dict size $swaps] > 0} {
+  reannotate
+}
+puts "slew swaps: [dict size $swaps]; slew misses now [sta::max_slew_violation_count]"
+set swaps [dict merge $swaps [setup_swaps $setup_margin 4 reannotate]]
+set swaps [dict merge $swaps [hold_swaps $hold_margin $hold_guard 4 reannotate]]
+
+set list [open $out_dir/reports/eco_flavours.txt w]
+dict for {name master} $swaps {
+  puts $list "$name $master"
+}
+close $list
+puts "swaps: [dict size $swaps] cells (reports/eco_flavours.txt)"
+puts "after the swaps:"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+report_stage eco
+
+# Extraction dropped the router's patches in this session's copy, so the
+# swaps are made on the routed database read afresh.
+if {[dict size $swaps] > 0} {
+  apply_swaps $out_dir/5_2_route.odb $out_dir/5_3_eco.odb $swaps
+} else {
+  file copy -force $out_dir/5_2_route.odb $out_dir/5_3_eco.odb
+}

@@ -10,7 +10,7 @@
 
 source $::env(ROOT)/flow/common/platform.tcl
 source $::env(ROOT)/flow/common/eco.tcl
-source $::env(ROOT)/flow/tile/eco_vt.tcl
+source $::env(ROOT)/flow/common/eco_vt.tcl
 set out_dir $::env(OUT)
 set slice_views $::env(SLICE_VIEWS)
 

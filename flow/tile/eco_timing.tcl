@@ -11,7 +11,7 @@
 source $::env(ROOT)/flow/common/platform.tcl
 source $::env(ROOT)/flow/common/eco.tcl
 source $::env(ROOT)/flow/tile/eco_clock.tcl
-source $::env(ROOT)/flow/tile/eco_vt.tcl
+source $::env(ROOT)/flow/common/eco_vt.tcl
 set out_dir $::env(OUT)
 set slice_views $::env(SLICE_VIEWS)
 
@@ -55,15 +55,15 @@ set original_nets [net_signatures]
 
 # Clocks on the routed wires
 #
-# The tree stages balanced the clk points and the ring tree on placement
-# estimates. Each clk point (a tap or a slice buffer) that is a whole delay
-# step or more before the latest gets that many BUFx4 after it, the ring
+# Each clk point keeps the clock stage's target, measured as that stage
+# measures it (without the derate, since the slices' insertion is nominal):
+# a slice buffer the latest slice, a tap the slices' mean arrival. A point a
+# whole delay step or more early gets that many BUFx4 after it. The ring
 # root's delay chain loses as many buffers as the band's ring registers are
-# late against the latest clk point, and the ring tree's north branch gets
-# delay buffers to meet the band (eco-patch-2). Where a new buffer takes
-# over a routed net's pin, the extraction's copy names the new pin at the
-# old pin's node (spef_repin.py), or the timer would take the net as an
-# ideal wire.
+# late against the taps' target, and the ring tree's north branch gets delay
+# buffers to meet the band (eco-patch-2). Where a new buffer takes over a
+# routed net's pin, the extraction's copy names the new pin at the old pin's
+# node (spef_repin.py), or the timer would take the net as an ideal wire.
 set slice_insertion [string trim [read [open $slice_views/sssp_slice_ss.latency]]]
 set pin_moves {}
 proc record_move {net old new master} {
@@ -124,21 +124,42 @@ proc delay_after {inst count tag} {
   record_move [$loads getName] [$inst getName]:Y [$inst getName]_${tag}_[expr {$count - 1}]:Y BUFx4_ASAP7_75t_L
 }
 
+unset_timing_derate
 sta::worst_slack_cmd max
-set clk_points {}
-set clk_arrivals {}
+set slice_points {}
+set tap_points {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(south|band)_tap\d$|^clk_slice\d$} [$inst getName]]} {
-    lappend clk_points $inst
-    dict set clk_arrivals $inst [point_arrival $inst clk $slice_insertion]
+  if {[regexp {^clk_slice\d$} [$inst getName]]} {
+    lappend slice_points $inst
+  } elseif {[regexp {^clk_(south|band)_tap\d$} [$inst getName]]} {
+    lappend tap_points $inst
   }
 }
-if {[llength $clk_points] != 16} {
-  utl::error FLW 64 "expected 8 taps and 8 slice buffers of clk, found [llength $clk_points]"
+if {[llength $slice_points] != 8 || [llength $tap_points] != 8} {
+  utl::error FLW 64 "expected 8 taps and 8 slice buffers of clk, found [llength $tap_points] and [llength $slice_points]"
 }
-set clk_target [tcl::mathfunc::max {*}[dict values $clk_arrivals]]
+
+# slices first, then the taps to the slices' mean
 set clock_edits 0
-dict for {inst arrival} $clk_arrivals {
+set slice_arrivals [lmap inst $slice_points {point_arrival $inst clk $slice_insertion}]
+set slice_target [tcl::mathfunc::max {*}$slice_arrivals]
+foreach inst $slice_points arrival $slice_arrivals {
+  set count [expr {max(0, int(floor(($slice_target - $arrival) / $::delay_step)))}]
+  puts [format "clock: %-24s %.1f ps, target %.1f ps, %d more" [$inst getName] $arrival $slice_target $count]
+  if {$count > 0} {
+    delay_after $inst $count timing
+    incr clock_edits $count
+  }
+}
+if {$clock_edits > 0} {
+  global_connect
+  repin
+  sta::worst_slack_cmd max
+}
+set slice_arrivals [lmap inst $slice_points {point_arrival $inst clk $slice_insertion}]
+set clk_target [expr {[tcl::mathop::+ {*}$slice_arrivals] / [llength $slice_arrivals]}]
+foreach inst $tap_points {
+  set arrival [point_arrival $inst clk $slice_insertion]
   set count [expr {max(0, int(floor(($clk_target - $arrival) / $::delay_step)))}]
   puts [format "clock: %-24s %.1f ps, target %.1f ps, %d more" [$inst getName] $arrival $clk_target $count]
   if {$count > 0} {
@@ -189,7 +210,33 @@ report_worst_slack -min
 # its worst input needs and as its registers' own outputs allow (each keeps
 # skew_target). A leaf that clocks a macro or a slice is left alone. The
 # route of the changed nets took about 14 ps off the worst endpoint that
-# this timer read before it (eco-patch-4-probe), hence 25 ps.
+# this timer read before it (eco-patch-4-probe), hence 25 ps. No leaf's
+# latest register may pass the latest clk arrival of the balanced tree
+# (without the derate, as the balance reads it), so useful skew never widens
+# the clock's window and the skew and insertion that the clock stage left
+# still hold.
+unset_timing_derate
+sta::worst_slack_cmd max
+set clk_latencies [dict get [::clock_arrival::latencies] clk]
+set window_late [tcl::mathfunc::max {*}[lmap inst $slice_points {point_arrival $inst clk $slice_insertion}]]
+dict for {pin corners} $clk_latencies {
+  set window_late [expr {max($window_late, [sta::time_sta_ui [dict get $corners ss]])}]
+}
+puts [format "useful skew: latest clk arrival %.1f ps" $window_late]
+proc leaf_latest {inst} {
+  set latest -1e9
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] == $inst} {
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin != "" && [dict exists $::clk_latencies $pin]} {
+      set latest [expr {max($latest, [sta::time_sta_ui [dict get $::clk_latencies $pin ss]])}]
+    }
+  }
+  return $latest
+}
+set_variation
 sta::worst_slack_cmd max
 set leaf_slack [dict create]
 foreach path_end [find_timing_paths -path_delay max -slack_max $skew_target -group_path_count 1000 -endpoint_path_count 1] {
@@ -240,9 +287,10 @@ dict for {leaf worst} $leaf_slack {
   }
   set need [expr {int(ceil(($skew_target - $worst) / $::delay_step))}]
   set allowed [expr {int(floor(($room - $skew_target) / $::delay_step))}]
-  set count [expr {$macro ? 0 : max(0, min($need, $allowed))}]
-  puts [format "useful skew: %s, worst input %.1f ps, outputs %.1f ps, %d of %d buffers" \
-    $leaf $worst $room $count $need]
+  set window [expr {int(floor(($window_late - [leaf_latest $inst]) / $::delay_step))}]
+  set count [expr {$macro ? 0 : max(0, min($need, $allowed, $window))}]
+  puts [format "useful skew: %s, worst input %.1f ps, outputs %.1f ps, window %d, %d of %d buffers" \
+    $leaf $worst $room $window $count $need]
   if {$count > 0} {
     delay_after $inst $count skew
     incr skew_edits $count

@@ -1,4 +1,4 @@
-# Threshold-flavour swaps on a routed level: procedures for eco_swap.tcl
+# Threshold-flavour swaps on a routed level
 #
 # The L, R and SL flavours of an ASAP7 cell share one footprint and one pin
 # layout, so a swap needs no new placement or route, only a new GDS. Setup
