@@ -146,14 +146,19 @@ Tile ports
 A request transfers in a cycle in which ``mem_reqN_valid`` and
 ``mem_reqN_ready`` are both 1. The valid, address and lane hold until then.
 Each lane returns exactly four beats for each request, in request order, with
-no back-pressure, the last at most 192 cycles after the transfer. The request
-valid falls at the first clock edge of a core reset, even with a request
-pending. ``term_busy`` and ``term_done`` are both 0 after reset.
+no back-pressure, the last at most 192 cycles after the transfer. The beats
+of one burst may have idle cycles between them, and the first may come in the
+cycle after the transfer. The request valid falls at the first clock edge of
+a core reset, even with a request pending. A request can still be taken at
+the first clock edge after ``rst_n`` falls, and its beats are dropped. After
+that edge no request leaves the tile until the reset ends. ``term_busy`` and
+``term_done`` are both 0 after reset.
 
 Register ring
 -------------
 
-The chip controller issues one request at a time and waits for its response.
+The controller sends this tile one request at a time and waits for its
+response. Packets for other tiles may pass meanwhile.
 A request (``cmd`` 0 or 1) with ``hop`` zero is executed by this tile, which
 sends the response (``cmd`` 2 or 3) with ``hop`` zero, the request's ``addr``,
 and read data in ``data`` (zero for a write or an error). A request with
@@ -246,7 +251,8 @@ register is 32 bits, and bits not listed read 0.
      - ``RUN_CYCLES``
      - R
      - 0
-     - core cycles from the start write to the first cycle of ``term_done``
+     - core cycles from the start write to the first cycle of ``term_done``,
+       one more than the cycles in which ``term_busy`` is 1
    * - 0x000D
      - ``XBAR_TOTAL``
      - R
@@ -314,8 +320,11 @@ Ring access outcomes
    * - request that arrives before the previous response has left
      - error response at once, the first continues
    * - any request while the core is in reset
-     - error response. A request already inside the core when the reset
-       asserts is answered with an error.
+     - error response. A request that the core has not answered when the
+       reset asserts is answered with an error, and one it has already
+       answered keeps its answer. A request sampled at the first three
+       ``ring_clk`` edges after ``rst_n`` rises may be answered with an
+       error, and from the fourth edge on every request is served.
    * - top address 0x000E to 0x0FFF, or ``addr[15:12]`` from 2 to 7
      - error response
    * - slice address 0x1s04 to 0x1sFF, or 0x1800 to 0x1FFF
@@ -330,9 +339,9 @@ Ring access outcomes
      - error response
    * - slice register read during a run or BIST
      - served, with the live value
-   * - packet during ring reset, or in the first 2 ring cycles after its
-       release
-     - dropped, no response
+   * - packet during ring reset, or sampled at the first two ``ring_clk``
+       edges after ``ring_rst_n`` rises
+     - dropped, no response. From the third edge on packets are served.
 
 Slice ports
 -----------
@@ -419,7 +428,8 @@ the pin. The reset is registered at the pin and then copied once per unit.
      - static during a run
    * - ``bucket_idle``
      - out
-     - nothing left to do in the current phase
+     - nothing left to do in the current phase. It covers a command from
+       the second clock edge after ``bucket_cmd_valid`` is sampled.
    * - ``bucket_pending_valid``
      - out
      - the head register holds a pending bucket
@@ -496,8 +506,9 @@ to 7. A slice node passes a packet on 2 cycles after it enters the slice,
 unless it is a request (``cmd`` 0 or 1) with ``addr[15:12]`` equal to 1 and
 ``addr[10:8]`` equal to its ``slice_id``, or ``addr[15]`` set and
 ``addr[14:12]`` equal to its ``slice_id``. It then executes the request and
-sends the response in its place. A register access answers at once, and a
-distance read waits for a free cycle of its bank behind the bucket unit's
+sends the response in its place. A register access sends its response 3
+cycles after the request enters the slice, one more than a passing packet,
+and a distance read waits for a free cycle of its bank behind the bucket unit's
 reads. A packet that returns to the top still as a request is answered with an
 error response.
 

@@ -173,7 +173,9 @@ bucket ``j`` from ``cmd_index << delta_log2`` up to, but not including,
 * **Head register.** It keeps the lowest bucket of every append and move to
   the future list since the last ``LIGHT``, dropped appends included, with the
   full 32-bit bucket number and the first vertex seen in that bucket with its
-  distance. On a tie the vertex already held wins, then the lower bank within
+  distance. An append reaches the head register 4 cycles after the append
+  register (cycle 14 of a remote update), and ``bucket_pending`` shows it a
+  cycle later. On a tie the vertex already held wins, then the lower bank within
   a cycle, then an append over a move. At a ``LIGHT`` command whose number
   matches the head, the head vertex is loaded into the pop register at the end
   of the command's cycle, so it reaches the fetch unit in the next cycle
@@ -360,7 +362,9 @@ The request valid drops at the first clock edge of a core reset.
 
 The HBM controller returns the last beat of a burst at most 192 core cycles
 after the request is accepted. A beat on a lane with no request outstanding is
-dropped and sets ``ERROR.rsp_orphan`` in that slice.
+dropped and sets ``ERROR.rsp_orphan`` in that slice. A request is outstanding
+from the cycle its slice issues it, also while it waits in the top's request
+FIFO.
 
 Bucket control and termination
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,7 +381,9 @@ Run counters
 the busiest 1,024-cycle window, the windows aligned to the first cycle in which
 ``term_busy`` is seen at the slice pins, and the last partial window counts.
 ``RUN_CYCLES`` counts from the cycle of the start write to the first cycle of
-``term_done``. ``XBAR_TOTAL`` counts loads of the crossbar output registers
+``term_done``. ``term_busy`` rises in the cycle after the start write, so
+``RUN_CYCLES`` is one more than the number of cycles in which ``term_busy`` is
+1. ``XBAR_TOTAL`` counts loads of the crossbar output registers
 during the run, so a merged group counts once. All four are cleared by a run
 start.
 
@@ -429,7 +435,7 @@ assertion in ``sssp_slice`` checks this on every change.
 Ring head
 ~~~~~~~~~
 
-It joins the chip's register ring on ``ring_clk``. A packet whose ``hop``
+It joins the chip's register ring on ``ring_clk``. A request whose ``hop``
 field is not zero passes to ``ring_out`` with ``hop`` decreased by one, one
 ring cycle later. A request with ``hop`` zero is for this tile. It crosses into
 ``clk`` through a four-phase request and acknowledge handshake with two-stage
@@ -515,20 +521,25 @@ Resets
        slice has left reset, up to 5 cycles after release (the synchronizer,
        the top's per-slice register, and the slice's pin and unit reset
        registers). SRAM contents are kept. The ring side answers every
-       request with an error while the core is in reset.
+       request with an error while the core is in reset. A request sampled
+       at the first three ``ring_clk`` edges after ``rst_n`` rises may be
+       answered with an error, and from the fourth edge on every request is
+       served.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - The ring access in progress is lost (no response). The core keeps
        running, and a core-ring access in flight completes and is discarded.
-       Packets on ``ring_in`` are dropped during reset and in the first 2
-       ring cycles after release. The third is served.
+       Packets on ``ring_in`` are dropped during reset. Packets sampled at
+       the first two ``ring_clk`` edges after ``ring_rst_n`` rises are
+       dropped, and from the third edge on they are served.
    * - both
      - the longer of the two
      - As both of the above.
 
 The core reset's length covers the longest memory round trip (192 cycles) with
-margin, so no beat of an old request can answer a new one. No request leaves
-the tile while the core is in reset.
+margin, so no beat of an old request can answer a new one. A request can still
+be taken at the first clock edge after ``rst_n`` falls, and its beats are
+dropped. After that edge no request leaves the tile until the reset ends.
 
 Throughput
 ----------
