@@ -47,6 +47,10 @@ python3 scripts/pin_table.py --selftest || status=1
 scripts/reset_xcheck.sh || status=1
 scripts/reset_xcheck.sh --selftest || status=1
 
+# ring reset release with late synchronizer flops, and its refusal of a
+# core-state synchronizer on ring_rst_n
+{ scripts/ring_release.sh && scripts/ring_release.sh --selftest; } || status=1
+
 # constraints and taps before routing
 signoff run signoff/slice.toml --early build/slice/3_place.odb -j 2 --out $out/ci_slice_early || status=1
 signoff run signoff/tile.toml --early build/tile/synth/synth.v -j 2 --out $out/ci_tile_early || status=1

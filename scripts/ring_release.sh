@@ -1,0 +1,174 @@
+#!/bin/bash
+# Ring reset release with late synchronizer flops, or with --selftest that it catches a core-state synchronizer on ring_rst_n
+set -u
+cd "$(dirname "$0")/.."
+
+selftest=0
+case "${1:-}" in
+  "") ;;
+  --selftest) selftest=1 ;;
+  *) echo "usage: scripts/ring_release.sh [--selftest]" >&2; exit 1 ;;
+esac
+
+for tool in yosys iverilog vvp python3; do
+  if ! command -v "$tool" >/dev/null 2>&1; then
+    echo "ring_release: $tool is not on PATH" >&2
+    exit 1
+  fi
+done
+
+# Selftest: the ring head whose core-state synchronizer sits on ring_rst_n
+rtl=(rtl/*.sv)
+out=build/ring_release
+if [ $selftest -eq 1 ]; then
+  unmended=tests/cases/ring_head_core_sync_on_ring_reset.sv
+  if [ ! -f $unmended ]; then
+    echo "ring_release: $unmended is missing" >&2
+    exit 1
+  fi
+  rtl=("${rtl[@]/rtl\/sssp_ring_head.sv/$unmended}")
+  out=build/ring_release/selftest
+fi
+for file in tb/ring_release_tb.v "${rtl[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "ring_release: $file is missing" >&2
+    exit 1
+  fi
+done
+mkdir -p $out
+start=$(date +%s)
+
+# RTL to netlist, as the reset check converts it, then the flops with an
+# asynchronous control from the flattened design
+if ! yosys -q -l $out/convert.log -p "
+    read_verilog -lib -DSYNTHESIS tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
+    read_slang --keep-hierarchy --top sssp_tile ${rtl[*]}
+    hierarchy -check -top sssp_tile
+    chformal -remove
+    proc
+    pmuxtree
+    opt_clean
+    write_verilog -noattr $out/sssp_tile.v
+    flatten
+    opt_clean
+    tee -q -o $out/async_flops.il dump t:\$aldff t:\$aldffe t:\$adff t:\$adffe t:\$dffsr t:\$dffsre t:\$adlatch t:\$dlatchsr
+    " >/dev/null; then
+  tail -n 20 $out/convert.log
+  echo "ring_release: conversion failed" >&2
+  exit 1
+fi
+
+# bench include: one force block per flop whose asynchronous reset is ring_rst_n
+if ! python3 - $out/async_flops.il $out/ring_flops.vh <<'EOF'
+import re
+import sys
+
+source, target = sys.argv[1], sys.argv[2]
+cells = []
+for match in re.finditer(r"^\s*cell (\S+) (\S+)\n(.*?)^\s*end$", open(source).read(), re.M | re.S):
+    kind, name, body = match.groups()
+    parameters = dict(re.findall(r"parameter \\(\S+) (\S+)", body))
+    connections = dict(re.findall(r"connect \\(\S+) (.+)", body))
+    cells.append((kind, name, parameters, connections))
+
+flops = []
+for kind, name, parameters, connections in cells:
+    if kind != "$aldff":
+        sys.exit("%s %s: only $aldff is handled" % (kind, name))
+    if connections["ALOAD"] != "\\ring_rst_n":
+        continue
+    if parameters["ALOAD_POLARITY"] != "0" or parameters["WIDTH"] != "1" or parameters["CLK_POLARITY"] != "1":
+        sys.exit("%s: not a one-bit rising-edge flop with an active-low reset" % name)
+    clock = connections["CLK"]
+    if clock not in ("\\clk", "\\ring_clk"):
+        sys.exit("%s: clock %s is not a tile clock" % (name, clock))
+    output = connections["Q"]
+    if not re.fullmatch(r"\\[A-Za-z_][A-Za-z0-9_]*(\.[A-Za-z_][A-Za-z0-9_]*)*", output):
+        sys.exit("%s: output %s is not a plain hierarchical name" % (name, output))
+    value = {"1'0": "1'b0", "1'1": "1'b1"}.get(connections["AD"])
+    if value is None:
+        sys.exit("%s: reset value %s" % (name, connections["AD"]))
+    flops.append((output[1:], clock[1:], value))
+
+flops.sort()
+names = [flop[0] for flop in flops]
+if "u_ring_reset.first_stage" not in names:
+    sys.exit("the ring side's reset synchronizer u_ring_reset is not on ring_rst_n")
+
+lines = [
+    "localparam FLOPS = %d;" % len(flops),
+    "localparam RING_SIDE = %d;" % names.index("u_ring_reset.first_stage"),
+    "",
+    "reg [FLOPS-1:0] armed = {FLOPS{1'b0}};",
+    "reg [FLOPS-1:0] late = {FLOPS{1'b0}};",
+    "reg [FLOPS-1:0] moved = {FLOPS{1'b0}};",
+    "",
+    "function [8*48-1:0] flop_name;",
+    "  input integer index;",
+    "  begin",
+    "    case (index)",
+]
+lines += ['      %d: flop_name = "%s";' % (index, flop[0]) for index, flop in enumerate(flops)]
+lines += ['      default: flop_name = "?";', "    endcase", "  end", "endfunction", ""]
+lines += ["function reset_value;", "  input integer index;", "  begin", "    case (index)"]
+lines += ["      %d: reset_value = %s;" % (index, flop[2]) for index, flop in enumerate(flops)]
+lines += ["      default: reset_value = 1'bx;", "    endcase", "  end", "endfunction"]
+for index, (name, clock, value) in enumerate(flops):
+    lines += [
+        "",
+        "always @(posedge %s) begin" % clock,
+        "  if (armed[%d]) begin" % index,
+        "    armed[%d] = 1'b0;" % index,
+        "    #0.01;",
+        "    if (dut.%s !== %s) begin" % (name, value),
+        "      moved[%d] = 1'b1;" % index,
+        "      if (late[%d]) begin" % index,
+        "        force dut.%s = %s;" % (name, value),
+        "        @(negedge %s);" % clock,
+        "        release dut.%s;" % name,
+        "      end",
+        "    end",
+        "  end",
+        "end",
+    ]
+open(target, "w").write("\n".join(lines) + "\n")
+print("ring_release: %d flops on ring_rst_n: %s" % (len(flops), " ".join(names)))
+EOF
+then
+  echo "ring_release: bench include not written" >&2
+  exit 1
+fi
+
+# simulation
+if ! iverilog -g2012 -o $out/sim.vvp -s ring_release_tb -I $out tb/ring_release_tb.v $out/sssp_tile.v \
+    tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v \
+    > $out/compile.log 2>&1; then
+  cat $out/compile.log
+  echo "ring_release: compilation failed" >&2
+  exit 1
+fi
+vvp -n $out/sim.vvp > $out/sim.log 2>&1
+status=$?
+grep '^RING RELEASE' $out/sim.log
+echo "ring_release: $(( $(date +%s) - start )) s"
+
+if [ $status -ne 0 ] || ! grep -q '^RING RELEASE: done' $out/sim.log; then
+  tail -n 20 $out/sim.log
+  echo "ring_release: simulation did not finish" >&2
+  exit 1
+fi
+
+if [ $selftest -eq 1 ]; then
+  if grep -q '^RING RELEASE: .*FAIL request 3 answered with an error' $out/sim.log; then
+    echo "RING RELEASE SELFTEST PASS: the refused request was reported"
+    exit 0
+  fi
+  echo "RING RELEASE SELFTEST FAIL: the old ring head passed" >&2
+  exit 1
+fi
+
+if ! grep -q '^RING RELEASE: done, .* 0 failed' $out/sim.log; then
+  echo "RING RELEASE FAIL" >&2
+  exit 1
+fi
+echo "RING RELEASE PASS"
