@@ -439,8 +439,12 @@ the first cycle in which no packet is passing. Responses pass unchanged. The
 head takes one request at a time. A request that arrives before the previous
 response has left on ``ring_out`` is answered with an error response at once.
 While the core is in reset, every request is answered with an error response.
-The handshake synchronizers take their reset straight from ``ring_rst_n``,
-because their inputs are 0 whenever that reset is released.
+The request and acknowledge synchronizers take their reset straight from
+``ring_rst_n``, because their inputs are 0 whenever that reset is released.
+The head learns the core's reset state from a reset synchronizer on
+``ring_clk`` whose asynchronous reset is the core's reset register. Its output
+(``core_ready``) falls as soon as the core enters reset, rises two ring cycles
+after the core leaves it, and stays at 1 through a ring reset alone.
 
 Latencies
 ---------
@@ -521,7 +525,9 @@ Resets
      - The ring access in progress is lost (no response). The core keeps
        running, and a core-ring access in flight completes and is discarded.
        Packets on ``ring_in`` are dropped during reset and in the first 2
-       ring cycles after release. The third is served.
+       ring cycles after release. The third is served. A release inside the
+       recovery window of a ``ring_clk`` edge is taken at that edge or at the
+       next, and the count starts there.
    * - both
      - the longer of the two
      - As both of the above.

@@ -235,6 +235,28 @@ and takes the ``FIGURE`` lines as the figures it compares with the goals in
 runs the same bench with slice 0 (``dut.g_slice[0].u_slice``) as the design
 under test, so the slice is verified where it stands in the tile.
 
+Ring reset release
+------------------
+
+In the sign-off bench every flop on ``ring_rst_n`` sees its release at the
+same edge, so two of them resolving one release differently cannot show there.
+``scripts/ring_release.sh`` covers that case in Icarus. It converts the RTL as
+the four-state reset check does, lists every flop whose asynchronous reset is
+``ring_rst_n`` in the flattened design, and writes a force block for each into
+``tb/ring_release_tb.v``. With the core running, the bench holds
+``ring_rst_n`` low for 4 ring cycles and releases it 0.2 ns before a
+``ring_clk`` edge. The first release finds the flops that take a value other
+than their reset value at that edge (the first stages of ``u_ring_reset`` and
+``u_ring_core_reset``). Each later release makes one combination of them
+resolve one edge of its own clock late, by forcing the flop back to its reset
+value after the edge and releasing it before the next. Read requests go to the
+first three edges of the ring side's count, and a release passes when
+requests 1 and 2 get nothing and request 3 gets one OK response. All 4
+releases pass in about 35 s. ``--selftest`` runs the same on a ring head whose
+core-state synchronizer is reset by ``ring_rst_n``
+(``tests/cases/ring_head_core_sync_on_ring_reset.sv``) and passes only when
+request 3 is answered with an error. CI runs both.
+
 Coverage
 --------
 

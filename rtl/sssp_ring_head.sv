@@ -32,9 +32,8 @@ module sssp_ring_head (
   localparam logic [1:0] CMD_OK = 2'd2;
   localparam logic [1:0] CMD_ERROR = 2'd3;
 
-  // clock crossings
+  // acknowledge crossing
   logic ack_seen;
-  logic core_ready;
 
   sssp_sync #(
     .RESET_VALUE (1'b0)
@@ -45,13 +44,17 @@ module sssp_ring_head (
     .data_out (ack_seen)
   );
 
-  sssp_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_core_sync (
-    .clk      (ring_clk),
-    .rst_n    (sync_rst_n),
-    .data_in  (core_rst_n),
-    .data_out (core_ready)
+  // core reset state
+  // Reset by the core's reset register, so a ring reset alone leaves
+  // core_ready at 1. On ring_rst_n its first stage would take a 1 at the
+  // release and could leave reset an edge after the ring side, which would
+  // then refuse the third packet.
+  logic core_ready;
+
+  sssp_reset_sync u_core_sync (
+    .clk       (ring_clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (core_ready)
   );
 
   // packet decode

@@ -332,9 +332,10 @@ module sssp_tile (
   );
 
   // register ring
-  // The handshake synchronizers take the ring reset straight from the pin.
+  // The req and ack synchronizers take the ring reset straight from the pin.
   // Their inputs are 0 whenever that reset is released, so the release
-  // needs no synchronizing of its own.
+  // needs no synchronizing of its own. The ring head's core-state
+  // synchronizer is reset by core_rst_n instead.
   logic        req;
   logic        req_write;
   logic [15:0] req_addr;

@@ -108,7 +108,9 @@ Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
 meets a fill pass, which no run start allows); the slice catches 28 of 30
 and 19 of 20. See
 `runs/bench_mutants.rst`. A four-state reset check in Icarus passes and is in
-CI; the gate-level scan shift passes on the routed netlists of both levels
+CI, and so is a check of the ring reset release with each synchronizer flop
+on `ring_rst_n` resolving one edge late (`scripts/ring_release.sh`); the
+gate-level scan shift passes on the routed netlists of both levels
 (runs `scanshift-slice-10`, `scanshift-tile-10`). The worst functional path
 through an SRAM collar has +26.5 ps at SS (bank 1's read-to-address loop,
 74.8 ps of collar cells on it; run `collar-1`), and the one set of slice
@@ -120,6 +122,7 @@ budgets holds at all eight placements (least setup +136.4 ps at SS, hold
 The test command that CI runs is `.ci/run`, which calls `make ci`: the
 `signoff` function checks of both levels (lock, design, bench, mutants), line
 and branch coverage with its self-check, the four-state reset check, the
+ring reset release check with its self-test, the
 patch stage's SPEF pin mover's self-test (`scripts/spef_repin_selftest.sh`),
 the self-tests of the clock skew script (`scripts/clock_skew.py`), of
 the targets check and of the pin table reader, the end-to-end latency
