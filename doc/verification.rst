@@ -85,7 +85,12 @@ Runs
        the late leaves, distances checked. The "passes" run then overflows
        the future lists of slices 2 and 6, and their passes meet scan words
        with a single match, one of them waiting in the second store slot
-       behind a word with three
+       behind a word with three. In the "landing" run slice 0 rescans and
+       three heavy updates from slice 5 reach word 0 of slice 0 during its
+       fill pass, after the pass has read that word, each a bucket below the
+       one before. The head must keep the lowest of them rather than load the
+       fill result, or their buckets are never opened and their witnesses
+       stay unreached
    * - ``+test=latency``
      - the next-bucket and remote-update latencies in list mode and in rescan
        mode, as cycles from the last response beat to the marked offset
@@ -126,7 +131,7 @@ Runs
 Figures
 -------
 
-All twelve runs pass. They simulate 448,082 core cycles, 32 to 34 s of processor time together on this machine under load.
+All twelve runs pass. They simulate 473,996 core cycles, 32 to 34 s of processor time together on this machine under load.
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +281,8 @@ build when no source has changed since the last one.
      - Branches
      - Result
    * - all twelve runs
-     - 1,779 of 1,787 (99.6%)
-     - 642 of 648 (99.1%)
+     - 1,782 of 1,787 (99.7%)
+     - 643 of 648 (99.2%)
      - pass
    * - workload run alone (self-check)
      - 1,595 of 1,787 (89.3%)
@@ -297,11 +302,6 @@ No point is excluded. These are the points that no run hits:
      - Three new entries in one cycle need both lanes and the landing input
        to bring updates for three different vertices of one bank at once. It
        can be reached, but no case graph does it.
-   * - ``sssp_bucket_scan.sv`` lines 327 to 329, the last fill stage taking
-       its candidate from banks 2 and 3
-     - The lowest fill candidate of a word must lie in bank 2 or 3. It can be
-       reached, but in the overflow and latency graphs every fill candidate of
-       a slice in rescan mode lies in bank 0 or 1.
    * - ``sssp_sram_128x64.sv`` line 87 and ``sssp_sram_256x64.sv`` line 78,
        the ``test_mode`` arm of the read bypass
      - The bench holds ``test_mode`` at 0. The same arm in

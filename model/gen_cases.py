@@ -593,6 +593,53 @@ def requeue_case():
     return case, source, delta_log2, targets
 
 
+def landing_case():
+    """Heavy updates from slice 5 land in slice 0 while its fill pass runs.
+
+    The source in slice 0 lowers eight leaves of its own slice 140 times
+    each with heavy edges of falling weight, so slice 0 drops appends in the
+    heavy phase of bucket 0 and rescans from then on, and the leaves end in
+    bucket 14. Its edge of weight 40 puts hub H of slice 5 alone in bucket 5.
+    In the heavy phase of bucket 5, slice 0 runs a pop pass that finds
+    nothing, then its fill pass, which starts about 520 cycles after HEAVY,
+    reads word 0 first and ends about 260 cycles later. H sends three heavy
+    updates into slice 0, each to a target in word 0 and each a bucket below
+    the one before (8, 7, 6). Heavy self-loops ahead of and between them hold
+    them back. In the overflow test the pass returned word 0 at 520 cycles
+    after HEAVY, the targets landed at 587, 647 and 708 and the pass ended at
+    786. The fill pass does not see them, so the head must keep the lowest
+    landed target. A slice that took the fill result (bucket 14) instead
+    would skip buckets 6 to 8, and the targets' witnesses, reached only
+    through the targets' light edges, would stay unreached.
+
+    The window rests on the lengths of the pop pass and of H's edge list, so
+    the self-loop counts must be tuned again when the scan or relax rate
+    changes. Any one target landing inside the pass is enough, because each
+    is below the ones before it.
+    """
+    delta_log2 = 3
+    source = tile(0, 12)
+    hub = tile(5, 40)
+    leaves = [tile(0, 2000 + index) for index in range(8)]
+    targets = [tile(0, 1024 * index + 3 - index) for index in range(3)]
+    witnesses = [tile(0, 3600 + index) for index in range(3)]
+
+    adjacency = {}
+    adjacency[source] = [(hub, 40)] + [(leaf, weight) for weight in range(251, 111, -1) for leaf in leaves]
+    hold = (hub, 200)
+    edges = [hold] * 1050
+    for index, target in enumerate(targets):
+        edges += [(target, 8 * (8 - index) + 1 - 40)] + [hold] * 120
+    adjacency[hub] = edges
+    for target, witness in zip(targets, witnesses):
+        adjacency[target] = [(witness, 1)]
+
+    vertices = [source, hub] + leaves + targets + witnesses
+    case = Case("landing", 0x34000000, 0x34000000, 0x34100000, adjacency, vertices)
+    checks = vertices + [tile(0, 0), tile(0, 1), tile(0, 3603)]
+    return case, source, delta_log2, checks
+
+
 def reset_value_case():
     """A graph for a run with every register at its reset value of 0."""
     rng = Random(0x5EED0007)
@@ -688,6 +735,10 @@ def build():
     case, source, delta_log2, checks = requeue_case()
     add_image(case)
     add_run("requeue", case, source, delta_log2, checks)
+
+    case, source, delta_log2, checks = landing_case()
+    add_image(case)
+    add_run("landing", case, source, delta_log2, checks, rescan_slices=0x01)
 
     summary = [HEADER.replace("//", "#", 1)]
     summary.append("# run  image  source  delta_log2  reached  buckets  ideal relaxations  ERROR")

@@ -760,6 +760,11 @@ module sssp_tile_tb;
     load_run("passes");
     load_image("passes");
     full_run("passes", 100_000);
+
+    // heavy updates from slice 5 land in slice 0 during its fill pass
+    load_run("landing");
+    load_image("landing");
+    full_run("landing", 100_000);
   endtask
 
   // Cycles from the last response beat to the offset request of the vertex
