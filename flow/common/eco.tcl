@@ -48,8 +48,10 @@ proc apply_swaps {in out swaps} {
   set text [open $script w]
   puts $text "read_db $in"
   puts $text "set block \[ord::get_db_block\]"
+  # the timer's names escape brackets differently from the database's
   dict for {name master} $swaps {
-    puts $text "\[\$block findInst {$name}\] swapMaster \[\[ord::get_db\] findMaster $master\]"
+    set db_name [[sta::sta_to_db_inst [get_cells $name]] getName]
+    puts $text "\[\$block findInst {$db_name}\] swapMaster \[\[ord::get_db\] findMaster $master\]"
   }
   puts $text "write_db $out"
   close $text
