@@ -1254,6 +1254,24 @@ at FF after the clock tree.
      -
      - 0 (router)
      - routes clean; 506 pins over the slew limit; the crossbar's and bucket control's paths lost their margin at global route, and the two-stage ECO cannot close setup on this layout; see ``tile-restructure-1.rst``
+   * - slice-rebuild-3
+     - slice
+     - the slice from synthesis with the fill-pass mend (commit b4db7ce): place 1,019 s, clock 235 s (+22.31 / +7.77 ps), grt 1,759 s (-2.50 ps, TNS -6.17), route 3,553 s (8 threads, peak 28.3 GB), ECO of flavour swaps only 269 s; slice views' insertion 202.0 ps at SS
+     - +7.88 (own extraction, after the swaps; -5.16 before)
+     - 0
+     - +7.74
+     - 0
+     - 0 (router)
+     - 37 swaps, 23 to SL for setup and 14 slower for hold; the first ECO session stopped in its swap script on a name with brackets, mended in commit ff4771b
+   * - repair-probe-1
+     - tile
+     - the tile on the committed slice views (signoff-slice-5's, insertion 198.9 ps) with the new clock tree, to global route (4 threads): place 296 s, clock 291 s (+4.45 / +8.63 ps on estimates), ring 145 s, grt 767 s; its route was stopped to free memory for the slice's
+     - -81.81 (global route)
+     - -6,062.0
+     - -36.29
+     - 355
+     -
+     - band tap 1 read 530.3 ps at global route against 506.9 ps on placement estimates and its leaves 512.0 to 563.2 ps; the worst path launches under it and captures under band tap 2 (130 ps of clock between them with the derate)
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
@@ -1277,7 +1295,8 @@ budget reference, and the tile's whole run on main's new layout),
 ``route-14.rst`` (the crossing nets routed straight over the slices, and
 the tile's whole run on that layout), ``skew-1.rst`` (the slice and tile
 clock trees judged after the clock stage), ``tile-restructure-1.rst`` (the
-tile's structural fixes moved ahead of the route), ``bist-gate-1.rst`` and
+tile's structural fixes moved ahead of the route), ``repairs-1.rst`` (four
+faults mended before the next layout), ``bist-gate-1.rst`` and
 ``collar-1.rst``.
 
 tile-place-1 is the first placement of the top on the slice's abstract and

@@ -1,0 +1,108 @@
+Repairs for the next layout
+===========================
+
+Runs of 2026-12-27. Four faults were found in the design that had been laid
+out: a lost update in rescan mode, the ring reset's release, the tile's
+post-route clock stage and the hand-off views' scan timing. Each is mended
+where it arises, with a test that fails before the mend, and both levels are
+laid out again from synthesis.
+
+Lost update in rescan mode
+--------------------------
+
+At the end of a heavy phase in rescan mode the fill pass loaded its result
+into the head register unconditionally. A heavy update from another slice
+that lands after the pass has read its word is appended and shows in the
+head, and the fill result then overwrote it, so its bucket was never opened
+and every vertex reached only through it kept 0xFFFFFFFF. The fill result is
+now a bound: it is loaded only when the pass found a vertex and its bucket is
+below the head's and below any append or move that reaches the head in the
+same cycle (``rtl/sssp_bucket.sv``, commit b4db7ce).
+
+The bench's ``landing`` run (``+test=overflow``, third run) puts slice 0 in
+rescan mode with 1,120 appends in bucket 0, and a hub of slice 5 in bucket 5
+whose 1,050 heavy self-loops hold back three heavy edges into word 0 of
+slice 0 until its fill pass has read that word. A monitor in a scratch copy
+of the bench printed the window:
+
+.. code-block:: text
+
+   HEAVY 5 sent                 cycle 82853
+   fill pass starts             +516, word 0 read back at +520
+   targets written              +587, +647, +708
+   fill pass ends               +786
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bucket unit
+     - Result of ``+test=overflow``
+   * - before the mend (f5aec5d)
+     - ``BENCH FAIL: RELAX_TOTAL reads 2534, below the ideal 2537 (test
+       overflow, run landing)``; the head went from bucket 6 to 14 at the
+       fill's end and buckets 6 to 8 were never opened
+   * - after the mend
+     - ``run landing passed: 20473 cycles, 2540 relaxations (ideal 2537)``,
+       buckets 6, 7, 8 and 14 opened in turn
+
+The window depends on how fast slice 0 scans and how fast the hub's edges
+are relaxed. A change to either rate can move the targets out of the pass,
+and the run would then pass on the faulty RTL too, so the self-loop counts
+must be tuned again after such a change. The bench cannot check the window
+itself, because signoff's design check forbids a bench that looks inside the
+DUT.
+
+Ring reset release
+------------------
+
+The core-state synchronizer of the ring head (``u_core_sync``) took its
+reset from ``ring_rst_n`` with ``core_rst_n``, 1 while the core runs, at its
+input. At a ring reset alone it and the ring side's own reset synchronizer
+could resolve the release at different ``ring_clk`` edges, and the request
+at the third edge then met ``core_ready`` at 0 and got an error. The
+synchronizer is now a reset synchronizer of the core's reset state, reset by
+``core_rst_n`` with its input tied to 1, so a ring reset alone leaves
+``core_ready`` at 1 (commit 904401e). The SDC names the new crossing.
+
+``scripts/ring_release.sh`` (in CI) lists every flop whose asynchronous reset
+is ``ring_rst_n``, releases the reset 0.2 ns before a ``ring_clk`` edge and
+makes each first stage with D at 1 resolve one edge late, in every
+combination, then checks that the requests at the first two edges are
+dropped and the third is served:
+
+.. code-block:: text
+
+   before the mend
+   RING RELEASE: late u_ring_head.u_core_sync.first_stage
+   RING RELEASE:   FAIL request 3 answered with an error
+   RING RELEASE: done, 8 releases, 2 failed
+   after the mend
+   RING RELEASE: done, 4 releases, 0 failed
+   RING RELEASE PASS
+
+Its ``--selftest`` runs the unmended ring head (kept under ``tests/cases``)
+and passes only if the refused request is reported. The check models a late
+resolution at one release phase only, not an early one or an unknown value.
+
+Post-route clock stage
+----------------------
+
+``eco_timing.tcl`` set every clk point's target to the latest of the 16
+points and so moved every tap from the slices' mean, where the clock stage
+puts it, back to the latest slice, and its useful skew had no bound. These
+were the two causes that took the earlier tile from 109.7 to 139.8 ps of
+skew. The stage now balances the slice buffers to the latest slice and the
+taps to the slices' mean, without the derate, and a useful-skew leaf may not
+end later than the latest clk arrival of the balanced tree. A trial of the
+stage's clock and useful-skew part on the global route of
+``repair-probe-1`` (global-route parasitics in place of the extraction)
+moved no clk point, and gave 17 delay buffers to 16 leaves, each within the
+window.
+
+Hand-off views
+--------------
+
+``make views`` wrote Liberty models from the ``func`` constraints only, in
+which the scan inputs have no timing group. It now also writes a ``shift``
+model per corner, each in a session of its own, and the integration notes say
+which model covers which mode.
