@@ -358,6 +358,7 @@ check-targets:
 #   <top>.gds.gz                GDS, the bytes of build/<level>/6_final.gds
 #   <top>.lef                   LEF abstract
 #   <top>_ss.lib, _tt, _ff      timing model at each corner (func), one session a corner
+#   <top>_shift_<corner>.lib    the same in shift, with scan_en and test_mode free
 #   <top>.spef.gz               extracted parasitics; the kit's rules have one RC
 #                               corner, so the SPEF is the same at SS, TT and FF
 #   <top>_<mode>_<corner>.sdc   func, shift and bist SDC as sign-off reads them at
@@ -419,12 +420,16 @@ views_session = echo "openroad flow/common/views.tcl $(5) > $(1)/views/logs/$(5)
 	  echo "elapsed $$(( $$(date +%s) - start )) s" >> $(1)/views/logs/$(5).log; \
 	  if [ $$status -ne 0 ]; then tail -n 30 $(1)/views/logs/$(5).log; exit $$status; fi
 
-# $(1) level folder, $(2) top cell, $(3) level, $(4) more environment
+# $(1) level folder, $(2) top cell, $(3) level, $(4) more environment,
+# $(5) more environment of the shift models
 define views_of
 	rm -rf $(1)/views
 	mkdir -p $(1)/views/logs
 	@for corner in $(VIEWS_CORNERS); do \
 	  $(call views_session,$(1),$(2),$$corner,constraints/$(3)_func.sdc,$$corner,$(4)); \
+	done
+	@for corner in $(VIEWS_CORNERS); do \
+	  $(call views_session,$(1),$(2),$$corner,constraints/$(3)_shift.sdc,shift_$$corner,LIBERTY=shift $(5)); \
 	done
 	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	  $(call views_session,$(1),$(2),$$corner,constraints/$(3)_$$mode.sdc,sdc_$${mode}_$$corner,MODE=$$mode $(4)); \
@@ -483,9 +488,11 @@ views-slice: $(SLICE)/6_final.gds
 	$(call views_of,$(SLICE),sssp_slice,slice,)
 	$(if $(SLICE_RUN),$(call views_publish,$(SLICE),slice,$(SLICE_RUN)),@echo "views: slice built in $(SLICE)/views; views/slice left as it is (no SLICE_RUN or RUN)")
 
-views-tile: $(TILE)/6_final.gds
+# The slice's shift models exist only among its hand-off views, so the
+# tile's shift models read those, and views-slice runs first.
+views-tile: $(TILE)/6_final.gds views-slice
 	$(if $(TILE_RUN),$(call views_run_known,$(TILE_RUN)))
-	$(call views_of,$(TILE),sssp_tile,tile,SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	$(call views_of,$(TILE),sssp_tile,tile,SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract,SLICE_VIEWS=$(ROOT)/$(SLICE)/views)
 	$(if $(TILE_RUN),$(call views_publish,$(TILE),tile,$(TILE_RUN)),@echo "views: tile built in $(TILE)/views; views/tile left as it is (no TILE_RUN or RUN)")
 
 views-publish:

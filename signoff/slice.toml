@@ -72,7 +72,7 @@ load_ff = 10
 committed = "views/slice/sssp_slice.lef"
 built = "build/slice/views/sssp_slice.lef"
 
-# timing models at SS, TT and FF
+# timing models in func and in shift (_shift_), at SS, TT and FF
 [[rebuilt]]
 committed = "views/slice/sssp_slice_*.lib"
 built = "build/slice/views/sssp_slice_*.lib"

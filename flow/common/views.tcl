@@ -1,12 +1,16 @@
 # Hand-off views of a routed level, into $VIEWS (build/<level>/views), from
 # $OUT/6_final.odb. The Makefile's views target runs one session for each of:
 #
-# CORNER=ss|tt|ff: the timing model (Liberty) at that corner. One corner a
-#   session: with several corners loaded the fast view gets the slow delays.
+# CORNER=ss|tt|ff: the func timing model (Liberty) at that corner. One corner
+#   a session: with several corners loaded the fast view gets the slow delays.
 #   The SS session runs first and also writes the LEF abstract, the netlist
 #   with scan and the extracted SPEF (extract_ss.spef). The kit's extraction
 #   rules have one RC corner, so the SPEF would be the same at TT and FF; their
 #   sessions extract for their own timing and drop the file.
+# LIBERTY=shift with CORNER: the shift timing model at that corner
+#   (<top>_shift_<corner>.lib), from constraints/<level>_shift.sdc in $SDC and
+#   the SS session's SPEF. For the tile, $SLICE_VIEWS must hold the slice's
+#   shift models.
 # MODE=func|shift|bist with CORNER: the SDC of that mode as sign-off reads
 #   it at that corner (constraints/<level>_<mode>.sdc in $SDC), written out
 #   resolved. It is read after the SS session's SPEF, with the clock tree
@@ -25,10 +29,18 @@ set corner $::env(CORNER)
 set top $::env(TOP)
 file mkdir $views
 
+set model $corner
+if {[info exists ::env(LIBERTY)]} {
+  if {$::env(LIBERTY) ne "shift"} {
+    utl::error FLW 21 "LIBERTY is $::env(LIBERTY): it must be shift, or unset for the func model"
+  }
+  set model shift_$corner
+}
+
 read_db $out_dir/6_final.odb
 read_corner $corner
 if {[info exists ::env(SLICE_VIEWS)]} {
-  read_liberty $::env(SLICE_VIEWS)/sssp_slice_$corner.lib
+  read_liberty $::env(SLICE_VIEWS)/sssp_slice_$model.lib
 }
 
 if {[info exists ::env(MODE)]} {
@@ -49,7 +61,19 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-extract_for_timing $views/extract_$corner.spef $corner
+if {$model eq $corner} {
+  extract_for_timing $views/extract_$corner.spef $corner
+} else {
+  if {![file exists $views/extract_ss.spef]} {
+    utl::error FLW 22 "$views/extract_ss.spef is missing: the SS session must run first"
+  }
+  read_spef $views/extract_ss.spef
+
+  # The shift SDC holds scan_en and test_mode at 1, and a constant port gets
+  # no arcs in the model. We free both so that the chip can time them, and a
+  # chip that holds them at 1 still sees no check on them.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 
 # write_timing_model may order a pin's timing groups differently from one
 # run to the next (the tile's ring_rst_n has a setup arc from each clock), so
@@ -117,12 +141,12 @@ proc write_liberty_sorted {path} {
 }
 
 unset_timing_derate
-write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
-write_liberty_sorted $views/${top}_$corner.lib
+write_timing_model -library_name ${top}_$model -cell_name $top $views/${top}_$model.lib
+write_liberty_sorted $views/${top}_$model.lib
 
-if {$corner == "ss"} {
+if {$model == "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
   write_verilog $views/$top.v
-} else {
+} elseif {$model == $corner} {
   file delete $views/extract_$corner.spef
 }
