@@ -1272,6 +1272,24 @@ at FF after the clock tree.
      - 355
      -
      - band tap 1 read 530.3 ps at global route against 506.9 ps on placement estimates and its leaves 512.0 to 563.2 ps; the worst path launches under it and captures under band tap 2 (130 ps of clock between them with the derate)
+   * - tile-rebuild-1
+     - tile
+     - the tile from synthesis on slice-rebuild-3's views, both mends in (``make eco-flavours-tile THREADS=4``): pdn 194 s, place 335 s (-34.09 ps), clock 410 s (+3.80 / +7.95 ps), ring 229 s, grt 907 s; stopped by the crossing-net check
+     - -107.01 (global route)
+     - -14,105.6
+     - -43.55
+     - 118
+     -
+     - FLW-0041: 3 of 1,016 crossing nets with M7 in a gap (ring_in_data_7__head_net, ring_in_data_8__head_net, net21609, 180 um each); worst path u_xbar.after_last[6] to g_input[7].head_distance[11] under band tap 1 (1,134 ps of data, 28 ps of skew after the credit)
+   * - signoff-slice-7
+     - slice
+     - signoff's whole run on slice-rebuild-3 (``signoff run signoff/slice.toml -j 4``), views published from it first (``make views-slice SLICE_RUN=signoff-slice-7``)
+     - running
+     -
+     -
+     -
+     -
+     -
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
