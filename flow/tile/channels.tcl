@@ -162,9 +162,13 @@ proc crossing_guides {report} {
           if {$length <= 0} {
             continue
           }
+          # A guide counts as over a slice when it lies wholly inside the
+          # slice's span. The closed gaps reach 1.5 um into the slices, and
+          # the router may still use that edge column: tile-rebuild-1's three
+          # such guides stood 1.1 to 1.7 um inside a slice.
           set over 0
           foreach span $spans {
-            if {$centre_x > [lindex $span 0] + $rim && $centre_x < [lindex $span 1] - $rim} {
+            if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
               set over 1
             }
           }
