@@ -249,7 +249,8 @@ routed tile's reports and from the bench.
        targets, useful skew inside the clock's window and hold cells, then
        threshold swaps. No script names a net or instance. On
        the earlier clock tree this routes clean but misses setup by 136 ps
-       after its route, on the band's crossbar paths, so the fix is not yet
-       complete.
-     - runs/tile-restructure-1.rst (restructure-route-1), then the tile's
-       rebuild
+       after its route, on the band's crossbar paths, and on the new tree
+       the rebuild's global route reads -107.0 ps with three crossing nets
+       on M7 in a gap, so the fix is not yet complete.
+     - runs/tile-restructure-1.rst (restructure-route-1), tile-rebuild-1
+       (runs/README.rst)

@@ -106,3 +106,62 @@ Hand-off views
 which the scan inputs have no timing group. It now also writes a ``shift``
 model per corner, each in a session of its own, and the integration notes say
 which model covers which mode.
+
+The layouts
+-----------
+
+``slice-rebuild-3`` laid the slice out from synthesis with the fill-pass
+mend (``make route-slice THREADS=8``, then ``make abstract-slice``). Its ECO
+stage now makes threshold swaps only, since ``repair_timing`` had crashed on
+``slice-rebuild-2``. The first session timed 37 swaps and then stopped in its
+swap script, which looked cells up by the timer's names; the names are now
+mapped to the database's (commit ff4771b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Note
+   * - placement
+     - -28.84
+     -
+     - 1,019 s
+   * - clock tree
+     - +22.31
+     - +7.77
+     - sinks 230.0 to 265.1 ps at SS
+   * - global route
+     - -2.50
+     -
+     - no overflow, 1,759 s
+   * - route, own extraction
+     - -5.16
+     - +7.64
+     - clean after 8 passes, 3,553 s, 28.3 GB
+   * - after the swaps
+     - +7.88
+     - +7.74
+     - 23 cells to SL, 14 slower
+
+``tile-rebuild-1`` then laid the tile out on those views and stopped at
+global route on its own crossing-net check: three crossing nets had M7
+guides in the column that the closed gaps leave at a slice's edge
+(``net21609`` at x 26.22 to 26.79 um over slice 0, and the head nets of
+``ring_in_data[7]`` and ``ring_in_data[8]`` at 419.52 to 420.09 um over slice
+5). The check took a guide as over a slice only when its centre stood 1.5
+um inside, so these counted as gaps although they lie over the slice. It now
+takes a guide as over a slice when the guide lies wholly inside the slice's
+span. On this route it reports no net in a gap, and with one of those guides
+moved to x 222.0 um, between slices 0 and 1, it reports that net with 180 um
+of M7 in a gap.
+
+Setup at global route read -107.01 ps (TNS -14,105.6 ps) and hold -43.55
+ps, with 118 overflows. The worst path runs from ``u_xbar.after_last[6]``
+to ``u_xbar.g_input[7].u_input.head_distance[11]``, both under band tap 1,
+through 16 gates (1,134 ps from clock to data, 175 ps of it the launching
+register's QN into its load and 125 ps the last AO222). On the clock side,
+band tap 1 reads 23 ps later on global route than on placement estimates in
+``repair-probe-1`` and its leaves spread from 512.0 to 563.2 ps, so the tap's
+own subtree adds skew that the clock stage did not see.

@@ -20,71 +20,82 @@ in `runs/slice_place.png`, and the routed tile of `signoff-tile-10` in
 
 ## Status
 
-Both levels passed sign-off on the layouts of the earlier flow: the slice in
-`signoff-slice-5` (SIGNOFF PASS, +5.0 ps setup, +2.8 ps hold, IR drop 0.350%
-on VDD and 0.408% on VSS, DRC and LVS clean) and the tile in
-`signoff-tile-10` (SIGNOFF PASS, 30 checks, +9.6 ps setup, +0.2 ps hold at
-TT and +0.3 ps at FF, IR drop 1.930% and 2.294% against 2.5%, DRC deck clean
-on 740 of 3,698 windows, LVS clean). Flat timing of those layouts (`flat-10`)
-meets setup (+5.0 ps) and hold (+0.7 ps) in every mode and insertion (584.3
-ps against 590 ps), but reads 139.8 ps of clock skew against 100 ps
-(144.5 ps over whole paths), the one target missed. That tile was reached
-through eight ECO stages on its routed database, several of which mended
-structure, and it had not been rebuilt from an empty build folder.
+This round mended four faults in the design that had been laid out
+(`runs/repairs-1.rst`):
 
-This round reworks the flow so that `make signoff` rebuilds both levels
-from a clean checkout with the skew target in reach:
+- **Lost update in rescan mode.** The fill pass at the end of a heavy
+  phase overwrote the head register, so a heavy update that reached a
+  rescanning slice during the pass was never opened and the vertices
+  reached only through it kept 0xFFFFFFFF. The head now takes the pass's
+  result only when it is lower (commit b4db7ce). The bench's `landing` run
+  fails without the mend.
+- **Ring reset release.** At a ring reset alone, the ring head's
+  core-state synchronizer could leave reset an edge after the ring side and
+  refuse the third packet with an error. It is now reset by the core's own
+  reset state (commit 904401e). `scripts/ring_release.sh`, in CI, makes each
+  synchronizer flop on `ring_rst_n` resolve an edge late and shows the
+  refusal on the old ring head.
+- **Post-route clock stage.** The tile's timing stage moved every tap back
+  to the latest slice and added useful skew without a bound. It now keeps
+  the clock stage's targets, and its useful skew leaves no register later
+  than the latest clk arrival of the balanced tree.
+- **Scan timing in the hand-off views.** `make views` now writes a `shift`
+  Liberty model per corner beside the `func` one.
 
-- **Clock trees** (`runs/skew-1.rst`). The tile's tree now runs one trunk
-  from the pin to the band centre, shared by every sink, with a buffer
-  midway on each spine so that the eight slice pins arrive within 3 ps;
-  taps are balanced to the slices' mean arrival and stray registers are
-  rehung. The slice's tree stage balances whole branches by buffer
-  strength (32.5 to 26.8 ps nominal). Judged by flat timing after the
-  clock stage on placement estimates (`make flat-cts`), skew went from
-  109.7 to 91.6 ps and insertion is 481.1 to 589.3 ps
-  (tile-cts-probe-12), and the rebuild's own clock stage read 98.1 ps and
-  457.4 to 572.1 ps with the routed slice (flat-cts-1). The third attempt,
-  request logic that lets `mem_req0_ready` arrive late so that no useful
-  skew is needed, was worked out from the paths but not made, since the
-  RTL is frozen and the rebuild's route will show whether the new tree
-  needs useful skew at all.
+Both RTL mends change the layouts, so both levels are being laid out again
+from synthesis. The slice was rebuilt (`slice-rebuild-3`: routed clean,
++7.88 ps setup and +7.74 ps hold on its own extraction after an ECO of 37
+threshold swaps) and {SLICE7}. Its hand-off views are published from that
+run, with the new `shift` models.
+
+The tile's rebuild on those views (`tile-rebuild-1`) stopped at global
+route. Three crossing nets ran 180 um of M7 up a gap, which the stage's own
+check refuses, and setup read -107.0 ps (hold -43.6 ps) on global-route
+parasitics, on crossbar paths under band tap 1. {TILEPROBE} The tile
+therefore has no layout of the current RTL, and its closure is the next
+work.
+
+The last complete sign-off is the earlier round's: `signoff-slice-5` and
+`signoff-tile-10` (both SIGNOFF PASS; flat timing `flat-10` met setup,
+hold and insertion and missed skew at 139.8 ps against 100 ps). Those
+layouts predate both mends and carry the lost-update fault, so they are
+kept only as the record of that round. The table below marks their
+figures.
+
+The clock trees and the tile's structure were reworked in the round
+before this one:
+
+- **Clock trees** (`runs/skew-1.rst`). The tile's tree runs one trunk from
+  the pin to the band centre, with a buffer midway on each spine, taps
+  balanced to the slices' mean arrival and stray registers rehung. The
+  slice's tree stage balances whole branches by buffer strength. Judged by
+  flat timing after the clock stage on placement estimates (`make
+  flat-cts`), skew went from 109.7 to 91.6 ps (tile-cts-probe-12) and the
+  earlier rebuild's own clock stage read 98.1 ps (flat-cts-1). On global
+  route band tap 1 reads 23 ps later than on those estimates and its
+  leaves spread over 51 ps (`repair-probe-1`), so the routed skew is not
+  yet known.
 - **Structure ahead of the route** (`runs/tile-restructure-1.rst`). The
   strap cut, driver sizing, head buffers, scan-enable split, ring tree and
-  the crossing nets' M7 now come from the grid, placement, a ring stage
-  and global route, so the routed tile needs two ECO stages
-  (`eco-timing-tile`, `eco-flavours-tile`). The eight ECO stages that made
-  `signoff-tile-10` are no longer in the flow; their scripts stand in the
-  history at commit b68ca61. On the earlier clock tree the new structure
-  routes clean (`restructure-route-1`), but its extracted setup is -136.1
-  ps (-86.5 ps with ideal clocks), on crossbar and bucket-control paths
-  that lost their margin at global route, and the two ECO stages cannot
-  close that: the crossing nets' M7 and the closed channels cost the band's
-  own wires, and this is the next work.
-- **Rebuild.** The slice was rebuilt from its clock stage with the new
-  tree (`slice-rebuild-1`: route clean, ECO with nothing to repair). Its
-  whole sign-off run (`signoff-slice-6`) met setup (+7.8 ps) and hold
-  (+3.1 ps) in every mode and corner, DRC and LVS, but failed on two
-  things the new scripts had changed: `scan_in[0]` met its first flop with
-  no buffer (hold repair had happened to buffer it before) and an SRAM
-  clock buffer moved beside its pin landed in a short row with 0.83% of
-  VSS drop. Both are fixed in the scripts, and the slice is being rebuilt
-  again from placement (`slice-rebuild-2`). That rebuild routed clean but
-  read -7.9 ps of setup on its own extraction (two endpoints), and the
-  slice's ECO stage stopped with a segmentation fault in `repair_timing`,
-  so the slice has no final database on the new flow yet and the tile's
-  rebuild has not started; see "Rebuilding" below for how to resume.
+  the crossing nets' M7 come from the grid, placement, a ring stage and
+  global route, so the routed tile needs two ECO stages (`eco-timing-tile`,
+  `eco-flavours-tile`). The eight ECO stages that made `signoff-tile-10`
+  are no longer in the flow; their scripts stand in the history at commit
+  b68ca61. On the earlier clock tree this structure routed clean but read
+  -136.1 ps of setup after its route (`restructure-route-1`).
 
 The hand-off views (`views/`, `views/MANIFEST`), chain descriptions
 (`doc/chains_slice.rst`, `doc/chains_tile.rst`), the BIST description and
 its gate-level run (`doc/bist.rst`, `bist-gate-1`), the collar-slack note
 (`doc/collar.rst`, `collar-1`), the partition budgets (`doc/budgets.rst`,
 `budgets-1`) and the integration notes are made by committed scripts from
-the signed-off layouts, and are made again from the rebuild's. Every open
-item stands in `signoff/pending`.
+the signed-off layouts. The slice's views come from `signoff-slice-7`; the
+tile's views, chain description, BIST run, collar and budget tables still
+come from the earlier round's layouts and are made again once the tile is
+rebuilt. Every open item stands in `signoff/pending`.
 
-The RTL is frozen as of commit 344de7c. Later RTL changes need a reason from
-a report, a review finding or a failing test.
+The RTL was frozen at commit 344de7c. Since then it has changed only for
+the two mends above, each with a test that fails without it.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -94,7 +105,7 @@ a report, a review finding or a failing test.
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port, RTL and gate level; 5,139 in the core | runs `bench-bist-1`, `bist-gate-1` |
 | both 12-cycle latencies | local update 4, remote update 9, next-bucket pop 7 cycles, in list and rescan mode | end-to-end monitors over every bench run, `scripts/latency_monitors.sh` (run `latency-1`, in CI) |
-| coverage at least 90% of lines and branches | 99.6% of lines, 99.1% of branches | `scripts/coverage.sh`, in CI |
+| coverage at least 90% of lines and branches | 99.7% of lines (1,782 of 1,787), 99.2% of branches (643 of 648) | `scripts/coverage.sh`, in CI |
 | slice at 52% utilization | 51.9% after placement, 53.5% after the clock tree and repair; core 189.648 x 179.550 um, die 191.808 x 181.710 um | runs `place-3`, `grt-2` |
 | tile 2:1, channels at most 12 um | 853.2 x 426.6 um, channels 11.664 um, band 49.68 um, strips 6.21 um | tile trial floorplan |
 | slice cells (at most 150,000, twice the trial synthesis) | 75,060 cells, 16,885 um2 with macros | synthesis |
@@ -168,25 +179,26 @@ routing stages are pinned in the Makefile (8 threads at both levels);
 the other stages repeat at the default of 4.
 
 Wall times of this round's rebuild, on this machine while other runs shared
-it (seconds; slice from slice-rebuild-1 and slice-rebuild-2, tile from the
-first tile run of the new flow, which was stopped at global route when the
-slice was rebuilt again, and from restructure-p4 for global route):
+it (seconds; slice from slice-rebuild-3, tile from tile-rebuild-1, whose
+route ran by hand from its global route):
 
 | Stage | Slice | Tile |
 |---|---|---|
-| floorplan, grid | 54 | 174 |
-| placement | 1,859 | 317 |
-| clock tree (and the tile's ring tree) | 221 | 409 + 164 |
-| global route | 1,579 | 442 |
-| detailed route (8 threads) | 2,473 | not yet measured on this flow (5,488 at 12 threads on the earlier one) |
-| ECO, final, GDS | 108 | not yet run |
-| views (three corners, nine SDC) | 586 | about 540 |
+| floorplan, grid | 70 | 205 |
+| placement | 1,019 | 335 |
+| clock tree (and the tile's ring tree) | 235 | 410 + 229 |
+| global route | 1,759 | 907 |
+| detailed route (8 threads) | 3,553 | {TILEROUTE} |
+| ECO, final, GDS | 279 | {TILEECO} |
+| views (three corners, nine SDC, three shift models) | 1,044 | not yet run |
 
-`signoff` takes about 25 minutes for the slice and an hour for the tile,
-flat timing about 30 minutes and the tile's gate-level scan shift about 20,
-so a rebuild with all checks takes most of a working day. The tile's
-rebuild on the new flow was started in this round and had not reached its
-ECO stages when the round closed; it resumes with `make signoff`.
+slice-rebuild-3 ran every slice stage at 8 threads (`make route-slice
+THREADS=8`), not only the pinned ones; whether its placement repeats at the
+default of 4 threads has not been checked. `signoff` takes about an hour
+for the slice and the tile each, flat timing about 30 minutes and the
+tile's gate-level scan shift about 20, so a rebuild with all checks takes
+most of a working day. The tile's rebuild stops at global route until the
+crossing check passes (`tile-rebuild-1`).
 
 ## Layout of the repository
 
