@@ -1281,15 +1281,24 @@ at FF after the clock tree.
      - 118
      -
      - FLW-0041: 3 of 1,016 crossing nets with M7 in a gap (ring_in_data_7__head_net, ring_in_data_8__head_net, net21609, 180 um each); worst path u_xbar.after_last[6] to g_input[7].head_distance[11] under band tap 1 (1,134 ps of data, 28 ps of skew after the credit)
+   * - tile-route-probe-1
+     - tile
+     - detailed route of tile-rebuild-1's global route by hand (route.tcl, 8 threads), then the ECO stages; stopped after 5,280 s in the first pass, with 13,790 to 16,716 violations at 80 to 90% of it, to free the machine for signoff-slice-7 and CI
+     -
+     -
+     -
+     -
+     -
+     - no routed figure
    * - signoff-slice-7
      - slice
-     - signoff's whole run on slice-rebuild-3 (``signoff run signoff/slice.toml -j 4``), views published from it first (``make views-slice SLICE_RUN=signoff-slice-7``)
-     - running
+     - signoff's whole run on slice-rebuild-3 (``signoff run signoff/slice.toml -j 4``, 5,200 s under load), views published from it first (``make views-slice SLICE_RUN=signoff-slice-7``)
+     - +7.88 (sign-off)
+     - 0
+     - +7.74 (sign-off, FF)
      -
-     -
-     -
-     -
-     -
+     - deck clean
+     - SIGNOFF FAIL: 28 pass, LVS, equivalence, gate-level simulation and rebuilt (17 of 17) included; ir fails on VSS (0.568% against 0.5% at u_bucket/bucket_mask[28]_reg, 115.5 by 84.2 um, under clkbuf_4_9_0_clk, clkbuf_macro_6 and clkbuf_7_73__f_clk; VDD 0.422%), goals fails on die_area_um2 (34,984 against 34,900: the die follows the netlist's 75,533 cells)
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its

@@ -165,3 +165,36 @@ register's QN into its load and 125 ps the last AO222). On the clock side,
 band tap 1 reads 23 ps later on global route than on placement estimates in
 ``repair-probe-1`` and its leaves spread from 512.0 to 563.2 ps, so the tap's
 own subtree adds skew that the clock stage did not see.
+
+Sign-off of the slice
+---------------------
+
+``make views-slice SLICE_RUN=signoff-slice-7`` published the slice's views
+from slice-rebuild-3, the new ``shift`` models among them, and ``signoff run
+signoff/slice.toml -j 4`` then ran every check on that layout (5,200 s while
+the tile routed beside it). 28 checks passed, and two failed:
+
+.. code-block:: text
+
+   FAIL  ir     fail drop/VSS: 0.56829 % (at most 0.5), 3.98 mV at
+                u_bucket/bucket_mask[28]_reg (115.533, 84.24)
+   FAIL  goals  fail die_area_um2: 34984 (at most 34900)
+   SIGNOFF FAIL slice (not signed off): 28 passed; failed: ir, goals
+
+Setup is +7.88 ps and hold +7.74 ps, the figures of the ECO's own
+extraction. Within 3 um of the VSS drop's worst point stand three large
+clock buffers, ``clkbuf_4_9_0_clk`` and ``clkbuf_macro_6`` (BUFx12f) and
+``clkbuf_7_73__f_clk`` (BUFx16f), with 48 uW among them in the IR run. The
+clock stage's branch balance steps buffers up to BUFx16f, and the SRAM clock
+buffers stand at their leaf's place, so nothing keeps them apart. The die
+follows the netlist: the floorplan sizes the core from the synthesized cell
+area, and the fill-pass mend took synthesis from 75,060 to 75,533 cells, so
+the die grew from 191.808 x 181.710 um to 192.240 x 181.980 um and the tile
+to 854.064 x 427.140 um. The floorplan must hold the frozen outline, and the
+clock stage must keep its large buffers apart. Both mean a new layout of the
+slice, which this round did not make.
+
+tile-route-probe-1, a detailed route of tile-rebuild-1's global route by
+hand, was stopped in its first pass after 5,280 s (13,790 to 16,716
+violations at 80 to 90% of the pass) to leave the machine to the sign-off
+run and CI. No routed figure of the new tile tree exists yet.
