@@ -71,8 +71,15 @@ for {set round 0} {$round < 2} {incr round} {
   set tap_area [expr {$rows * ($core_width / 50.0 + 2) * [master_area $tap_master]}]
 }
 
-set die_height [expr {round(($core_height + 2 * $slice_margin) / $row_height) * $row_height}]
-set die_width [expr {ceil(($core_width + 2 * $slice_margin) / $slice_grid_x) * $slice_grid_x}]
+set target_height [expr {round(($core_height + 2 * $slice_margin) / $row_height) * $row_height}]
+set target_width [expr {ceil(($core_width + 2 * $slice_margin) / $slice_grid_x) * $slice_grid_x}]
+
+# The outline is frozen at the sizes above for the netlist of this writing,
+# so that a change of the netlist moves the utilization, not the tile's
+# slices and pins (the fill-pass mend alone would have grown the die to
+# 192.240 x 181.980 um).
+set die_width 191.808
+set die_height 181.710
 set core_x0 $slice_margin
 set core_y0 $slice_margin
 set core_x1 [expr {$die_width - $slice_margin}]
@@ -335,7 +342,8 @@ puts $report [format "taps                   %.1f um2 (estimate)" $tap_area]
 puts $report [format "macros                 %.1f um2" $macro_area]
 puts $report [format "core target            %.1f um2 at %.0f%%" $core_area [expr {100 * $slice_utilization}]]
 puts $report [format "core                   %.3f x %.3f um" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
-puts $report [format "die                    %.3f x %.3f um" $die_width $die_height]
+puts $report [format "die                    %.3f x %.3f um (frozen; %.3f x %.3f um for this netlist)" $die_width $die_height $target_width $target_height]
+puts $report [format "utilization target     %.1f%% of the frozen core" [expr {100 * $core_area * $slice_utilization / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]]
 puts $report [format "pin pitch              %.3f um" $pin_pitch]
 dict for {role inst} $macros {
   lassign [$inst getLocation] x y
