@@ -54,7 +54,8 @@ slice is not signed off:
   clock buffers that the clock stage left within 3 um of each other.
 - The die is 192.240 x 181.980 um, 34,984 um2 against the 34,900 um2 goal,
   because the floorplan sizes the die from the netlist and the mend's 473
-  cells grew it. The outline must be held at 191.808 x 181.710 um.
+  cells grew it. The floorplan now holds the outline at 191.808 x 181.710
+  um (52.1% of the core with the current netlist).
 
 Both need the slice laid out again, and both stand in `signoff/pending`.
 Its hand-off views are published from that run, with the new `shift`
@@ -121,7 +122,7 @@ the two mends above, each with a test that fails without it.
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port, RTL and gate level; 5,139 in the core | runs `bench-bist-1`, `bist-gate-1` |
 | both 12-cycle latencies | local update 4, remote update 9, next-bucket pop 7 cycles, in list and rescan mode | end-to-end monitors over every bench run, `scripts/latency_monitors.sh` (run `latency-1`, in CI) |
 | coverage at least 90% of lines and branches | 99.7% of lines (1,782 of 1,787), 99.2% of branches (643 of 648) | `scripts/coverage.sh`, in CI |
-| slice at 52% utilization | earlier round: 51.9% after placement, core 189.648 x 179.550 um, die 191.808 x 181.710 um; current RTL: 52% of a core of 190.080 x 179.820 um, die 192.240 x 181.980 um (34,984 um2, over the 34,900 um2 goal) | runs `place-3`, `grt-2`; `slice-rebuild-3`, `signoff-slice-7` |
+| slice at 52% utilization | earlier round: 51.9% after placement, core 189.648 x 179.550 um, die 191.808 x 181.710 um; current RTL: 52% of a core of 190.080 x 179.820 um, die 192.240 x 181.980 um (34,984 um2, over the 34,900 um2 goal); the floorplan now holds the earlier outline, 52.1% of its core, not yet laid out | runs `place-3`, `grt-2`; `slice-rebuild-3`, `signoff-slice-7` |
 | tile 2:1, channels at most 12 um | earlier round 853.2 x 426.6 um; current RTL 854.064 x 427.140 um (ratio 1.9995), channels 11.664 um, band 49.68 um, strips 6.21 um | tile trial floorplan; `tile-rebuild-1` |
 | slice cells (at most 150,000, twice the trial synthesis) | 75,533 cells after synthesis, 66,910 in the layout's count | `signoff-slice-7` |
 | top cells (at most 70,000, twice the trial synthesis) | 34,711 cells, 4,655 um2 | synthesis of `tile-rebuild-1` |
