@@ -190,9 +190,11 @@ buffers stand at their leaf's place, so nothing keeps them apart. The die
 follows the netlist: the floorplan sizes the core from the synthesized cell
 area, and the fill-pass mend took synthesis from 75,060 to 75,533 cells, so
 the die grew from 191.808 x 181.710 um to 192.240 x 181.980 um and the tile
-to 854.064 x 427.140 um. The floorplan must hold the frozen outline, and the
-clock stage must keep its large buffers apart. Both mean a new layout of the
-slice, which this round did not make.
+to 854.064 x 427.140 um. The floorplan now holds the outline at 191.808 x
+181.710 um, which puts the current netlist at 52.1% of the core; its
+floorplan stage was run on slice-rebuild-3's netlist and nothing further.
+The clock stage must still keep its large buffers apart. Both need a new
+layout of the slice, which this round did not make.
 
 tile-route-probe-1, a detailed route of tile-rebuild-1's global route by
 hand, was stopped in its first pass after 5,280 s (13,790 to 16,716
