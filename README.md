@@ -62,14 +62,16 @@ Its hand-off views are published from that run, with the new `shift`
 models.
 
 The tile's rebuild on those views (`tile-rebuild-1`) stopped at global
-route. Three crossing nets ran 180 um of M7 up a gap, which the stage's own
-check refuses, and setup read -107.0 ps (hold -43.6 ps) on global-route
-parasitics, on crossbar paths under band tap 1. A detailed route of that global route, run by hand
+route on its own crossing-net check. Three crossing nets had M7 guides 1.1
+to 1.7 um inside a slice's edge, which the check counted as a gap. The
+check now takes a guide as over a slice when it lies wholly inside the
+slice's span, and it still fails on a guide moved into a gap. Setup read
+-107.0 ps (hold -43.6 ps) on global-route parasitics, on crossbar paths
+under band tap 1. A detailed route of that global route, run by hand
 (`tile-route-probe-1`), was stopped in its first pass after 88 minutes to
 leave the machine to the sign-off runs, so the new tree has not been
-measured on routed wires. The tile
-therefore has no layout of the current RTL, and its closure is the next
-work.
+measured on routed wires. The tile therefore has no layout of the current
+RTL, and its closure is the next work.
 
 The last complete sign-off is the earlier round's: `signoff-slice-5` and
 `signoff-tile-10` (both SIGNOFF PASS; flat timing `flat-10` met setup,
