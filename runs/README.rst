@@ -1299,6 +1299,15 @@ at FF after the clock tree.
      -
      - deck clean
      - SIGNOFF FAIL: 28 pass, LVS, equivalence, gate-level simulation and rebuilt (17 of 17) included; ir fails on VSS (0.568% against 0.5% at u_bucket/bucket_mask[28]_reg, 115.5 by 84.2 um, under clkbuf_4_9_0_clk, clkbuf_macro_6 and clkbuf_7_73__f_clk; VDD 0.422%), goals fails on die_area_um2 (34,984 against 34,900: the die follows the netlist's 75,533 cells)
+   * - slice-frozen-1
+     - slice
+     - floorplan with the frozen outline (191.808 x 181.710 um) and placement of the current netlist (``make place-slice``, 4 threads); its global route was left running when the round closed
+     - -8.80 (own estimate)
+     - -8.80
+     -
+     -
+     -
+     - 17,693 um2 placed, 52% utilization
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
