@@ -1301,10 +1301,10 @@ at FF after the clock tree.
      - SIGNOFF FAIL: 28 pass, LVS, equivalence, gate-level simulation and rebuilt (17 of 17) included; ir fails on VSS (0.568% against 0.5% at u_bucket/bucket_mask[28]_reg, 115.5 by 84.2 um, under clkbuf_4_9_0_clk, clkbuf_macro_6 and clkbuf_7_73__f_clk; VDD 0.422%), goals fails on die_area_um2 (34,984 against 34,900: the die follows the netlist's 75,533 cells)
    * - slice-frozen-1
      - slice
-     - floorplan with the frozen outline (191.808 x 181.710 um) and placement of the current netlist (``make place-slice``, 4 threads); its global route was left running when the round closed
-     - -8.80 (own estimate)
-     - -8.80
-     -
+     - floorplan with the frozen outline (191.808 x 181.710 um), placement and clock tree of the current netlist (``make grt-slice``, 4 threads): placement -8.80 ps, clock +26.15 / +8.04 ps with sinks 230.8 to 259.0 ps at SS; global route read -29.85 ps before its repair rounds and was left running when the round closed
+     - +26.15 (clock tree)
+     - 0
+     - +8.04
      -
      -
      - 17,693 um2 placed, 52% utilization
