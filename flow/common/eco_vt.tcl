@@ -207,3 +207,39 @@ proc hold_swaps {margin guard rounds reannotate} {
   }
   return $swaps
 }
+
+# Timing summary before or after a stage's swaps
+proc report_swap_state {when} {
+  puts "$when the swaps:"
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
+  puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+}
+
+# The swaps of a routed level's last stage: slew misses, then setup under
+# setup_margin, then hold under hold_margin with hold_guard of setup kept.
+# Returns a dict of instance to new master.
+proc flavour_swaps {out_dir setup_margin hold_margin hold_guard reannotate} {
+  set swaps [dict create]
+  dict for {name master} [slew_swaps $out_dir] {
+    vt_swap $name $master
+    dict set swaps $name $master
+  }
+  if {[dict size $swaps] > 0} {
+    $reannotate
+  }
+  puts "slew swaps: [dict size $swaps]; slew misses now [sta::max_slew_violation_count]"
+  set swaps [dict merge $swaps [setup_swaps $setup_margin 4 $reannotate]]
+  return [dict merge $swaps [hold_swaps $hold_margin $hold_guard 4 $reannotate]]
+}
+
+# The swap list, one instance and its new master a line
+proc write_swap_list {file swaps} {
+  set list [open $file w]
+  dict for {name master} $swaps {
+    puts $list "$name $master"
+  }
+  close $list
+  puts "swaps: [dict size $swaps] cells ([file tail [file dirname $file]]/[file tail $file])"
+}

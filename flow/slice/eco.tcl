@@ -31,35 +31,11 @@ proc reannotate {} {
     read_spef -corner $corner $::spef
   }
 }
-puts "before the swaps:"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+report_swap_state before
+set swaps [flavour_swaps $out_dir $setup_margin $hold_margin $hold_guard reannotate]
 
-set swaps [dict create]
-dict for {name master} [slew_swaps $out_dir] {
-  vt_swap $name $master
-  dict set swaps $name $master
-}
-if {[dict size $swaps] > 0} {
-  reannotate
-}
-puts "slew swaps: [dict size $swaps]; slew misses now [sta::max_slew_violation_count]"
-set swaps [dict merge $swaps [setup_swaps $setup_margin 4 reannotate]]
-set swaps [dict merge $swaps [hold_swaps $hold_margin $hold_guard 4 reannotate]]
-
-set list [open $out_dir/reports/eco_flavours.txt w]
-dict for {name master} $swaps {
-  puts $list "$name $master"
-}
-close $list
-puts "swaps: [dict size $swaps] cells (reports/eco_flavours.txt)"
-puts "after the swaps:"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+write_swap_list $out_dir/reports/eco_flavours.txt $swaps
+report_swap_state after
 report_stage eco
 
 # Extraction dropped the router's patches in this session's copy, so the

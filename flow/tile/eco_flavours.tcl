@@ -36,23 +36,8 @@ reannotate
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
-puts "before the swaps:"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
-
-set swaps [dict create]
-dict for {name master} [slew_swaps $out_dir] {
-  vt_swap $name $master
-  dict set swaps $name $master
-}
-if {[dict size $swaps] > 0} {
-  reannotate
-}
-puts "slew swaps: [dict size $swaps]; slew misses now [sta::max_slew_violation_count]"
-set swaps [dict merge $swaps [setup_swaps $setup_margin 4 reannotate]]
-set swaps [dict merge $swaps [hold_swaps $hold_margin $hold_guard 4 reannotate]]
+report_swap_state before
+set swaps [flavour_swaps $out_dir $setup_margin $hold_margin $hold_guard reannotate]
 
 # The ring ports' budgets count from the ring_clk register that stands
 # nearest the clock's mean arrival, and the register so found differs
@@ -95,17 +80,8 @@ for {set round 1} {$round <= 4} {incr round} {
   puts "ring port swaps, round $round: [llength $ends] paths under $ring_hold_margin ps, [dict size $batch] cells slower; worst setup [worst max], hold [worst min]"
 }
 
-set list [open $out_dir/reports/eco_flavours.txt w]
-dict for {name master} $swaps {
-  puts $list "$name $master"
-}
-close $list
-puts "swaps: [dict size $swaps] cells (reports/eco_flavours.txt)"
-puts "after the swaps:"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
+write_swap_list $out_dir/reports/eco_flavours.txt $swaps
+report_swap_state after
 foreach corner {ss tt ff} {
   puts "corner $corner:"
   report_checks -path_delay min -corner $corner -group_path_count 5 -format end
