@@ -3,19 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-selftest=0
-case "${1:-}" in
-  "") ;;
-  --selftest) selftest=1 ;;
-  *) echo "usage: scripts/reset_xcheck.sh [--selftest]" >&2; exit 1 ;;
-esac
-
-for tool in yosys iverilog vvp python3; do
-  if ! command -v "$tool" >/dev/null 2>&1; then
-    echo "reset_xcheck: $tool is not on PATH" >&2
-    exit 1
-  fi
-done
+name=reset_xcheck
+source scripts/sim_common.sh || exit 1
+sim_setup "$@"
 
 out=build/xcheck
 mkdir -p $out
@@ -24,7 +14,7 @@ start=$(date +%s)
 # RTL to netlist. proc and pmuxtree only, so no undefined value becomes a
 # constant, and case statements turn into mux trees that pass X on like gates.
 if ! yosys -q -l $out/convert.log -p "
-    read_verilog -lib -DSYNTHESIS tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
+    read_verilog -lib -DSYNTHESIS ${sram_models[*]}
     read_slang --keep-hierarchy --top sssp_tile $(ls rtl/*.sv | tr '\n' ' ')
     hierarchy -check -top sssp_tile
     chformal -remove
@@ -66,35 +56,11 @@ EOF
 fi
 
 # simulation
-if ! iverilog -g2012 -o $out/sim.vvp -s reset_xcheck_tb tb/reset_xcheck_tb.v $netlist \
-    tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v \
-    > $out/compile.log 2>&1; then
-  cat $out/compile.log
-  echo "reset_xcheck: compilation failed" >&2
-  exit 1
-fi
-vvp -n $out/sim.vvp > $out/sim.log 2>&1
-status=$?
-grep '^XCHECK' $out/sim.log
-echo "reset_xcheck: $(( $(date +%s) - start )) s"
-
-if [ $status -ne 0 ] || ! grep -q '^XCHECK: done' $out/sim.log; then
-  tail -n 20 $out/sim.log
-  echo "reset_xcheck: simulation did not finish" >&2
-  exit 1
-fi
+sim_run reset_xcheck_tb XCHECK tb/reset_xcheck_tb.v $netlist
 
 if [ $selftest -eq 1 ]; then
-  if grep -q '^XCHECK: .* slice 5 bucket_error = ' $out/sim.log; then
-    echo "RESET XCHECK SELFTEST PASS: the missing reset was reported"
-    exit 0
-  fi
-  echo "RESET XCHECK SELFTEST FAIL: the missing reset went unreported" >&2
-  exit 1
+  sim_verdict '^XCHECK: .* slice 5 bucket_error = ' \
+    "RESET XCHECK SELFTEST PASS: the missing reset was reported" \
+    "RESET XCHECK SELFTEST FAIL: the missing reset went unreported"
 fi
-
-if ! grep -q '^XCHECK: done, all known' $out/sim.log; then
-  echo "RESET XCHECK FAIL" >&2
-  exit 1
-fi
-echo "RESET XCHECK PASS"
+sim_verdict '^XCHECK: done, all known' "RESET XCHECK PASS" "RESET XCHECK FAIL"

@@ -3,19 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-selftest=0
-case "${1:-}" in
-  "") ;;
-  --selftest) selftest=1 ;;
-  *) echo "usage: scripts/ring_release.sh [--selftest]" >&2; exit 1 ;;
-esac
-
-for tool in yosys iverilog vvp python3; do
-  if ! command -v "$tool" >/dev/null 2>&1; then
-    echo "ring_release: $tool is not on PATH" >&2
-    exit 1
-  fi
-done
+name=ring_release
+source scripts/sim_common.sh || exit 1
+sim_setup "$@"
 
 # Selftest: the ring head whose core-state synchronizer sits on ring_rst_n
 rtl=(rtl/*.sv)
@@ -41,7 +31,7 @@ start=$(date +%s)
 # RTL to netlist, as the reset check converts it, then the flops with an
 # asynchronous control from the flattened design
 if ! yosys -q -l $out/convert.log -p "
-    read_verilog -lib -DSYNTHESIS tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
+    read_verilog -lib -DSYNTHESIS ${sram_models[*]}
     read_slang --keep-hierarchy --top sssp_tile ${rtl[*]}
     hierarchy -check -top sssp_tile
     chformal -remove
@@ -140,35 +130,11 @@ then
 fi
 
 # simulation
-if ! iverilog -g2012 -o $out/sim.vvp -s ring_release_tb -I $out tb/ring_release_tb.v $out/sssp_tile.v \
-    tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v \
-    > $out/compile.log 2>&1; then
-  cat $out/compile.log
-  echo "ring_release: compilation failed" >&2
-  exit 1
-fi
-vvp -n $out/sim.vvp > $out/sim.log 2>&1
-status=$?
-grep '^RING RELEASE' $out/sim.log
-echo "ring_release: $(( $(date +%s) - start )) s"
-
-if [ $status -ne 0 ] || ! grep -q '^RING RELEASE: done' $out/sim.log; then
-  tail -n 20 $out/sim.log
-  echo "ring_release: simulation did not finish" >&2
-  exit 1
-fi
+sim_run ring_release_tb 'RING RELEASE' -I $out tb/ring_release_tb.v $out/sssp_tile.v
 
 if [ $selftest -eq 1 ]; then
-  if grep -q '^RING RELEASE: .*FAIL request 3 answered with an error' $out/sim.log; then
-    echo "RING RELEASE SELFTEST PASS: the refused request was reported"
-    exit 0
-  fi
-  echo "RING RELEASE SELFTEST FAIL: the old ring head passed" >&2
-  exit 1
+  sim_verdict '^RING RELEASE: .*FAIL request 3 answered with an error' \
+    "RING RELEASE SELFTEST PASS: the refused request was reported" \
+    "RING RELEASE SELFTEST FAIL: the old ring head passed"
 fi
-
-if ! grep -q '^RING RELEASE: done, .* 0 failed' $out/sim.log; then
-  echo "RING RELEASE FAIL" >&2
-  exit 1
-fi
-echo "RING RELEASE PASS"
+sim_verdict '^RING RELEASE: done, .* 0 failed' "RING RELEASE PASS" "RING RELEASE FAIL"
