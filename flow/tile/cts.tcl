@@ -356,7 +356,11 @@ set_variation
 report_clock_tree
 report_sink_spread clk
 
-repair_timing -setup -repair_tns 100
+# Global route reads the band's crossbar paths 100 ps and more worse than
+# placement estimates do (tile-rebuild-1: +3.80 ps here, -107.01 ps there).
+# A 40 ps margin here took the trial's global route from -99.12 to -61.85 ps
+# (tile-trial-1 against tile-trial-2).
+repair_timing -setup -repair_tns 100 -setup_margin 40
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10
 restrict_cells
