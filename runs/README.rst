@@ -1308,6 +1308,24 @@ at FF after the clock tree.
      -
      -
      - 17,693 um2 placed, 52% utilization
+   * - tile-trial-1
+     - tile
+     - the tile to global route on a trial slice abstract (slice-rebuild-4's clock-tree database, estimated parasitics, SS insertion 215.6 ps), stages by hand at 4 threads: place 384 s (-23.23 ps), clock 451 s (+3.04 / +8.02 ps), ring 219 s, grt 798 s
+     - -99.12 (global route)
+     - -3,990.8
+     - -25.07
+     - 84
+     -
+     - crossing check passes (1,037 nets, 181.0 mm of M7 over the slices, none in the gaps); worst path u_xbar.g_input[4].head_distance[29] to output_distance[201], band tap 1 to band tap 2
+   * - tile-trial-2
+     - tile
+     - tile-trial-1's placement with the clock stage's setup repair at a 40 ps margin (commit 67c68f9): clock 490 s (+28.38 ps), ring 262 s, grt 748 s
+     - -61.85 (global route)
+     - -5,095.5
+     - -19.26
+     - 102
+     -
+     - worst path u_xbar.after_last[1] to g_input[7].count[2]; the repair resized 416 cells (310 of them to a faster flavour) and added 31 buffers
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
