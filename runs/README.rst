@@ -1308,6 +1308,24 @@ at FF after the clock tree.
      -
      -
      - 17,693 um2 placed, 52% utilization
+   * - slice-rebuild-4
+     - slice
+     - slice-frozen-1's placement with the clock stage's rail-end clearing (commit f6eff5b; 92 clock buffers moved, one left in a strip after legalisation), then the flow to its views (``make abstract-slice``): clock 434 s (+27.07 / +8.30 ps, registers 227.5 to 259.0 ps at SS), grt 2,430 s (-18.36 ps after three repair rounds), route 3,759 s (8 threads, peak 28.2 GB), ECO 281 s
+     - +9.80 (own extraction, after the swaps; -7.94 before)
+     - 0
+     - +5.04
+     - 0
+     - 0 (router)
+     - 632 swaps, 628 to SL for setup and 4 slower for hold; die 191.808 x 181.710 um
+   * - signoff-slice-8
+     - slice
+     - signoff's whole run on slice-rebuild-4 (``signoff run signoff/slice.toml -j 4``), views published from it first (``make views-slice SLICE_RUN=signoff-slice-8``)
+     -
+     -
+     -
+     -
+     -
+     - running
    * - tile-trial-1
      - tile
      - the tile to global route on a trial slice abstract (slice-rebuild-4's clock-tree database, estimated parasitics, SS insertion 215.6 ps), stages by hand at 4 threads: place 384 s (-23.23 ps), clock 451 s (+3.04 / +8.02 ps), ring 219 s, grt 798 s
