@@ -1344,6 +1344,15 @@ at FF after the clock tree.
      - 102
      -
      - worst path u_xbar.after_last[1] to g_input[7].count[2]; the repair resized 416 cells (310 of them to a faster flavour) and added 31 buffers
+   * - tile-rebuild-2
+     - tile
+     - the tile from its floorplan on slice-rebuild-4's views (``make final-tile THREADS=8``): pdn 263 s, place 450 s (-41.33 ps), clock 408 s (+38.26 / +8.07 ps), ring 228 s (+41.42 / +10.00 ps), grt 767 s
+     - -81.08 (global route)
+     - -2,136.4
+     - -12.49
+     - 39
+     -
+     - crossing check passes (1,034 nets, 180.5 mm of M7 over the slices, none in the gaps); worst path u_xbar.g_input[0].head_vertex[13] to g_input[3].head_distance[1]
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
@@ -1368,7 +1377,8 @@ budget reference, and the tile's whole run on main's new layout),
 the tile's whole run on that layout), ``skew-1.rst`` (the slice and tile
 clock trees judged after the clock stage), ``tile-restructure-1.rst`` (the
 tile's structural fixes moved ahead of the route), ``repairs-1.rst`` (four
-faults mended before the next layout), ``bist-gate-1.rst`` and
+faults mended before the next layout), ``relayout-1.rst`` (both levels
+laid out again on the mended RTL), ``bist-gate-1.rst`` and
 ``collar-1.rst``.
 
 tile-place-1 is the first placement of the top on the slice's abstract and
