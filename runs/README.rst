@@ -1319,13 +1319,13 @@ at FF after the clock tree.
      - 632 swaps, 628 to SL for setup and 4 slower for hold; die 191.808 x 181.710 um
    * - signoff-slice-8
      - slice
-     - signoff's whole run on slice-rebuild-4 (``signoff run signoff/slice.toml -j 4``), views published from it first (``make views-slice SLICE_RUN=signoff-slice-8``)
+     - signoff's whole run on slice-rebuild-4 (``signoff run signoff/slice.toml -j 4``, 5,422 s beside the tile's route), views published from it first (``make views-slice SLICE_RUN=signoff-slice-8``)
+     - +9.80 (sign-off)
+     - 0
+     - +5.04 (sign-off)
      -
-     -
-     -
-     -
-     -
-     - running
+     - deck clean
+     - SIGNOFF PASS, 30 pass, none open: IR drop 0.27% VDD and 0.25% VSS, die 34,853 um2, 68.46 mW, LVS, equivalence, gate-level simulation and rebuilt (17 of 17) included
    * - tile-trial-1
      - tile
      - the tile to global route on a trial slice abstract (slice-rebuild-4's clock-tree database, estimated parasitics, SS insertion 215.6 ps), stages by hand at 4 threads: place 384 s (-23.23 ps), clock 451 s (+3.04 / +8.02 ps), ring 219 s, grt 798 s

@@ -81,6 +81,42 @@ The hold figure fell by 2.9 ps with the SL swaps, and the hold swaps found
 nothing more to slow that kept 20 ps of setup at its output. The views'
 insertion at SS is 202.9 ps (``slice-rebuild-3``: 202.0 ps).
 
+The slice's sign-off
+--------------------
+
+The views were published from the layout first (``make views-slice
+SLICE_RUN=signoff-slice-8``), and the two pending rows that
+``signoff-slice-7`` had left (IR drop and die area) were taken off. The
+whole run (``signoff run signoff/slice.toml -j 4``) read SIGNOFF PASS with
+30 checks passed and none open:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 4049 s
+   PASS  gatesim      24 of 24 items passed, 4626 s
+   PASS  drc          3 of 3 items passed, 5193 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-slice-7
+     - signoff-slice-8
+   * - IR drop, VDD / VSS
+     - 0.422% / 0.568%
+     - 0.27% / 0.25%
+   * - die area
+     - 34,984 um2
+     - 34,853 um2
+   * - setup / hold
+     - +7.88 / +7.74 ps
+     - +9.80 / +5.04 ps
+   * - power
+     - not read
+     - 68.46 mW
+
 Tile trials on a provisional slice abstract
 -------------------------------------------
 
