@@ -114,7 +114,7 @@ whole run (``signoff run signoff/slice.toml -j 4``) read SIGNOFF PASS with
      - +7.88 / +7.74 ps
      - +9.80 / +5.04 ps
    * - power
-     - not read
+     - 68.42 mW
      - 68.46 mW
 
 Tile trials on a provisional slice abstract
