@@ -1326,6 +1326,15 @@ at FF after the clock tree.
      -
      - deck clean
      - SIGNOFF PASS, 30 pass, none open: IR drop 0.27% VDD and 0.25% VSS, die 34,853 um2, 68.46 mW, LVS, equivalence, gate-level simulation and rebuilt (17 of 17) included
+   * - scanshift-slice-11
+     - slice
+     - gate-level scan shift on signoff-slice-8's netlist (``scripts/scan_shift.sh slice``), then ``doc/chains_slice.rst`` written again from the new views, 146 s
+     -
+     -
+     -
+     -
+     -
+     - 16 of 16 chains pass, 883 cycles
    * - tile-trial-1
      - tile
      - the tile to global route on a trial slice abstract (slice-rebuild-4's clock-tree database, estimated parasitics, SS insertion 215.6 ps), stages by hand at 4 threads: place 384 s (-23.23 ps), clock 451 s (+3.04 / +8.02 ps), ring 219 s, grt 798 s

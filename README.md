@@ -42,24 +42,18 @@ This round mended four faults in the design that had been laid out
 - **Scan timing in the hand-off views.** `make views` now writes a `shift`
   Liberty model per corner beside the `func` one.
 
-Both RTL mends change the layouts, so both levels are being laid out again
-from synthesis. The slice was rebuilt (`slice-rebuild-3`: routed clean,
-+7.88 ps setup and +7.74 ps hold on its own extraction after an ECO of 37
-threshold swaps). Its whole sign-off run (`signoff-slice-7`) passed 28
-checks, setup +7.9 ps and hold +7.7 ps in every mode and corner, DRC, LVS,
-equivalence and gate-level simulation among them, but failed two, so the
-slice is not signed off:
-
-- IR drop on VSS is 0.568% against 0.5% (VDD 0.422%), under three large
-  clock buffers that the clock stage left within 3 um of each other.
-- The die is 192.240 x 181.980 um, 34,984 um2 against the 34,900 um2 goal,
-  because the floorplan sizes the die from the netlist and the mend's 473
-  cells grew it. The floorplan now holds the outline at 191.808 x 181.710
-  um (52.1% of the core with the current netlist).
-
-Both need the slice laid out again, and both stand in `signoff/pending`.
-Its hand-off views are published from that run, with the new `shift`
-models.
+Both RTL mends change the layouts, so both levels were laid out again
+(`runs/relayout-1.rst`). The slice is signed off on the current RTL:
+`slice-rebuild-4`, on the frozen outline of 191.808 x 181.710 um, routed
+clean and read +9.80 ps setup and +5.04 ps hold after an ECO of 632
+threshold swaps, and its whole sign-off run `signoff-slice-8` read SIGNOFF
+PASS with 30 checks passed and none open. The first rebuild of the mended
+slice (`slice-rebuild-3`, `signoff-slice-7`) had failed IR drop on VSS
+(0.568% against 0.5%) under clock buffers that stood where the rails beside
+an SRAM's pin edge have no via stack, and its die had grown past the
+34,900 um2 goal. The slice's clock stage now moves clock buffers off those
+rail ends, and drop reads 0.27% on VDD and 0.25% on VSS. The slice's
+hand-off views are published from `signoff-slice-8`.
 
 The tile's rebuild on those views (`tile-rebuild-1`) stopped at global
 route on its own crossing-net check. Three crossing nets had M7 guides 1.1
@@ -107,7 +101,7 @@ The hand-off views (`views/`, `views/MANIFEST`), chain descriptions
 its gate-level run (`doc/bist.rst`, `bist-gate-1`), the collar-slack note
 (`doc/collar.rst`, `collar-1`), the partition budgets (`doc/budgets.rst`,
 `budgets-1`) and the integration notes are made by committed scripts from
-the signed-off layouts. The slice's views come from `signoff-slice-7`; the
+the signed-off layouts. The slice's views come from `signoff-slice-8`; the
 tile's views, chain description, BIST run, collar and budget tables still
 come from the earlier round's layouts and are made again once the tile is
 rebuilt. Every open item stands in `signoff/pending`.
@@ -117,20 +111,20 @@ the two mends above, each with a test that fails without it.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +7.9 ps; tile -107.0 ps at global route, not routed. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-7`, `tile-rebuild-1`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | current RTL: slice +7.7 ps. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-7`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile TILE_SETUP. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-2`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile TILE_HOLD. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-2`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
 | clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | current RTL: not measured (no routed tile). Earlier round's layout: insertion 439.8 to 584.3 ps (meets), skew 139.8 ps with the common path credited, 144.5 ps over whole paths (misses); reworked trees after the clock stage, placement estimates: 481.1 to 589.3 ps, 91.6 ps | runs `flat-10`, `targets-11`; `tile-cts-probe-12` (`runs/skew-1.rst`) |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port, RTL and gate level; 5,139 in the core | runs `bench-bist-1`, `bist-gate-1` |
 | both 12-cycle latencies | local update 4, remote update 9, next-bucket pop 7 cycles, in list and rescan mode | end-to-end monitors over every bench run, `scripts/latency_monitors.sh` (run `latency-1`, in CI) |
 | coverage at least 90% of lines and branches | 99.7% of lines (1,782 of 1,787), 99.2% of branches (643 of 648) | `scripts/coverage.sh`, in CI |
-| slice at 52% utilization | earlier round: 51.9% after placement, core 189.648 x 179.550 um, die 191.808 x 181.710 um; current RTL: 52% of a core of 190.080 x 179.820 um, die 192.240 x 181.980 um (34,984 um2, over the 34,900 um2 goal); the floorplan now holds the earlier outline, 52.1% of its core, not yet laid out | runs `place-3`, `grt-2`; `slice-rebuild-3`, `signoff-slice-7` |
+| slice at 52% utilization | earlier round: 51.9% after placement, core 189.648 x 179.550 um, die 191.808 x 181.710 um; current RTL: 52.1% of the same core, die 191.808 x 181.710 um (34,853 um2 in sign-off, within the 34,900 um2 goal) | runs `place-3`, `grt-2`; `slice-frozen-1`, `signoff-slice-8` |
 | tile 2:1, channels at most 12 um | earlier round 853.2 x 426.6 um; current RTL 854.064 x 427.140 um (ratio 1.9995), channels 11.664 um, band 49.68 um, strips 6.21 um | tile trial floorplan; `tile-rebuild-1` |
-| slice cells (at most 150,000, twice the trial synthesis) | 75,533 cells after synthesis, 66,910 in the layout's count | `signoff-slice-7` |
+| slice cells (at most 150,000, twice the trial synthesis) | 75,533 cells after synthesis, 66,910 in the layout's count | `signoff-slice-8` |
 | top cells (at most 70,000, twice the trial synthesis) | 34,711 cells, 4,655 um2 | synthesis of `tile-rebuild-1` |
 | SLVT at most 25% of cells | slice 0.1%, tile 3.1% | run `targets-11` (`scripts/check_targets.py`) |
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
-| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | current RTL: slice 0.422% VDD, 0.568% VSS (misses), DRC and LVS clean. Earlier round: slice 0.350% VDD, 0.408% VSS; tile 1.93% VDD, 2.29% VSS, LVS clean, routing rules and DRC deck clean (740 of 3,698 windows) | runs `signoff-slice-7`; `signoff-slice-5`, `signoff-tile-10` |
+| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | current RTL: slice 0.27% VDD, 0.25% VSS, DRC and LVS clean. Earlier round: slice 0.350% VDD, 0.408% VSS; tile 1.93% VDD, 2.29% VSS, LVS clean, routing rules and DRC deck clean (740 of 3,698 windows) | runs `signoff-slice-8`; `signoff-slice-5`, `signoff-tile-10` |
 
 Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
 26) and 19 of 20 in control logic (bar 14; 104 differs only when a clear
