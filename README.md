@@ -55,19 +55,18 @@ an SRAM's pin edge have no via stack, and its die had grown past the
 rail ends, and drop reads 0.27% on VDD and 0.25% on VSS. The slice's
 hand-off views are published from `signoff-slice-8`.
 
-The tile's rebuild on those views (`tile-rebuild-1`) stopped at global
-route on its own crossing-net check. Three crossing nets had M7 guides 1.1
-to 1.7 um inside a slice's edge, which the check counted as a gap. The
-check now takes a guide as over a slice when it lies wholly inside the
-slice's span, and it still fails on a guide moved into a gap. Setup read
--107.0 ps (hold -43.6 ps) on global-route parasitics, on crossbar paths
-under band tap 1. A detailed route of that global route, run by hand
-(`tile-route-probe-1`), was stopped in its first pass after 88 minutes to
-leave the machine to the sign-off runs, so the new tree has not been
-measured on routed wires. The tile therefore has no layout of the current
-RTL, and its closure is the next work.
+The tile was laid out again on those views (`tile-rebuild-2`, from its
+floorplan). Its die is back at 853.2 x 426.6 um. The clock stage now
+repairs setup with a 40 ps margin, because global route reads the
+crossbar's paths about 100 ps worse than placement estimates (the trials
+`tile-trial-1` and `tile-trial-2` in `runs/relayout-1.rst`). Global route
+read -81.08 ps setup and -12.49 ps hold with 39 overflows, and every
+crossing net kept its M7 over the slices. Its detailed route was still
+running when this round closed (TILE_ROUTE), so the tile has no routed
+layout of the current RTL yet. The route, the two ECO stages, the tile's
+sign-off, flat timing and the tile's hand-off views are the next work.
 
-The last complete sign-off is the earlier round's: `signoff-slice-5` and
+The tile's last complete sign-off is the earlier round's: `signoff-slice-5` and
 `signoff-tile-10` (both SIGNOFF PASS; flat timing `flat-10` met setup,
 hold and insertion and missed skew at 139.8 ps against 100 ps). Those
 layouts predate both mends and carry the lost-update fault, so they are
@@ -111,17 +110,17 @@ the two mends above, each with a test that fails without it.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile TILE_SETUP. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-2`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile TILE_HOLD. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-2`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile -81.1 ps at global route, its route not finished. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-2`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -12.5 ps at global route. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-2`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
 | clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | current RTL: not measured (no routed tile). Earlier round's layout: insertion 439.8 to 584.3 ps (meets), skew 139.8 ps with the common path credited, 144.5 ps over whole paths (misses); reworked trees after the clock stage, placement estimates: 481.1 to 589.3 ps, 91.6 ps | runs `flat-10`, `targets-11`; `tile-cts-probe-12` (`runs/skew-1.rst`) |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port, RTL and gate level; 5,139 in the core | runs `bench-bist-1`, `bist-gate-1` |
 | both 12-cycle latencies | local update 4, remote update 9, next-bucket pop 7 cycles, in list and rescan mode | end-to-end monitors over every bench run, `scripts/latency_monitors.sh` (run `latency-1`, in CI) |
 | coverage at least 90% of lines and branches | 99.7% of lines (1,782 of 1,787), 99.2% of branches (643 of 648) | `scripts/coverage.sh`, in CI |
 | slice at 52% utilization | earlier round: 51.9% after placement, core 189.648 x 179.550 um, die 191.808 x 181.710 um; current RTL: 52.1% of the same core, die 191.808 x 181.710 um (34,853 um2 in sign-off, within the 34,900 um2 goal) | runs `place-3`, `grt-2`; `slice-frozen-1`, `signoff-slice-8` |
-| tile 2:1, channels at most 12 um | earlier round 853.2 x 426.6 um; current RTL 854.064 x 427.140 um (ratio 1.9995), channels 11.664 um, band 49.68 um, strips 6.21 um | tile trial floorplan; `tile-rebuild-1` |
+| tile 2:1, channels at most 12 um | 853.2 x 426.6 um (ratio 2.0000), channels 11.664 um, band 49.68 um, strips 6.21 um | `tile-rebuild-2` floorplan |
 | slice cells (at most 150,000, twice the trial synthesis) | 75,533 cells after synthesis, 66,910 in the layout's count | `signoff-slice-8` |
-| top cells (at most 70,000, twice the trial synthesis) | 34,711 cells, 4,655 um2 | synthesis of `tile-rebuild-1` |
+| top cells (at most 70,000, twice the trial synthesis) | 34,711 cells, 4,655 um2 | synthesis of `tile-rebuild-1`, which `tile-rebuild-2` reads |
 | SLVT at most 25% of cells | slice 0.1%, tile 3.1% | run `targets-11` (`scripts/check_targets.py`) |
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
 | IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | current RTL: slice 0.27% VDD, 0.25% VSS, DRC and LVS clean. Earlier round: slice 0.350% VDD, 0.408% VSS; tile 1.93% VDD, 2.29% VSS, LVS clean, routing rules and DRC deck clean (740 of 3,698 windows) | runs `signoff-slice-8`; `signoff-slice-5`, `signoff-tile-10` |
@@ -191,26 +190,26 @@ routing stages are pinned in the Makefile (8 threads at both levels);
 the other stages repeat at the default of 4.
 
 Wall times of this round's rebuild, on this machine while other runs shared
-it (seconds; slice from slice-rebuild-3, tile from tile-rebuild-1, whose
-route ran by hand from its global route):
+it (seconds; slice from slice-frozen-1 and slice-rebuild-4, tile from
+tile-rebuild-2):
 
 | Stage | Slice | Tile |
 |---|---|---|
-| floorplan, grid | 70 | 205 |
-| placement | 1,019 | 335 |
-| clock tree (and the tile's ring tree) | 235 | 410 + 229 |
-| global route | 1,759 | 907 |
-| detailed route (8 threads) | 3,553 | stopped in its first pass after 5,280 s under load |
-| ECO, final, GDS | 279 | not yet run |
-| views (three corners, nine SDC, three shift models) | 1,044 | not yet run |
+| floorplan, grid | 114 | 276 |
+| placement | 1,236 | 450 |
+| clock tree (and the tile's ring tree) | 434 | 408 + 228 |
+| global route | 2,430 | 767 |
+| detailed route (8 threads) | 3,759 | first pass 5,164, still running at the round's end |
+| ECO, final, GDS | 290 | not yet run |
+| abstract (three corners) | 374 | |
+| views (three corners, nine SDC, three shift models) | about 1,260 | not yet run |
 
-slice-rebuild-3 ran every slice stage at 8 threads (`make route-slice
-THREADS=8`), not only the pinned ones; whether its placement repeats at the
-default of 4 threads has not been checked. `signoff` takes about an hour
-for the slice and the tile each, flat timing about 30 minutes and the
-tile's gate-level scan shift about 20, so a rebuild with all checks takes
-most of a working day. The tile's rebuild stops at global route until the
-crossing check passes (`tile-rebuild-1`).
+The slice's placement and clock stages ran at the default of 4 threads.
+The tile's stages before its route ran at 8 (`make final-tile THREADS=8`),
+and whether they repeat at 4 has not been checked.
+`signoff` took 5,422 s for the slice beside the tile's route, flat timing
+takes about 30 minutes and the tile's gate-level scan shift about 20, so a
+rebuild with all checks takes most of a working day.
 
 ## Layout of the repository
 
