@@ -155,3 +155,59 @@ estimates. The margin won 37 ps on the worst path for 416 resized cells
 short, which the flavours stage swaps cheaply. Both trials passed the
 corrected crossing-net check (1,037 nets, none with M7 or lower layers in a
 gap).
+
+tile-rebuild-2
+--------------
+
+The tile was laid out from its floorplan on the slice's new views with the
+margin in its clock stage (``make final-tile THREADS=8``, the route at its
+pinned 8 threads). The die is 853.2 x 426.6 um again, since the slice is
+back on its frozen outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Note
+   * - placement
+     - -41.33
+     -
+     - 450 s
+   * - clock tree
+     - +38.26
+     - +8.07
+     - 408 s
+   * - ring tree
+     - +41.42
+     - +10.00
+     - 228 s
+   * - global route
+     - -81.08 (TNS -2,136.4)
+     - -12.49
+     - 39 overflows, 767 s
+
+The worst path at global route runs from
+``u_xbar.g_input[0].u_input.head_vertex[13]`` to
+``g_input[3].u_input.head_distance[1]``. Every crossing net keeps its M7
+over the slices (1,034 nets, 180.5 mm, none in a gap outside the trunk
+lane). TNS and overflow came out below both trials', on views whose
+insertion is 12.7 ps less than the trial abstract's.
+
+The detailed route's first pass took 5,164 s with the slice's sign-off
+running beside it and left 23,317 violations (peak 17.6 GB).
+TILE_ROUTE_RECORD
+
+What was not run
+----------------
+
+- The tile's route did not finish in this round, so its ECO stages, final
+  stage, sign-off, flat timing, ``check-targets``, the tile's gate-level
+  scan shift, its views and chain description were not run on the current
+  RTL. The post-route timing stage's bounded useful skew (``repairs-1.rst``)
+  has still not run on a routed tile.
+- The slice's hold after its ECO (+5.04 ps) leaves less room than before
+  for the 4 to 6 ps that flat timing has read worse inside a block.
+- The collar note, the partition budgets and the BIST gate-level run still
+  come from the earlier round's layouts.
