@@ -23,12 +23,9 @@ case "$level" in
   *) usage ;;
 esac
 
-for tool in yosys iverilog vvp python3; do
-  if ! command -v "$tool" >/dev/null 2>&1; then
-    echo "scan_shift: $tool is not on PATH" >&2
-    exit 1
-  fi
-done
+name=scan_shift
+source scripts/sim_common.sh || exit 1
+require_tools yosys iverilog vvp python3
 
 work=build/scanshift
 mkdir -p $work

@@ -1,4 +1,4 @@
-# Shared steps of the reset checks. The caller sets name, then out and start before sim_run.
+# Shared steps of the gate-level checks. The caller sets name, then out and start before sim_run.
 
 sram_models=(tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v)
 
@@ -11,7 +11,12 @@ sim_setup() {
     *) echo "usage: scripts/$name.sh [--selftest]" >&2; exit 1 ;;
   esac
 
-  for tool in yosys iverilog vvp python3; do
+  require_tools yosys iverilog vvp python3
+}
+
+require_tools() {
+  local tool
+  for tool in "$@"; do
     if ! command -v "$tool" >/dev/null 2>&1; then
       echo "$name: $tool is not on PATH" >&2
       exit 1
