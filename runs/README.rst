@@ -1335,6 +1335,15 @@ at FF after the clock tree.
      -
      -
      - 16 of 16 chains pass, 883 cycles
+   * - collar-2
+     - slice
+     - paths through the SRAM collars on signoff-slice-8's extraction, func at SS (``scripts/collar_slack.py --update doc/collar.rst --run collar-2``), 382 s
+     - +9.8
+     -
+     -
+     -
+     -
+     - worst path through a collar (bank 2's read data through its bypass, 50.4 ps), also the slice's worst path; +60.2 ps without the bypass
    * - tile-trial-1
      - tile
      - the tile to global route on a trial slice abstract (slice-rebuild-4's clock-tree database, estimated parasitics, SS insertion 215.6 ps), stages by hand at 4 threads: place 384 s (-23.23 ps), clock 451 s (+3.04 / +8.02 ps), ring 219 s, grt 798 s

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Slack through the SRAM collars of the routed slice at SS in func.
 
-    python3 scripts/collar_slack.py [--out DIR] [--reuse] [--update doc/collar.rst]
+    python3 scripts/collar_slack.py [--out DIR] [--reuse] [--update doc/collar.rst --run NAME]
     python3 scripts/collar_slack.py --selftest [--out DIR]
 """
 
@@ -214,9 +214,9 @@ def collect(out):
     return float(worst.group(1)), rows
 
 
-def table(rows):
+def table(rows, run):
     lines = [
-        ".. list-table:: Worst functional path through each collar, slice at SS in func (run collar-1)",
+        ".. list-table:: Worst functional path through each collar, slice at SS in func (run " + run + ")",
         "   :header-rows: 1",
         "   :widths: 9 10 11 11 11 11 11 26",
         "",
@@ -245,7 +245,7 @@ def table(rows):
         ]
     lines += [
         "",
-        ".. list-table:: BIST compare of each collar, macro output to fail bit, SS, func (run collar-1)",
+        ".. list-table:: BIST compare of each collar, macro output to fail bit, SS, func (run " + run + ")",
         "   :header-rows: 1",
         "   :widths: 20 20",
         "",
@@ -376,9 +376,12 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the sta session")
     parser.add_argument("--reuse", action="store_true", help="read the reports already in OUT")
     parser.add_argument("--update", metavar="RST", help="replace the table between the marker comments")
+    parser.add_argument("--run", default="not recorded", help="run name for the tables' captions")
     parser.add_argument("--selftest", action="store_true",
                         help="damage copies of the reports in OUT, each of which must be refused")
     args = parser.parse_args()
+    if args.update and args.run == "not recorded":
+        parser.error("--update needs --run, the run name in runs/README.rst")
 
     if args.selftest:
         selftest(args.out)
@@ -389,7 +392,7 @@ def main():
         worst, rows = collect(args.out)
     except Refused as error:
         sys.exit(f"collar_slack: {error}")
-    lines = table(rows)
+    lines = table(rows, args.run)
     open(os.path.join(args.out, "collar.tsv"), "w").write("\n".join(details(rows)) + "\n")
     print(f"worst setup slack of the slice {worst:+.1f} ps")
     print("\n".join(lines))

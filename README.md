@@ -98,12 +98,12 @@ before this one:
 The hand-off views (`views/`, `views/MANIFEST`), chain descriptions
 (`doc/chains_slice.rst`, `doc/chains_tile.rst`), the BIST description and
 its gate-level run (`doc/bist.rst`, `bist-gate-1`), the collar-slack note
-(`doc/collar.rst`, `collar-1`), the partition budgets (`doc/budgets.rst`,
+(`doc/collar.rst`, `collar-2`), the partition budgets (`doc/budgets.rst`,
 `budgets-1`) and the integration notes are made by committed scripts from
-the signed-off layouts. The slice's views come from `signoff-slice-8`; the
-tile's views, chain description, BIST run, collar and budget tables still
-come from the earlier round's layouts and are made again once the tile is
-rebuilt. Every open item stands in `signoff/pending`.
+the signed-off layouts. The slice's views, its chain description and the
+collar note come from `signoff-slice-8`. The tile's views, its chain
+description, the BIST run and the budget tables still come from the earlier
+round's layouts and are made again once the tile is rebuilt. Every open item stands in `signoff/pending`.
 
 The RTL was frozen at commit 344de7c. Since then it has changed only for
 the two mends above, each with a test that fails without it.
@@ -132,10 +132,11 @@ and 19 of 20. See
 `runs/bench_mutants.rst`. A four-state reset check in Icarus passes and is in
 CI, and so is a check of the ring reset release with each synchronizer flop
 on `ring_rst_n` resolving one edge late (`scripts/ring_release.sh`); the
-gate-level scan shift passes on the routed netlists of both levels
-(runs `scanshift-slice-10`, `scanshift-tile-10`). The worst functional path
-through an SRAM collar has +26.5 ps at SS (bank 1's read-to-address loop,
-74.8 ps of collar cells on it; run `collar-1`), and the one set of slice
+gate-level scan shift passes on the routed netlists of the slice
+(`scanshift-slice-11`, current RTL) and of the earlier round's tile
+(`scanshift-tile-10`). The worst functional path through an SRAM collar has
++9.8 ps at SS (bank 2's read data through 50.4 ps of bypass, the slice's
+worst path; run `collar-2`), and the one set of slice
 budgets holds at all eight placements (least setup +136.4 ps at SS, hold
 +18.1 ps at FF; run `budgets-1`).
 
