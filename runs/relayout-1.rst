@@ -196,8 +196,9 @@ lane). TNS and overflow came out below both trials', on views whose
 insertion is 12.7 ps less than the trial abstract's.
 
 The detailed route's first pass took 5,164 s with the slice's sign-off
-running beside it and left 23,317 violations (peak 17.6 GB).
-TILE_ROUTE_RECORD
+running beside it and left 23,317 violations (peak 17.6 GB). The second
+pass was under way when the round closed (17,818 violations at 20% of it
+after 18 minutes), so the route has no result.
 
 What was not run
 ----------------

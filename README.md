@@ -62,7 +62,8 @@ crossbar's paths about 100 ps worse than placement estimates (the trials
 `tile-trial-1` and `tile-trial-2` in `runs/relayout-1.rst`). Global route
 read -81.08 ps setup and -12.49 ps hold with 39 overflows, and every
 crossing net kept its M7 over the slices. Its detailed route was still
-running when this round closed (TILE_ROUTE), so the tile has no routed
+running when this round closed (its first pass took 86 minutes beside
+the slice's sign-off and left 23,317 violations), so the tile has no routed
 layout of the current RTL yet. The route, the two ECO stages, the tile's
 sign-off, flat timing and the tile's hand-off views are the next work.
 
