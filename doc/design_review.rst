@@ -249,8 +249,21 @@ routed tile's reports and from the bench.
        targets, useful skew inside the clock's window and hold cells, then
        threshold swaps. No script names a net or instance. On
        the earlier clock tree this routes clean but misses setup by 136 ps
-       after its route, on the band's crossbar paths, and on the new tree
-       the rebuild's global route reads -107.0 ps with three crossing nets
-       on M7 in a gap, so the fix is not yet complete.
-     - runs/tile-restructure-1.rst (restructure-route-1), tile-rebuild-1
-       (runs/README.rst)
+       after its route, on the band's crossbar paths. On the new tree and
+       the rebuilt slice, with the clock stage repairing setup to a 40 ps
+       margin, global route reads -81.1 ps with every crossing net on M7
+       over the slices. The routed figure is not yet known, so the fix is
+       not yet complete.
+     - runs/tile-restructure-1.rst (restructure-route-1), tile-rebuild-2
+       (runs/relayout-1.rst)
+   * - C7
+     - The slice's VSS dropped 0.568% against 0.5% beside bank 2's pin
+       edge. The grid keeps M3 and M4 clear for 4 um there, so those rails
+       have no via stack and are fed from one end, and the clock stage had
+       put four clock buffers within 3 um of that spot.
+     - high
+     - The slice's clock stage moves every clock buffer that lands between
+       an SRAM's pin edge and the first stacked strap to just past that
+       strap, before the tree balance. Drop reads 0.27% on VDD and 0.25%
+       on VSS.
+     - signoff-slice-8 (runs/relayout-1.rst)
