@@ -67,10 +67,10 @@ the slice's sign-off and left 23,317 violations), so the tile has no routed
 layout of the current RTL yet. The route, the two ECO stages, the tile's
 sign-off, flat timing and the tile's hand-off views are the next work.
 
-The tile's last complete sign-off is the earlier round's: `signoff-slice-5` and
-`signoff-tile-10` (both SIGNOFF PASS; flat timing `flat-10` met setup,
-hold and insertion and missed skew at 139.8 ps against 100 ps). Those
-layouts predate both mends and carry the lost-update fault, so they are
+The tile's last complete sign-off is the earlier round's `signoff-tile-10`,
+on the slice of `signoff-slice-5` (both SIGNOFF PASS; flat timing `flat-10`
+met setup, hold and insertion and missed skew at 139.8 ps against 100 ps).
+Those layouts predate both mends and carry the lost-update fault, so they are
 kept only as the record of that round. The table below marks their
 figures.
 
@@ -104,7 +104,8 @@ its gate-level run (`doc/bist.rst`, `bist-gate-1`), the collar-slack note
 the signed-off layouts. The slice's views, its chain description and the
 collar note come from `signoff-slice-8`. The tile's views, its chain
 description, the BIST run and the budget tables still come from the earlier
-round's layouts and are made again once the tile is rebuilt. Every open item stands in `signoff/pending`.
+round's layouts and are made again once the tile is rebuilt. Every open
+item stands in `signoff/pending`.
 
 The RTL was frozen at commit 344de7c. Since then it has changed only for
 the two mends above, each with a test that fails without it.
