@@ -197,8 +197,9 @@ insertion is 12.7 ps less than the trial abstract's.
 
 The detailed route's first pass took 5,164 s with the slice's sign-off
 running beside it and left 23,317 violations (peak 17.6 GB). The second
-pass was under way when the round closed (17,818 violations at 20% of it
-after 18 minutes), so the route has no result.
+pass took 4,884 s and left 4,822 (peak 18.0 GB). The third was under way
+when the round closed, so the route has no result. restructure-route-1 had
+5,377 after its second pass and routed clean after eight.
 
 What was not run
 ----------------

@@ -63,7 +63,8 @@ crossbar's paths about 100 ps worse than placement estimates (the trials
 read -81.08 ps setup and -12.49 ps hold with 39 overflows, and every
 crossing net kept its M7 over the slices. Its detailed route was still
 running when this round closed (its first pass took 86 minutes beside
-the slice's sign-off and left 23,317 violations), so the tile has no routed
+the slice's sign-off and left 23,317 violations, its second 81 minutes and
+4,822), so the tile has no routed
 layout of the current RTL yet. The route, the two ECO stages, the tile's
 sign-off, flat timing and the tile's hand-off views are the next work.
 
@@ -202,7 +203,7 @@ tile-rebuild-2):
 | placement | 1,236 | 450 |
 | clock tree (and the tile's ring tree) | 434 | 408 + 228 |
 | global route | 2,430 | 767 |
-| detailed route (8 threads) | 3,759 | first pass 5,164, still running at the round's end |
+| detailed route (8 threads) | 3,759 | first pass 5,164, second 4,884, still running at the round's end |
 | ECO, final, GDS | 290 | not yet run |
 | abstract (three corners) | 374 | |
 | views (three corners, nine SDC, three shift models) | about 1,260 | not yet run |
