@@ -1364,7 +1364,7 @@ at FF after the clock tree.
      - worst path u_xbar.after_last[1] to g_input[7].count[2]; the repair resized 416 cells (310 of them to a faster flavour) and added 31 buffers
    * - tile-rebuild-2
      - tile
-     - the tile from its floorplan on slice-rebuild-4's views (``make final-tile THREADS=8``): pdn 263 s, place 450 s (-41.33 ps), clock 408 s (+38.26 / +8.07 ps), ring 228 s (+41.42 / +10.00 ps), grt 767 s
+     - the tile from its floorplan on slice-rebuild-4's views (``make final-tile THREADS=8``): pdn 263 s, place 450 s (-41.33 ps), clock 408 s (+38.26 / +8.07 ps), ring 228 s (+41.42 / +10.00 ps), grt 767 s; the route's first two passes took 5,164 s and 4,884 s (23,317 and 4,822 violations) and its third was under way when the round closed
      - -81.08 (global route)
      - -2,136.4
      - -12.49
