@@ -197,8 +197,9 @@ insertion is 12.7 ps less than the trial abstract's.
 
 The detailed route's first pass took 5,164 s with the slice's sign-off
 running beside it and left 23,317 violations (peak 17.6 GB). The second
-pass took 4,884 s and left 4,822 (peak 18.0 GB). The third was under way
-when the round closed, so the route has no result. restructure-route-1 had
+pass took 4,884 s and left 4,822 (peak 18.0 GB), the third 4,138, and the
+fourth was at 80% with 1,002 when the round closed, so the route has no
+result. restructure-route-1 had
 5,377 after its second pass and routed clean after eight.
 
 What was not run
