@@ -239,8 +239,10 @@ $(TILE)/5_1_grt.odb: $(call stale,$(TILE)/5_1_grt.odb,$(tile_grt)) | $(TILE)/4_2
 	echo $(tile_grt) > $@.sha256
 
 # The detailed router's result depends on its thread count, so the
-# sessions that route are pinned to one count, whatever THREADS says.
-ROUTE_THREADS := 8
+# sessions that route are pinned to one count, whatever THREADS says. The
+# tile's first two passes took 86 and 81 minutes at 8 threads (tile-rebuild-2,
+# 10.7 CPU-hours each), so they run at 12 on the 15-core machine.
+ROUTE_THREADS := 12
 
 $(TILE)/5_2_route.odb: $(call stale,$(TILE)/5_2_route.odb,$(tile_route)) | $(TILE)/5_1_grt.odb
 	$(call openroad,flow/tile/route.tcl,$(TILE)/logs/5_2_route.log,THREADS=$(ROUTE_THREADS) OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
