@@ -1371,6 +1371,15 @@ at FF after the clock tree.
      - 39
      -
      - crossing check passes (1,034 nets, 180.5 mm of M7 over the slices, none in the gaps); worst path u_xbar.g_input[0].head_vertex[13] to g_input[3].head_distance[1]
+   * - eco-dry-1
+     - tile
+     - the timing ECO's first session and the flavour stage, each by hand on tile-rebuild-2's global route with estimated parasitics in place of the extraction (2 threads; scratch copies of the scripts, nothing written back): before the change, useful skew added 24 buffers on 71 leaves (-81.08 to -56.54 ps), and 33 of 256 hold endpoints, all head registers of the crossbar's inputs 3 and 7, were stopped by setup with hold at -5.77 ps; with the stopped endpoints' setup paths in SL first (33 cells), -8.07 ps and hold +8.00 ps with 256 delay cells. The flavour stage alone on the same database: 891 swaps, -81.08 to +8.23 ps
+     - -8.07 (estimates)
+     - -78.2
+     - +8.00
+     -
+     -
+     - not a layout; decides the order of the timing ECO's setup and hold steps
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its

@@ -351,66 +351,106 @@ set added 0
 set chains [dict create]
 set floors [dict create]
 set stopped [dict create]
-for {set round 1} {$round <= 12} {incr round} {
-  # the path ends are read out first, since each later search frees them
-  set ends {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
-                      -group_path_count 5000 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    if {![$pin is_top_level_port]} {
-      lappend ends [list [sta::sta_to_db_pin $pin] [get_property $path_end slack]]
+proc hold_rounds {first_round last_round} {
+  global block ladder chains floors stopped added hold_margin setup_guard jump_deficit
+  for {set round $first_round} {$round <= $last_round} {incr round} {
+    # the path ends are read out first, since each later search frees them
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                        -group_path_count 5000 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      if {![$pin is_top_level_port]} {
+        lappend ends [list [sta::sta_to_db_pin $pin] [get_property $path_end slack]]
+      }
     }
+    set steps {}
+    foreach end $ends {
+      lassign $end iterm slack
+      set name [iterm_name $iterm]
+      if {[dict exists $stopped $name]} {
+        continue
+      }
+      if {![dict exists $floors $name]} {
+        dict set floors $name [expr {min([pin_setup_slack $name], $setup_guard)}]
+      }
+      set size [expr {$hold_margin - $slack > $jump_deficit ? 2 : 1}]
+      set chain [expr {[dict exists $chains $name] ? [dict get $chains $name] : {}}]
+      set last [lindex $chain end]
+      set index [expr {$last == "" ? -1 : [lsearch $ladder [[[$block findInst $last] getMaster] getName]]}]
+      if {$index >= 0 && $index < [llength $ladder] - 1} {
+        set next [expr {min($index + $size, [llength $ladder] - 1)}]
+        [$block findInst $last] swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
+        lappend steps [list $iterm resize $last [lindex $ladder $index]]
+      } else {
+        set cell timing_hold_$added
+        incr added
+        insert_delay $iterm $cell [lindex $ladder [expr {$size - 1}]]
+        dict lappend chains $name $cell
+        lappend steps [list $iterm insert $cell {}]
+      }
+    }
+    if {[llength $steps] == 0} {
+      break
+    }
+    reannotate
+    set undone 0
+    foreach step $steps {
+      lassign $step iterm kind cell master
+      set name [iterm_name $iterm]
+      if {[pin_setup_slack $name] >= [dict get $floors $name]} {
+        continue
+      }
+      if {$kind == "resize"} {
+        [$block findInst $cell] swapMaster [[ord::get_db] findMaster $master]
+      } else {
+        take_out_delay $iterm $cell
+        dict set chains $name [lrange [dict get $chains $name] 0 end-1]
+      }
+      dict set stopped $name 1
+      incr undone
+    }
+    if {$undone > 0} {
+      reannotate
+    }
+    puts "hold round $round: [llength $steps] endpoints under $hold_margin ps, $undone steps taken back for setup; worst setup [worst max], hold [worst min]"
   }
-  set steps {}
-  foreach end $ends {
-    lassign $end iterm slack
-    set name [iterm_name $iterm]
-    if {[dict exists $stopped $name]} {
-      continue
+}
+hold_rounds 1 12
+
+# Endpoints that setup stopped
+#
+# Where one D pin ends both a short and a long path, a hold cell there costs
+# the long path its delay. In a dry run of this session on tile-rebuild-2's
+# global route (estimated parasitics, eco-dry-1), 33 of 256 hold endpoints,
+# all head registers of the crossbar's inputs 3 and 7, were so stopped with
+# setup at -56.5 ps and hold at -5.8 ps, ahead of the flavour stage's SL
+# swaps that would have paid for them. Here the cells of each stopped
+# endpoint's setup paths under setup_guard + hold_room take their SL twins
+# (same footprint, so eco_timing_route.tcl routes nothing for them), the
+# endpoint's floor is read again, and the hold rounds run once more.
+set hold_room 30.0
+set vt_swaps [dict create]
+if {[dict size $stopped] > 0} {
+  foreach name [dict keys $stopped] {
+    foreach path_end [find_timing_paths -path_delay max -to [get_pins $name] \
+                        -slack_max [expr {$setup_guard + $hold_room}] -group_path_count 50 -endpoint_path_count 50] {
+      foreach inst [path_insts $path_end] {
+        set master [master_of $inst]
+        set twin [vt_twin $master SL]
+        if {$twin != "" && ![dict exists $vt_swaps $inst]} {
+          vt_swap $inst $twin
+          dict set vt_swaps $inst $twin
+        }
+      }
     }
-    if {![dict exists $floors $name]} {
-      dict set floors $name [expr {min([pin_setup_slack $name], $setup_guard)}]
-    }
-    set size [expr {$hold_margin - $slack > $jump_deficit ? 2 : 1}]
-    set chain [expr {[dict exists $chains $name] ? [dict get $chains $name] : {}}]
-    set last [lindex $chain end]
-    set index [expr {$last == "" ? -1 : [lsearch $ladder [[[$block findInst $last] getMaster] getName]]}]
-    if {$index >= 0 && $index < [llength $ladder] - 1} {
-      set next [expr {min($index + $size, [llength $ladder] - 1)}]
-      [$block findInst $last] swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
-      lappend steps [list $iterm resize $last [lindex $ladder $index]]
-    } else {
-      set cell timing_hold_$added
-      incr added
-      insert_delay $iterm $cell [lindex $ladder [expr {$size - 1}]]
-      dict lappend chains $name $cell
-      lappend steps [list $iterm insert $cell {}]
-    }
-  }
-  if {[llength $steps] == 0} {
-    break
   }
   reannotate
-  set undone 0
-  foreach step $steps {
-    lassign $step iterm kind cell master
-    set name [iterm_name $iterm]
-    if {[pin_setup_slack $name] >= [dict get $floors $name]} {
-      continue
-    }
-    if {$kind == "resize"} {
-      [$block findInst $cell] swapMaster [[ord::get_db] findMaster $master]
-    } else {
-      take_out_delay $iterm $cell
-      dict set chains $name [lrange [dict get $chains $name] 0 end-1]
-    }
-    dict set stopped $name 1
-    incr undone
+  puts "hold: [dict size $vt_swaps] cells to SL on the setup paths of [dict size $stopped] stopped endpoints; worst setup [worst max], hold [worst min]"
+  foreach name [dict keys $stopped] {
+    dict unset floors $name
   }
-  if {$undone > 0} {
-    reannotate
-  }
-  puts "hold round $round: [llength $steps] endpoints under $hold_margin ps, $undone steps taken back for setup; worst setup [worst max], hold [worst min]"
+  set stopped [dict create]
+  hold_rounds 13 24
 }
 set cells 0
 dict for {name chain} $chains {

@@ -37,6 +37,7 @@ foreach name $edit_removed {
   odb::dbInst_destroy [$block findInst $name]
 }
 set reroute [dict create]
+set vt_swapped 0
 foreach record $edit_cells {
   lassign $record name master x y orient
   set inst [$block findInst $name]
@@ -44,7 +45,18 @@ foreach record $edit_cells {
   if {$inst == "NULL"} {
     set inst [odb::dbInst_create $block $cell $name]
   } elseif {[[$inst getMaster] getName] != $master} {
+    # A cell that only took another threshold flavour keeps its footprint,
+    # pins and place, so its wires stay (as in eco_flavours.tcl), and it is
+    # held in place through the legalisation.
+    set old [[$inst getMaster] getName]
+    set same_place [expr {[$inst getLocation] == [list $x $y] && [$inst getOrient] == $orient}]
     $inst swapMaster $cell
+    if {$same_place && [regsub {_ASAP7_75t_(L|R|SL)$} $old {} stem] \
+          && [regsub {_ASAP7_75t_(L|R|SL)$} $master {} new_stem] && $stem == $new_stem} {
+      dict set state $name [list $master [$inst getLocation]]
+      incr vt_swapped
+      continue
+    }
   }
   $inst setOrient $orient
   $inst setLocation $x $y
@@ -101,7 +113,7 @@ foreach name [dict keys $reroute] {
     $iterm connect $net
   }
 }
-puts "timing ECO: [dict size $reroute] nets to route, wires of $taken taken off"
+puts "timing ECO: [dict size $reroute] nets to route, wires of $taken taken off, $vt_swapped cells swapped to another flavour in place"
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_timing.rpt
 set unguided {}
 foreach name [dict keys $reroute] {

@@ -190,7 +190,7 @@ runs every check. Each stage stores the digest of its inputs' contents next
 to its database, so a run that stops resumes where it stopped: run `make
 signoff` again with the same `build/` (which may be a link to a cache
 folder). The detailed router's result depends on its thread count, so the
-routing stages are pinned in the Makefile (8 threads at both levels);
+routing stages are pinned in the Makefile (8 threads for the slice, 12 for the tile);
 the other stages repeat at the default of 4.
 
 Wall times of this round's rebuild, on this machine while other runs shared
