@@ -1371,6 +1371,24 @@ at FF after the clock tree.
      - 39
      -
      - crossing check passes (1,034 nets, 180.5 mm of M7 over the slices, none in the gaps); worst path u_xbar.g_input[0].head_vertex[13] to g_input[3].head_distance[1]
+   * - tile-rebuild-3
+     - tile
+     - ``make final-tile THREADS=8`` from tile-rebuild-2's global route: detailed route at 12 threads, 5,175 s, clean (pin access 3.6 min; passes of 34 and 35 minutes, then 140, 10, 3, 3 and 0 violations); first session of the timing ECO on the route's extraction: -131.56 ps (TNS -10,351.4), hold -32.14 ps, 400 slew misses up to 516 ps against 320; clocks balanced (1 ring buffer), useful skew 37 buffers on 87 leaves, hold 419 cells on 420 endpoints with 114 SL swaps on the setup paths of 51 stopped endpoints: -23.38 ps, hold -4.63 ps. Stopped in the ECO's route to add the slew repair
+     - -131.56 (extracted, before the ECO)
+     - -10,351.4
+     - -32.14
+     -
+     - 0
+     - worst path u_xbar.g_input[0].head_vertex[13] to g_input[3].head_distance[1] (SDFHx1 driving 22 fF at 286 ps slew, INVx1 into 8 loads, BUFx2 into 36); the stage's own report reads -81.08 ps on global-route estimates
+   * - trial-rd-1
+     - tile
+     - the resizer's slew repair (``repair_design``) by hand on tile-rebuild-3's routed database with its extraction read, no global route loaded (2 threads)
+     - -131.56
+     -
+     -
+     -
+     -
+     - 187 nets found, 185 buffers and 9 resized cells in 17 s, no crash; slew misses 400 to 98 on the timer's count with the new nets unrouted (118 with the extraction read again)
    * - eco-dry-1
      - tile
      - the timing ECO's first session and the flavour stage, each by hand on tile-rebuild-2's global route with estimated parasitics in place of the extraction (2 threads; scratch copies of the scripts, nothing written back): before the change, useful skew added 24 buffers on 71 leaves (-81.08 to -56.54 ps), and 33 of 256 hold endpoints, all head registers of the crossbar's inputs 3 and 7, were stopped by setup with hold at -5.77 ps; with the stopped endpoints' setup paths in SL first (33 cells), -8.07 ps and hold +8.00 ps with 256 delay cells. The flavour stage alone on the same database: 891 swaps, -81.08 to +8.23 ps

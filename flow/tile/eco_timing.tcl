@@ -1,12 +1,13 @@
-# Tile timing ECO, first session: clock balance, useful skew and hold cells
-# found on the routed tile, with its wires kept
+# Tile timing ECO, first session: clock balance, slew repair, useful skew and
+# hold cells found on the routed tile, with its wires kept
 #
 # The second session (eco_timing_route.tcl) makes these edits on the routed
 # database, legalises the new and resized cells and routes the changed nets
-# alone. The resizer cannot serve on a routed tile here (its buffer removal
-# and resizing crashed in the global router's callbacks, eco-patch-1), so
-# the edits are made by hand and timed on the routed tile's extraction, read
-# again after each batch.
+# alone. The resizer's timing repair cannot serve on a routed tile here (its
+# buffer removal and resizing crashed in the global router's callbacks,
+# eco-patch-1), so the clock, skew and hold edits are made by hand and timed
+# on the routed tile's extraction, read again after each batch. Its slew
+# repair runs in this session, which loads no global route.
 
 source $::env(ROOT)/flow/common/platform.tcl
 source $::env(ROOT)/flow/common/eco.tcl
@@ -200,6 +201,23 @@ for {set round 0} {$round < 3} {incr round} {
 global_connect
 repin
 puts "clock: $clock_edits delay buffers added or taken off"
+report_worst_slack -max
+report_worst_slack -min
+
+# Slew
+#
+# On its own extraction the routed tile had 400 pins over the 320 ps slew
+# limit at SS, up to 516 ps (tile-rebuild-3), on nets that the placement's
+# repair had left near the limit on estimated parasitics. The resizer's
+# repair runs here, in this session without a global route, with a margin
+# for the new nets, which stay unrouted until the second session; its
+# buffers and resized cells go to that session as edits like the others. In
+# a trial on the same database (trial-rd-1) it added 185 buffers and resized
+# 9 cells in 17 s, and the timer's count fell from 400 to 98.
+puts "slew: [sta::max_slew_violation_count] misses before the repair"
+repair_design -slew_margin 10 -cap_margin 10
+reannotate
+puts "slew: [sta::max_slew_violation_count] misses after the repair, new nets unrouted"
 report_worst_slack -max
 report_worst_slack -min
 
