@@ -1380,6 +1380,15 @@ at FF after the clock tree.
      -
      - 0
      - worst path u_xbar.g_input[0].head_vertex[13] to g_input[3].head_distance[1] (SDFHx1 driving 22 fF at 286 ps slew, INVx1 into 8 loads, BUFx2 into 36); the stage's own report reads -81.08 ps on global-route estimates
+   * - tile-rebuild-4
+     - tile
+     - ``make final-tile THREADS=8`` from tile-rebuild-3's route with the slew repair in the timing ECO (commit f2394c5): first session 441 buffers on 341 nets and 41 resized cells (400 slew misses to 61 on the timer's count), useful skew 37 buffers, hold cells and SL swaps as in tile-rebuild-3 (-23.38 ps, hold -4.63 ps, 1,055 cells new or resized, 1,645 nets); second session: legalisation moved new cells up to 93 um (3,003 um in all), 1,739 nets routed, detailed route 16,002 violations after its first pass and clean after many more, 5,644 s for the session; the flavour stage was stopped
+     - -293.75 (extracted, after the ECO's route)
+     - -11,139.7
+     - -19.83
+     -
+     - 0
+     - the repair took HB1xp67 delay cells as repeaters (the session had not set the platform's cells not to use): wire27051 added 347 ps to u_bucket_ctrl.pending_in[150] to minimum[14]; 334 slew misses
    * - trial-rd-1
      - tile
      - the resizer's slew repair (``repair_design``) by hand on tile-rebuild-3's routed database with its extraction read, no global route loaded (2 threads)

@@ -214,7 +214,11 @@ report_worst_slack -min
 # buffers and resized cells go to that session as edits like the others. In
 # a trial on the same database (trial-rd-1) it added 185 buffers and resized
 # 9 cells in 17 s, and the timer's count fell from 400 to 98.
+# The platform's list of cells not to use goes in first: without it the
+# repair took HB1xp67 delay cells for repeaters, and one such on a long net
+# added 347 ps to a path (-293.75 ps after the ECO's route, tile-rebuild-4).
 puts "slew: [sta::max_slew_violation_count] misses before the repair"
+restrict_cells
 repair_design -slew_margin 10 -cap_margin 10
 reannotate
 puts "slew: [sta::max_slew_violation_count] misses after the repair, new nets unrouted"
