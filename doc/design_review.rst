@@ -252,10 +252,20 @@ routed tile's reports and from the bench.
        after its route, on the band's crossbar paths. On the new tree and
        the rebuilt slice, with the clock stage repairing setup to a 40 ps
        margin, global route reads -81.1 ps with every crossing net on M7
-       over the slices. The routed figure is not yet known, so the fix is
-       not yet complete.
+       over the slices. Routed clean (tile-rebuild-3), the tile reads
+       -131.6 ps, -32.1 ps of hold and 400 slew misses on its own
+       extraction: the placement's repair leaves small drivers near the
+       slew limit on estimated parasitics, and the extraction adds 5 to 15%
+       to their loads. The timing ECO now repairs slew with the resizer
+       and gives blocked hold endpoints' setup paths SL cells first; the
+       repair's repeaters set over a slice are moved up to 94 um by the
+       legalisation, and the ECO's route then takes as long as a whole
+       route. The fix is not complete: the tile has no routed layout that
+       meets its targets, and the next step is slew margin in the
+       placement's repair so that the ECO stays small.
      - runs/tile-restructure-1.rst (restructure-route-1), tile-rebuild-2
-       (runs/relayout-1.rst)
+       (runs/relayout-1.rst), tile-rebuild-3 to tile-rebuild-5
+       (runs/relayout-2.rst)
    * - C7
      - The slice's VSS dropped 0.568% against 0.5% beside bank 2's pin
        edge. The grid keeps M3 and M4 clear for 4 um there, so those rails

@@ -1389,6 +1389,15 @@ at FF after the clock tree.
      -
      - 0
      - the repair took HB1xp67 delay cells as repeaters (the session had not set the platform's cells not to use): wire27051 added 347 ps to u_bucket_ctrl.pending_in[150] to minimum[14]; 334 slew misses
+   * - tile-rebuild-5
+     - tile
+     - ``make final-tile THREADS=8`` from tile-rebuild-3's route with the platform's cells not to use set before the slew repair (commit 0fed799): first session 1,220 s, repair 457 buffers on 345 nets and 30 resized cells (400 slew misses to 97 on the timer's count), useful skew 37 buffers on 87 leaves, 122 SL swaps on the setup paths of 51 stopped endpoints, 422 hold cells on 423 endpoints, 3 stopped; 1,069 cells new or resized, 1,664 nets; second session: legalisation moved new cells up to 94 um, 1,718 nets to route; its detailed route was running when the round closed
+     - -23.39 (first session, new nets unrouted)
+     - -424.2
+     - -4.63
+     -
+     -
+     - not finished; the flavour stage, final, sign-off and views not run
    * - trial-rd-1
      - tile
      - the resizer's slew repair (``repair_design``) by hand on tile-rebuild-3's routed database with its extraction read, no global route loaded (2 threads)
@@ -1432,7 +1441,9 @@ the tile's whole run on that layout), ``skew-1.rst`` (the slice and tile
 clock trees judged after the clock stage), ``tile-restructure-1.rst`` (the
 tile's structural fixes moved ahead of the route), ``repairs-1.rst`` (four
 faults mended before the next layout), ``relayout-1.rst`` (both levels
-laid out again on the mended RTL), ``bist-gate-1.rst`` and
+laid out again on the mended RTL), ``relayout-2.rst`` (the tile routed,
+its extraction against global route, and the timing ECO's order and slew
+repair), ``bist-gate-1.rst`` and
 ``collar-1.rst``.
 
 tile-place-1 is the first placement of the top on the slice's abstract and

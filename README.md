@@ -61,12 +61,20 @@ repairs setup with a 40 ps margin, because global route reads the
 crossbar's paths about 100 ps worse than placement estimates (the trials
 `tile-trial-1` and `tile-trial-2` in `runs/relayout-1.rst`). Global route
 read -81.08 ps setup and -12.49 ps hold with 39 overflows, and every
-crossing net kept its M7 over the slices. Its detailed route was still
-running when this round closed (its first pass took 86 minutes beside
-the slice's sign-off and left 23,317 violations, its second 81 minutes and
-4,822), so the tile has no routed
-layout of the current RTL yet. The route, the two ECO stages, the tile's
-sign-off, flat timing and the tile's hand-off views are the next work.
+crossing net kept its M7 over the slices. The detailed route, now at 12
+threads, routed clean in 5,175 s (`tile-rebuild-3`, `runs/relayout-2.rst`).
+On its own extraction the routed tile reads far worse than on the global
+route's estimates: -131.56 ps setup (TNS -10,351.4), -32.14 ps hold and
+400 pins over the 320 ps slew limit, up to 516 ps. The timing ECO now
+gives the setup paths of hold endpoints that setup blocks SL cells (setup
+to -23.4 ps before the flavour stage, with hold cells on all but three
+endpoints) and runs the resizer's slew repair. Its first try with the
+repair (`tile-rebuild-4`) took delay cells for repeaters and read -293.75
+ps after the ECO's route; the repair now keeps to the platform's cells
+(`tile-rebuild-5`), and that run's ECO route was under way when this
+round closed. The tile therefore has no signed-off layout of the current
+RTL: its ECO, final stage, sign-off, flat timing and hand-off views are
+the next work.
 
 The tile's last complete sign-off is the earlier round's `signoff-tile-10`,
 on the slice of `signoff-slice-5` (both SIGNOFF PASS; flat timing `flat-10`
@@ -113,8 +121,8 @@ the two mends above, each with a test that fails without it.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile -81.1 ps at global route, its route not finished. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-2`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -12.5 ps at global route. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-2`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile -81.1 ps at global route, -131.6 ps routed on its own extraction before its ECO, the ECO not finished. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-2`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -12.5 ps at global route, -32.1 ps routed before its ECO. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-2`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
 | clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | current RTL: not measured (no routed tile). Earlier round's layout: insertion 439.8 to 584.3 ps (meets), skew 139.8 ps with the common path credited, 144.5 ps over whole paths (misses); reworked trees after the clock stage, placement estimates: 481.1 to 589.3 ps, 91.6 ps | runs `flat-10`, `targets-11`; `tile-cts-probe-12` (`runs/skew-1.rst`) |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port, RTL and gate level; 5,139 in the core | runs `bench-bist-1`, `bist-gate-1` |
@@ -195,7 +203,8 @@ the other stages repeat at the default of 4.
 
 Wall times of this round's rebuild, on this machine while other runs shared
 it (seconds; slice from slice-frozen-1 and slice-rebuild-4, tile from
-tile-rebuild-2):
+tile-rebuild-2 to its global route, then tile-rebuild-3 and
+tile-rebuild-4):
 
 | Stage | Slice | Tile |
 |---|---|---|
@@ -203,8 +212,8 @@ tile-rebuild-2):
 | placement | 1,236 | 450 |
 | clock tree (and the tile's ring tree) | 434 | 408 + 228 |
 | global route | 2,430 | 767 |
-| detailed route (8 threads) | 3,759 | first pass 5,164, second 4,884, still running at the round's end |
-| ECO, final, GDS | 290 | not yet run |
+| detailed route (slice 8 threads, tile 12) | 3,759 | 5,175 |
+| ECO, final, GDS | 290 | timing ECO: first session 1,220 (tile-rebuild-5), its route session 5,644 (tile-rebuild-4); flavours and final not yet run |
 | abstract (three corners) | 374 | |
 | views (three corners, nine SDC, three shift models) | about 1,260 | not yet run |
 
