@@ -1398,6 +1398,15 @@ at FF after the clock tree.
      -
      -
      - not finished; the flavour stage, final, sign-off and views not run
+   * - slew-cmp-1
+     - tile
+     - the 352 pins over the slew limit at SS on tile-rebuild-3's route extraction (flow SDC), timed again on the same routed netlist with placement and with global-route estimates (one session by hand, 2 threads)
+     -
+     -
+     -
+     -
+     -
+     - extracted over estimated slew: median 1.36 (placement) and 1.15 (global route), 90th percentile 1.87 and 1.38; 22 of the 352 over 320 ps on the placement estimate, 193 over 256 ps; 80 are ring link buffer inputs
    * - trial-rd-1
      - tile
      - the resizer's slew repair (``repair_design``) by hand on tile-rebuild-3's routed database with its extraction read, no global route loaded (2 threads)

@@ -149,6 +149,37 @@ had 1,718 nets to route. Its detailed route was running when the round
 closed, so the flavour stage, the final stage and everything after them
 did not run.
 
+Where the slews come from
+-------------------------
+
+``slew-cmp-1`` read the 352 pins over the limit at SS on the route's
+extraction (``tile-rebuild-3``, flow SDC) and timed the same routed netlist
+again on placement and on global-route estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - placement estimate
+     - global-route estimate
+   * - extracted slew over estimated, median
+     - 1.36
+     - 1.15
+   * - extracted slew over estimated, 90th percentile
+     - 1.87
+     - 1.38
+   * - of the 352, over 320 ps on the estimate
+     - 22
+     - 
+   * - of the 352, over 256 ps (a 20% margin)
+     - 193
+     - 
+
+So a slew margin in the placement's repair would need 30 to 45% to catch
+most of them, and one at global route about 20%. Of the 352 pins, 80 are
+inputs of the register ring's link buffers and 190 inputs of plain logic
+gates.
+
 What was not run, and what is next
 ----------------------------------
 
@@ -160,8 +191,10 @@ What was not run, and what is next
   from repeaters set over the slices. Both follow from the routed tile's
   slews and setup, which the placement's repair judged on estimates that
   read 5 to 15% less capacitance than the extraction. Next: repair slew
-  with a margin in placement, so that fewer nets reach the ECO, and leave
-  out of the ECO's repair any repeater that would stand over a slice.
+  with a margin before the route (about 20% at global route, or 30 to 45%
+  at placement, ``slew-cmp-1``), so that fewer nets reach the ECO, and
+  leave out of the ECO's repair any repeater that would stand over a
+  slice.
 - ``eco-dry-1`` ran on estimates, not on an extraction, and its scripts
   were scratch copies; the changes it led to ran on the real route only in
   ``tile-rebuild-3`` to ``tile-rebuild-5``.
