@@ -258,9 +258,10 @@ routed tile's reports and from the bench.
        slew limit on estimated parasitics, and the extraction adds 5 to 15%
        to their loads. The timing ECO now repairs slew with the resizer
        and gives blocked hold endpoints' setup paths SL cells first; the
-       repair's repeaters set over a slice are moved up to 94 um by the
-       legalisation, and the ECO's route then takes as long as a whole
-       route. The fix is not complete: the tile has no routed layout that
+       repair's repeaters set over a slice were moved up to 94 um by the
+       legalisation (the repair now holds the crossing nets, trial-rd-2,
+       not yet run on the route), and the ECO's route then takes as long
+       as a whole route. The fix is not complete: the tile has no routed layout that
        meets its targets, and the next step is slew margin in the
        placement's repair so that the ECO stays small.
      - runs/tile-restructure-1.rst (restructure-route-1), tile-rebuild-2

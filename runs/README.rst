@@ -1398,6 +1398,15 @@ at FF after the clock tree.
      -
      -
      - not finished; the flavour stage, final, sign-off and views not run
+   * - trial-rd-2
+     - tile
+     - trial-rd-1 with the platform's cells not to use set and the 1,034 crossing nets held (set_dont_touch) through the repair (2 threads)
+     - 
+     -
+     -
+     -
+     -
+     - 302 nets found, 389 buffers on 280 nets and 28 resized cells, none set over a slice; slew misses 400 to 147 on the timer's count with the extraction read again
    * - slew-cmp-1
      - tile
      - the 352 pins over the slew limit at SS on tile-rebuild-3's route extraction (flow SDC), timed again on the same routed netlist with placement and with global-route estimates (one session by hand, 2 threads)

@@ -192,9 +192,13 @@ What was not run, and what is next
   slews and setup, which the placement's repair judged on estimates that
   read 5 to 15% less capacitance than the extraction. Next: repair slew
   with a margin before the route (about 20% at global route, or 30 to 45%
-  at placement, ``slew-cmp-1``), so that fewer nets reach the ECO, and
-  leave out of the ECO's repair any repeater that would stand over a
-  slice.
+  at placement, ``slew-cmp-1``), so that fewer nets reach the ECO.
+- The ECO's repair now holds the 1,034 crossing nets, so that no repeater
+  stands over a slice (``trial-rd-2``: 389 buffers on 280 nets, none over
+  a slice, 147 misses left on the timer's count). This change came after
+  ``tile-rebuild-5``'s first session and has run only in that trial, not
+  on a route; since the first session's script changed, the next ``make
+  final-tile`` runs the timing ECO again from the route.
 - ``eco-dry-1`` ran on estimates, not on an extraction, and its scripts
   were scratch copies; the changes it led to ran on the real route only in
   ``tile-rebuild-3`` to ``tile-rebuild-5``.

@@ -12,6 +12,7 @@
 source $::env(ROOT)/flow/common/platform.tcl
 source $::env(ROOT)/flow/common/eco.tcl
 source $::env(ROOT)/flow/tile/eco_clock.tcl
+source $::env(ROOT)/flow/tile/crossing.tcl
 source $::env(ROOT)/flow/common/eco_vt.tcl
 set out_dir $::env(OUT)
 set slice_views $::env(SLICE_VIEWS)
@@ -217,9 +218,30 @@ report_worst_slack -min
 # The platform's list of cells not to use goes in first: without it the
 # repair took HB1xp67 delay cells for repeaters, and one such on a long net
 # added 347 ps to a path (-293.75 ps after the ECO's route, tile-rebuild-4).
+# The nets that cross a slice row are held: the repair set their repeaters
+# over the slices, where there are no rows, and 51 of the 68 new cells that
+# legalisation moved more than 10 um had stood there, up to 93 um away
+# (tile-rebuild-4). With them held, no new cell stood over a slice
+# (trial-rd-2: 389 buffers on 280 nets). Placement gave the buffers and
+# inverters that drive them BUFx12f or INVx11, and the flavour stage's slew
+# swaps serve them here.
 puts "slew: [sta::max_slew_violation_count] misses before the repair"
 restrict_cells
+set held_nets {}
+foreach net [crossing_nets] {
+  set sta_net [get_nets -quiet [$net getName]]
+  if {$sta_net != ""} {
+    lappend held_nets $sta_net
+  }
+}
+foreach sta_net $held_nets {
+  set_dont_touch $sta_net
+}
 repair_design -slew_margin 10 -cap_margin 10
+foreach sta_net $held_nets {
+  unset_dont_touch $sta_net
+}
+puts "slew: [llength $held_nets] crossing nets held through the repair"
 reannotate
 puts "slew: [sta::max_slew_violation_count] misses after the repair, new nets unrouted"
 report_worst_slack -max
