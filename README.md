@@ -71,8 +71,10 @@ to -23.4 ps before the flavour stage, with hold cells on all but three
 endpoints) and runs the resizer's slew repair. Its first try with the
 repair (`tile-rebuild-4`) took delay cells for repeaters and read -293.75
 ps after the ECO's route; the repair now keeps to the platform's cells
-(`tile-rebuild-5`), and that run's ECO route was under way when this
-round closed. The tile therefore has no signed-off layout of the current
+(`tile-rebuild-5`, whose ECO route was under way when this round closed)
+and leaves the nets that cross the slices alone, since its repeaters there
+stood over a slice and were moved up to 94 um (`trial-rd-2`; not yet run
+on the route). The tile therefore has no signed-off layout of the current
 RTL: its ECO, final stage, sign-off, flat timing and hand-off views are
 the next work.
 
