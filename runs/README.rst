@@ -1391,7 +1391,7 @@ at FF after the clock tree.
      - the repair took HB1xp67 delay cells as repeaters (the session had not set the platform's cells not to use): wire27051 added 347 ps to u_bucket_ctrl.pending_in[150] to minimum[14]; 334 slew misses
    * - tile-rebuild-5
      - tile
-     - ``make final-tile THREADS=8`` from tile-rebuild-3's route with the platform's cells not to use set before the slew repair (commit 0fed799): first session 1,220 s, repair 457 buffers on 345 nets and 30 resized cells (400 slew misses to 97 on the timer's count), useful skew 37 buffers on 87 leaves, 122 SL swaps on the setup paths of 51 stopped endpoints, 422 hold cells on 423 endpoints, 3 stopped; 1,069 cells new or resized, 1,664 nets; second session: legalisation moved new cells up to 94 um, 1,718 nets to route; its detailed route was running when the round closed
+     - ``make final-tile THREADS=8`` from tile-rebuild-3's route with the platform's cells not to use set before the slew repair (commit 0fed799): first session 1,220 s, repair 457 buffers on 345 nets and 30 resized cells (400 slew misses to 97 on the timer's count), useful skew 37 buffers on 87 leaves, 122 SL swaps on the setup paths of 51 stopped endpoints, 422 hold cells on 423 endpoints, 3 stopped; 1,069 cells new or resized, 1,664 nets; second session: legalisation moved new cells up to 94 um, 1,718 nets to route; its detailed route left 16,148 violations after its first pass, 2,069 after its second and 42 after its 11th, and was still running when the round closed
      - -23.39 (first session, new nets unrouted)
      - -424.2
      - -4.63

@@ -145,8 +145,9 @@ With the platform's cells set aside, the first session (1,220 s) read:
      - 122 SL cells for 51 blocked endpoints; 422 hold cells on 423 endpoints, 3 left blocked
 
 Its second session again moved new cells up to 94 um in legalisation and
-had 1,718 nets to route. Its detailed route was running when the round
-closed, so the flavour stage, the final stage and everything after them
+had 1,718 nets to route. Its detailed route left 16,148 violations after
+its first pass, 2,069 after its second and 42 after its 11th, and was
+still running when the round closed, so the flavour stage, the final stage and everything after them
 did not run.
 
 Where the slews come from
