@@ -94,21 +94,6 @@ if {$mode eq "flow"} {
 set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# core reset state into ring_clk
-# core_rst_n_reg (clk) is the asynchronous reset of the ring head's core-state
-# synchronizer (ring_clk), which releases it two ring_clk edges later. Where
-# the clocks are asynchronous, recovery gets the same one-cycle bound as the
-# reset pins and removal is not checked. Shift times the path between the
-# related clocks, and the flow keeps its removal check for shift.
-set core_reset_register [get_cells core_rst_n_reg]
-set core_state_sync [get_cells {u_ring_head.u_core_sync.*}]
-if {$mode ne "shift"} {
-  set_max_delay -ignore_clock_latency 1111 -from $core_reset_register -to $core_state_sync
-}
-if {$mode in {func bist}} {
-  set_false_path -hold -from $core_reset_register -to $core_state_sync
-}
-
 # ring_clk and clk crossings
 if {$mode ne "shift"} {
   # The clocks are asynchronous outside shift. Every path between their

@@ -445,12 +445,17 @@ the first cycle in which no packet is passing. Responses pass unchanged. The
 head takes one request at a time. A request that arrives before the previous
 response has left on ``ring_out`` is answered with an error response at once.
 While the core is in reset, every request is answered with an error response.
-The request and acknowledge synchronizers take their reset straight from
-``ring_rst_n``, because their inputs are 0 whenever that reset is released.
-The head learns the core's reset state from a reset synchronizer on
-``ring_clk`` whose asynchronous reset is the core's reset register. Its output
-(``core_ready``) falls as soon as the core enters reset, rises two ring cycles
-after the core leaves it, and stays at 1 through a ring reset alone.
+The head learns the core's reset state from a two-stage data synchronizer
+of the core's reset register on ``ring_clk``. Its output (``core_ready``)
+changes only at ``ring_clk`` edges: it falls two ring cycles after the core
+enters reset and rises two ring cycles after the core leaves it. A request
+accepted in the two ring cycles after the core enters reset still gets one
+response, an error, because the core side of the handshake runs on the ring
+reset and answers every request with an error while the core is in reset.
+The request, acknowledge and core-state synchronizers take their reset
+straight from ``ring_rst_n``. At every release of that reset their inputs
+equal their reset values (request and acknowledge 0; the core state 1, its
+value while the core runs), so the release changes none of them.
 
 Latencies
 ---------

@@ -246,21 +246,33 @@ Ring reset release
 In the sign-off bench every flop on ``ring_rst_n`` sees its release at the
 same edge, so two of them resolving one release differently cannot show there.
 ``scripts/ring_release.sh`` covers that case in Icarus. It converts the RTL as
-the four-state reset check does, lists every flop whose asynchronous reset is
-``ring_rst_n`` in the flattened design, and writes a force block for each into
-``tb/ring_release_tb.v``. With the core running, the bench holds
-``ring_rst_n`` low for 4 ring cycles and releases it 0.2 ns before a
+the four-state reset check does and lists every flop with an asynchronous
+control in the flattened design. Each control must be a reset pin of the
+flop's own clock (``ring_rst_n`` on ``ring_clk``, ``rst_n`` or ``ring_rst_n``
+on ``clk``). A register of the other clock there would change the flop between
+its own clock's edges, which a zero-delay simulation cannot show, and each
+such flop is a failure. All 12 synchronizer flops pass.
+
+The script then writes a force block for each of the 10 flops on
+``ring_rst_n`` into ``tb/ring_release_tb.v``. With the core running, the bench
+holds ``ring_rst_n`` low for 4 ring cycles and releases it 0.2 ns before a
 ``ring_clk`` edge. The first release finds the flops that take a value other
 than their reset value at that edge (the first stages of ``u_ring_reset`` and
-``u_ring_core_reset``). Each later release makes one combination of them
-resolve one edge of its own clock late, by forcing the flop back to its reset
-value after the edge and releasing it before the next. Read requests go to the
-first three edges of the ring side's count, and a release passes when
-requests 1 and 2 get nothing and request 3 gets one OK response. All 4
-releases pass in about 35 s. ``--selftest`` runs the same on a ring head whose
-core-state synchronizer is reset by ``ring_rst_n``
-(``tests/cases/ring_head_core_sync_on_ring_reset.sv``) and passes only when
-request 3 is answered with an error. CI runs both.
+``u_ring_core_reset``). The core-state synchronizer is set to 1 by the ring
+reset and its input is 1 while the core runs, so it does not move. Each later
+release makes one combination of the moving flops resolve one edge of its own
+clock late, by forcing the flop back to its reset value after the edge and
+releasing it before the next. Read requests go to the first three edges of
+the ring side's count, and a release passes when requests 1 and 2 get nothing
+and request 3 gets one OK response. All 4 releases pass.
+
+``--selftest`` runs the script on two earlier ring heads and passes only when
+each is refused. In the first the core-state synchronizer is a reset
+synchronizer on ``ring_rst_n`` (``tests/cases/ring_head_core_sync_on_ring_reset.sv``),
+and request 3 is answered with an error. In the second it is cleared by
+``core_rst_n_reg`` (``tests/cases/ring_head_core_sync_on_core_reset.sv``), and
+its two flops are reported as cleared from ``clk``. CI runs the check and its
+selftest.
 
 Coverage
 --------

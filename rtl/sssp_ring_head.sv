@@ -45,16 +45,19 @@ module sssp_ring_head (
   );
 
   // core reset state
-  // Reset by the core's reset register, so a ring reset alone leaves
-  // core_ready at 1. On ring_rst_n its first stage would take a 1 at the
-  // release and could leave reset an edge after the ring side, which would
-  // then refuse the third packet.
+  // A data synchronizer on ring_clk, so core_ready changes only at ring_clk
+  // edges, both when the core enters reset and when it leaves it. The ring
+  // reset sets it to 1, the value of core_rst_n while the core runs, so the
+  // release of a ring reset alone changes nothing.
   logic core_ready;
 
-  sssp_reset_sync u_core_sync (
-    .clk       (ring_clk),
-    .rst_in_n  (core_rst_n),
-    .rst_out_n (core_ready)
+  sssp_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_sync (
+    .clk      (ring_clk),
+    .rst_n    (sync_rst_n),
+    .data_in  (core_rst_n),
+    .data_out (core_ready)
   );
 
   // packet decode

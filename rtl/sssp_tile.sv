@@ -332,10 +332,10 @@ module sssp_tile (
   );
 
   // register ring
-  // The req and ack synchronizers take the ring reset straight from the pin.
-  // Their inputs are 0 whenever that reset is released, so the release
-  // needs no synchronizing of its own. The ring head's core-state
-  // synchronizer is reset by core_rst_n instead.
+  // The req, ack and core-state synchronizers take the ring reset straight
+  // from the pin. At every release of that reset their inputs equal their
+  // reset values (req and ack 0, the core state 1 while the core runs), so
+  // the release needs no synchronizing of its own.
   logic        req;
   logic        req_write;
   logic [15:0] req_addr;

@@ -47,8 +47,8 @@ python3 scripts/pin_table.py --selftest || status=1
 scripts/reset_xcheck.sh || status=1
 scripts/reset_xcheck.sh --selftest || status=1
 
-# ring reset release with late synchronizer flops, and its refusal of a
-# core-state synchronizer on ring_rst_n
+# ring reset release with late synchronizer flops and the sources of every
+# asynchronous control, and its refusal of the two earlier ring heads
 { scripts/ring_release.sh && scripts/ring_release.sh --selftest; } || status=1
 
 # constraints and taps before routing

@@ -20,7 +20,7 @@ in `runs/slice_place.png`, and the routed tile of `signoff-tile-10` in
 
 ## Status
 
-This round mended four faults in the design that had been laid out
+This round mended five faults in the design that had been laid out
 (`runs/repairs-1.rst`):
 
 - **Lost update in rescan mode.** The fill pass at the end of a heavy
@@ -31,10 +31,19 @@ This round mended four faults in the design that had been laid out
   fails without the mend.
 - **Ring reset release.** At a ring reset alone, the ring head's
   core-state synchronizer could leave reset an edge after the ring side and
-  refuse the third packet with an error. It is now reset by the core's own
-  reset state (commit 904401e). `scripts/ring_release.sh`, in CI, makes each
-  synchronizer flop on `ring_rst_n` resolve an edge late and shows the
+  refuse the third packet with an error. It is now a two-stage data
+  synchronizer of the core's reset state on `ring_clk`, set to 1 by the ring
+  reset, the value its input has while the core runs (commit 904401e, then
+  the core-state crossing below). `scripts/ring_release.sh`, in CI, makes
+  each synchronizer flop on `ring_rst_n` resolve an edge late and shows the
   refusal on the old ring head.
+- **Core-state crossing.** The first mend of the ring reset release cleared
+  that synchronizer from the core's reset register on `clk`, so `core_ready`
+  fell between `ring_clk` edges and a request sampled then could get two
+  responses or none. `core_ready` now changes only at `ring_clk` edges.
+  `scripts/ring_release.sh` fails any flop whose asynchronous control is not
+  a reset pin of its own clock, and its selftest shows that on the ring head
+  of commit 904401e.
 - **Post-route clock stage.** The tile's timing stage moved every tap back
   to the latest slice and added useful skew without a bound. It now keeps
   the clock stage's targets, and its useful skew leaves no register later
@@ -103,8 +112,9 @@ before this one:
   the crossing nets' M7 come from the grid, placement, a ring stage and
   global route, so the routed tile needs two ECO stages (`eco-timing-tile`,
   `eco-flavours-tile`). The eight ECO stages that made `signoff-tile-10`
-  are no longer in the flow; their scripts stand in the history at commit
-  b68ca61. On the earlier clock tree this structure routed clean but read
+  are no longer in the flow. Their scripts are kept, outside the build and
+  CI, in `flow/tile/legacy_eco/`, and they run at commit b68ca61, whose
+  Makefile has their targets. On the earlier clock tree this structure routed clean but read
   -136.1 ps of setup after its route (`restructure-route-1`).
 
 The hand-off views (`views/`, `views/MANIFEST`), chain descriptions
@@ -144,7 +154,8 @@ meets a fill pass, which no run start allows); the slice catches 28 of 30
 and 19 of 20. See
 `runs/bench_mutants.rst`. A four-state reset check in Icarus passes and is in
 CI, and so is a check of the ring reset release with each synchronizer flop
-on `ring_rst_n` resolving one edge late (`scripts/ring_release.sh`); the
+on `ring_rst_n` resolving one edge late and of every asynchronous control's
+source (`scripts/ring_release.sh`); the
 gate-level scan shift passes on the routed netlists of the slice
 (`scanshift-slice-11`, current RTL) and of the earlier round's tile
 (`scanshift-tile-10`). The worst functional path through an SRAM collar has
