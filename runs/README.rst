@@ -1434,6 +1434,15 @@ at FF after the clock tree.
      -
      -
      - not a layout; decides the order of the timing ECO's setup and hold steps
+   * - place-margin-1
+     - tile
+     - the tile's placement of the current top netlist (commit a32dc02) on the published slice views, by hand at 3 threads into a folder of its own, five ways: as committed; with ``-slew_margin 30`` and ``45`` (``-cap_margin 15``) on both repairs; with the same margins on the last repair only, the crossing nets held (295 to 322 s each)
+     - -42.80 as committed; -97.72 and -112.74 on both repairs; -42.81 and -42.81 on the last only
+     - -1,000.6; -4,976.1 and -5,627.4; -1,001.7 and -1,007.0
+     -
+     -
+     -
+     - data pins over 180 ps on the placement estimate: 5,436 as committed, 4,087 and 1,763 on the last repair only; over 256 ps 1,974, 1,117 and 1,098, the rest on held crossing nets and slice inputs; 885 and 1,951 more cells. On both repairs the margin set buffers on the crossing nets before their drivers were sized (9 head buffers instead of 69). The flow takes 45% on the last repair
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its

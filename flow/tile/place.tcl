@@ -291,8 +291,32 @@ foreach net [lreverse $tree] {
 puts "scan enable: [llength $tree] nets in its tree, $copies buffers added"
 global_connect
 
+# The last repair keeps a margin under the slew and capacitance limits. The
+# routed tile's extraction read the slews of these nets 1.36 times the
+# placement estimate at the median and 1.87 times at the 90th percentile,
+# and its capacitance 5 to 15% over (slew-cmp-1), so a repair to the limit
+# left 400 pins over it after the route. A 45% margin sets the 90th
+# percentile at the limit. The crossing nets are held, as in the timing ECO:
+# repeaters on them would stand over a slice, and their drivers were sized
+# above. In the trial place-margin-1 the margin added 1,066 more buffers than
+# 30% would, kept setup where it was (-42.8 ps) and took the pins over
+# 180 ps on the estimate from 5,436 to 1,763.
 estimate_parasitics -placement
-repair_design
+set held_nets {}
+foreach net [crossing_nets] {
+  set sta_net [get_nets -quiet [$net getName]]
+  if {$sta_net != ""} {
+    lappend held_nets $sta_net
+  }
+}
+foreach sta_net $held_nets {
+  set_dont_touch $sta_net
+}
+repair_design -slew_margin 45 -cap_margin 15
+foreach sta_net $held_nets {
+  unset_dont_touch $sta_net
+}
+puts "slew: [llength $held_nets] crossing nets held through the last repair"
 global_connect
 
 detailed_placement -max_displacement {120 120}

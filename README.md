@@ -85,14 +85,23 @@ and leaves the nets that cross the slices alone, since its repeaters there
 stood over a slice and were moved up to 94 um (`trial-rd-2`; not yet run
 on the route). The tile therefore has no signed-off layout of the current
 RTL: its ECO, final stage, sign-off, flat timing and hand-off views are
-the next work.
+the next work. Its placement's last repair now keeps a 45% margin under
+the slew limit and 15% under the capacitance limit, with the crossing nets
+held, since the route's extraction reads slews up to 1.87 times the
+placement estimate (`slew-cmp-1`); on the trial `place-margin-1` this left
+setup where it was and took the data pins over 180 ps from 5,436 to
+1,763.
 
-The tile's last complete sign-off is the earlier round's `signoff-tile-10`,
-on the slice of `signoff-slice-5` (both SIGNOFF PASS; flat timing `flat-10`
+The tile's last layout that finished is the earlier round's `eco-slew-1`,
+made by the flow at commit 3327975 and signed off as `signoff-tile-10`, on
+the slice of `signoff-slice-5` (both SIGNOFF PASS; flat timing `flat-10`
 met setup, hold and insertion and missed skew at 139.8 ps against 100 ps).
-Those layouts predate both mends and carry the lost-update fault, so they are
-kept only as the record of that round. The table below marks their
-figures.
+It predates every mend above and carries four of the five faults: the lost
+update in rescan mode, the refused third packet after a ring reset alone,
+the post-route clock stage's unbounded moves (its 139.8 ps of skew), and
+hand-off views without scan timing. Its ring head is the one before commit
+904401e, so it does not carry the core-state crossing. It is kept only as
+the record of that round, and the table below marks its figures.
 
 The clock trees and the tile's structure were reworked in the round
 before this one:
