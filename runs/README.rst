@@ -1443,6 +1443,15 @@ at FF after the clock tree.
      -
      -
      - data pins over 180 ps on the placement estimate: 5,436 as committed, 4,087 and 1,763 on the last repair only; over 256 ps 1,974, 1,117 and 1,098, the rest on held crossing nets and slice inputs; 885 and 1,951 more cells. On both repairs the margin set buffers on the crossing nets before their drivers were sized (9 head buffers instead of 69). The flow takes 45% on the last repair
+   * - tile-trial-3
+     - tile
+     - the current top netlist to global route with the placement's 45% slew margin (commit 447660a), on a trial slice abstract from this round's slice clock-tree database (estimated parasitics, SS insertion 215.6 ps, as tile-trial-1), stages by hand at 4 threads: place 301 s (-62.66 ps), clock 425 s (+5.47 / +4.05 ps), ring 179 s (+0.10 / +10.02 ps), grt 674 s
+     - -19.28 (global route)
+     - -508.6
+     - -29.36
+     - 131
+     -
+     - crossing check passes (999 nets, 174.2 mm of M7 over the slices, none in the gaps); overflow 74 on M6 and 54 on M7; worst path u_ring_head.req_data[20] to u_ring_core.data[20]; not routed, since the slice's route ran beside it
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
