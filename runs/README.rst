@@ -1451,7 +1451,34 @@ at FF after the clock tree.
      - -29.36
      - 131
      -
-     - crossing check passes (999 nets, 174.2 mm of M7 over the slices, none in the gaps); overflow 74 on M6 and 54 on M7; worst path u_ring_head.req_data[20] to u_ring_core.data[20]; not routed, since the slice's route ran beside it
+     - crossing check passes (999 nets, 174.2 mm of M7 over the slices, none in the gaps); overflow 74 on M6 and 54 on M7; worst path u_ring_head.req_data[20] to u_ring_core.data[20]; hold, timed again by hand on the database with placement and global-route estimates: 53 endpoints under 0 at global route and none on placement estimates, 46 of them ring head registers, most fed from ``u_ring_core.resp_data`` on clk (about 43 ps worse than on placement estimates) or from the ``ring_in`` ports; not routed, since the slice's route ran beside it
+   * - slice-rebuild-5
+     - slice
+     - the slice again from synthesis on a new machine (``make abstract-slice THREADS=4``, commit a32dc02, whose slice RTL and flow are those of slice-rebuild-4): place 953 s (-8.80 ps), clock 397 s (+27.07 / +8.30 ps), grt 1,826 s (-18.36 ps), route 3,395 s (8 threads, peak 28.3 GB), ECO 386 s, final 11 s, abstract 87 to 106 s a corner (SS insertion 202.9 ps); then ``make views-slice``
+     - +9.80
+     - 0
+     - +5.04
+     - 0
+     - 0 (router)
+     - the same layout as slice-rebuild-4: the views that make views-slice built (netlist, SPEF, LEF, Liberty of both modes at three corners, every SDC, chain file) match views/MANIFEST's signoff-slice-8 rows byte for byte; the GDS does not, since the stream writes its date into it, and slice-rebuild-4's GDS is not kept to compare past the dates. The slice's sign-off was not run again on it; its record is signoff-slice-8
+   * - tile-rebuild-6
+     - tile
+     - the tile from its floorplan on slice-rebuild-5's abstract (``make final-tile THREADS=8``, commit 067966a: the mended ring head and the placement's slew margin): pdn 189 s, place 255 s (-40.43 ps), clock 265 s (+0.77 / +8.08 ps; setup repair to +34.09 ps, then 2,992 hold buffers on 918 endpoints), ring 132 s (+0.77 / +10.06 ps), grt 558 s; the detailed route at 12 threads was under way when the round closed
+     - -101.63 (global route)
+     - -8,169.8
+     - -83.04
+     - 177
+     -
+     - crossing check passes (1,000 nets, 174.4 mm of M7 over the slices, none in the gaps); 236 setup endpoints under 0, 77 of them from ``core_rst_n_reg`` (worst to ``u_mem_path.rsp_data_band[40]``, 1,100 ps through the reset's buffer tree from band tap 2 to the south strip), the rest from the crossbar's input heads and ``after_last``; 104 hold endpoints under 0, 63 of them ring head registers fed from ``u_ring_core`` on clk or from the ``ring_in`` ports (up to 98 ps worse than on placement estimates), 26 scan inputs in the crossbar
+   * - place-margin-2
+     - tile
+     - tile-rebuild-6 without the placement's slew margin (the placement script before commit 447660a), from tile-rebuild-6's grid, by hand at 3 threads beside its route: place 280 s (-39.96 ps), clock 399 s (+10.18 / +8.04 ps, 2,987 hold buffers), ring 186 s (+6.33 / +10.04 ps), grt 826 s
+     - -112.05 (global route)
+     - -6,568.1
+     - -12.52
+     - 109
+     -
+     - worst path again from ``core_rst_n_reg``, so that path does not come from the margin; against it the margin cost 68 overflows (M6 94 against 44) and 70 ps of hold on the ring head's crossing registers, and gained 10 ps of setup at global route. tile-rebuild-6's route was left running
 
 Records: ``place-0.rst`` (the reset fan-out), ``place-1.rst`` (the scan port
 exception and the placed figures), ``bench_mutants.rst`` (the bench and its
