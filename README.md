@@ -64,33 +64,29 @@ an SRAM's pin edge have no via stack, and its die had grown past the
 rail ends, and drop reads 0.27% on VDD and 0.25% on VSS. The slice's
 hand-off views are published from `signoff-slice-8`.
 
-The tile was laid out again on those views (`tile-rebuild-2`, from its
-floorplan). Its die is back at 853.2 x 426.6 um. The clock stage now
-repairs setup with a 40 ps margin, because global route reads the
-crossbar's paths about 100 ps worse than placement estimates (the trials
-`tile-trial-1` and `tile-trial-2` in `runs/relayout-1.rst`). Global route
-read -81.08 ps setup and -12.49 ps hold with 39 overflows, and every
-crossing net kept its M7 over the slices. The detailed route, now at 12
-threads, routed clean in 5,175 s (`tile-rebuild-3`, `runs/relayout-2.rst`).
-On its own extraction the routed tile reads far worse than on the global
-route's estimates: -131.56 ps setup (TNS -10,351.4), -32.14 ps hold and
-400 pins over the 320 ps slew limit, up to 516 ps. The timing ECO now
-gives the setup paths of hold endpoints that setup blocks SL cells (setup
-to -23.4 ps before the flavour stage, with hold cells on all but three
-endpoints) and runs the resizer's slew repair. Its first try with the
-repair (`tile-rebuild-4`) took delay cells for repeaters and read -293.75
-ps after the ECO's route; the repair now keeps to the platform's cells
-(`tile-rebuild-5`, whose ECO route was under way when this round closed)
-and leaves the nets that cross the slices alone, since its repeaters there
-stood over a slice and were moved up to 94 um (`trial-rd-2`; not yet run
-on the route). The tile therefore has no signed-off layout of the current
-RTL: its ECO, final stage, sign-off, flat timing and hand-off views are
-the next work. Its placement's last repair now keeps a 45% margin under
-the slew limit and 15% under the capacitance limit, with the crossing nets
-held, since the route's extraction reads slews up to 1.87 times the
-placement estimate (`slew-cmp-1`); on the trial `place-margin-1` this left
-setup where it was and took the data pins over 180 ps from 5,436 to
-1,763.
+The tile's layout of the current RTL is not finished. Its latest run,
+`tile-rebuild-6` (`runs/README.rst`), starts from the slice rebuilt as
+`slice-rebuild-5`, whose netlist, parasitics and views match those of
+`signoff-slice-8` byte for byte, and from the mended ring head. Its
+placement's last repair keeps a 45% margin under the slew limit and 15%
+under the capacitance limit, with the crossing nets held, since the earlier
+route's extraction read slews up to 1.87 times the placement estimate
+(`slew-cmp-1`, trial `place-margin-1`). Global route read -101.63 ps setup,
+-83.04 ps hold and 177 overflows, and every crossing net kept its M7 over
+the slices. The worst setup paths run from the core reset register through
+its buffer tree from the band to the south strip (77 endpoints) and from
+the crossbar's input heads; the hold misses are on ring head registers fed
+from `clk`, which the flow times for shift. The same run without the margin
+(`place-margin-2`) read -112.05 ps, -12.52 ps hold and 109 overflows. Its detailed route, at 12 threads, was under way when this round closed.
+The timing ECO (the clock balance on the routed wires, slew repair with the
+crossing nets held, bounded useful skew, SL cells on the setup paths of
+hold endpoints, hold cells), the flavour stage, the final stage, sign-off,
+flat timing, the targets check, the gate-level scan shift, the tile's
+views, its chain description, the budgets and the BIST gate-level run have
+not run on the current RTL. The run before it, on the same RTL but for the
+ring head (`tile-rebuild-3` to `tile-rebuild-5`, `runs/relayout-2.rst`),
+routed clean and read -131.56 ps setup, -32.14 ps hold and 400 slew misses
+on its own extraction; its ECO did not finish.
 
 The tile's last layout that finished is the earlier round's `eco-slew-1`,
 made by the flow at commit 3327975 and signed off as `signoff-tile-10`, on
@@ -142,17 +138,17 @@ the two mends above, each with a test that fails without it.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile -81.1 ps at global route, -131.6 ps routed on its own extraction before its ECO, the ECO not finished. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-2`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -12.5 ps at global route, -32.1 ps routed before its ECO. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-2`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile -101.6 ps at global route, its route and ECO not finished. RTL before the core-state mend: tile -131.6 ps routed on its own extraction before its ECO, the ECO not finished. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-6`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -83.0 ps at global route. RTL before the core-state mend: tile -32.1 ps routed before its ECO. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-6`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
 | clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | current RTL: not measured (no routed tile). Earlier round's layout: insertion 439.8 to 584.3 ps (meets), skew 139.8 ps with the common path credited, 144.5 ps over whole paths (misses); reworked trees after the clock stage, placement estimates: 481.1 to 589.3 ps, 91.6 ps | runs `flat-10`, `targets-11`; `tile-cts-probe-12` (`runs/skew-1.rst`) |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port, RTL and gate level; 5,139 in the core | runs `bench-bist-1`, `bist-gate-1` |
 | both 12-cycle latencies | local update 4, remote update 9, next-bucket pop 7 cycles, in list and rescan mode | end-to-end monitors over every bench run, `scripts/latency_monitors.sh` (run `latency-1`, in CI) |
 | coverage at least 90% of lines and branches | 99.7% of lines (1,782 of 1,787), 99.2% of branches (643 of 648) | `scripts/coverage.sh`, in CI |
 | slice at 52% utilization | earlier round: 51.9% after placement, core 189.648 x 179.550 um, die 191.808 x 181.710 um; current RTL: 52.1% of the same core, die 191.808 x 181.710 um (34,853 um2 in sign-off, within the 34,900 um2 goal) | runs `place-3`, `grt-2`; `slice-frozen-1`, `signoff-slice-8` |
-| tile 2:1, channels at most 12 um | 853.2 x 426.6 um (ratio 2.0000), channels 11.664 um, band 49.68 um, strips 6.21 um | `tile-rebuild-2` floorplan |
+| tile 2:1, channels at most 12 um | 853.2 x 426.6 um (ratio 2.0000), channels 11.664 um, band 49.68 um, strips 6.21 um | `tile-rebuild-2` and `tile-rebuild-6` floorplans |
 | slice cells (at most 150,000, twice the trial synthesis) | 75,533 cells after synthesis, 66,910 in the layout's count | `signoff-slice-8` |
-| top cells (at most 70,000, twice the trial synthesis) | 34,711 cells, 4,655 um2 | synthesis of `tile-rebuild-1`, which `tile-rebuild-2` reads |
+| top cells (at most 70,000, twice the trial synthesis) | 34,711 cells, 4,655 um2 | synthesis of `tile-rebuild-6` (the same count as `tile-rebuild-1`'s) |
 | SLVT at most 25% of cells | slice 0.1%, tile 3.1% | run `targets-11` (`scripts/check_targets.py`) |
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
 | IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | current RTL: slice 0.27% VDD, 0.25% VSS, DRC and LVS clean. Earlier round: slice 0.350% VDD, 0.408% VSS; tile 1.93% VDD, 2.29% VSS, LVS clean, routing rules and DRC deck clean (740 of 3,698 windows) | runs `signoff-slice-8`; `signoff-slice-5`, `signoff-tile-10` |
