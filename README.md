@@ -77,10 +77,14 @@ the slices. The worst setup paths run from the core reset register through
 its buffer tree from the band to the south strip (77 endpoints) and from
 the crossbar's input heads; the hold misses are on ring head registers fed
 from `clk`, which the flow times for shift. The same run without the margin
-(`place-margin-2`) read -112.05 ps, -12.52 ps hold and 109 overflows. Its detailed route, at 12 threads, was under way when this round closed.
-The timing ECO (the clock balance on the routed wires, slew repair with the
+(`place-margin-2`) read -112.05 ps, -12.52 ps hold and 109 overflows. Its detailed route at 12 threads was clean in 5,236 s. On its own
+extraction the routed tile read -109.82 ps setup, -37.28 ps hold and 154
+pins over the slew limit (400 on the earlier route). The first session of
+the timing ECO (the clock balance on the routed wires, slew repair with the
 crossing nets held, bounded useful skew, SL cells on the setup paths of
-hold endpoints, hold cells), the flavour stage, the final stage, sign-off,
+hold endpoints, hold cells) took it to -67.24 ps setup and +8.00 ps hold,
+with 788 hold cells and its new nets unrouted. The ECO's route session was
+under way when this round closed, so the flavour stage, the final stage, sign-off,
 flat timing, the targets check, the gate-level scan shift, the tile's
 views, its chain description, the budgets and the BIST gate-level run have
 not run on the current RTL. The run before it, on the same RTL but for the
@@ -138,8 +142,8 @@ the two mends above, each with a test that fails without it.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile -101.6 ps at global route, its route and ECO not finished. RTL before the core-state mend: tile -131.6 ps routed on its own extraction before its ECO, the ECO not finished. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-6`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -83.0 ps at global route. RTL before the core-state mend: tile -32.1 ps routed before its ECO. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-6`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile -101.6 ps at global route, -109.8 ps routed on its own extraction, -67.2 ps after the first ECO session with new nets unrouted, the ECO not finished. RTL before the core-state mend: tile -131.6 ps routed on its own extraction before its ECO, the ECO not finished. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-6`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -83.0 ps at global route, -37.3 ps routed, +8.0 ps after the first ECO session with new nets unrouted. RTL before the core-state mend: tile -32.1 ps routed before its ECO. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-6`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
 | clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | current RTL: not measured (no routed tile). Earlier round's layout: insertion 439.8 to 584.3 ps (meets), skew 139.8 ps with the common path credited, 144.5 ps over whole paths (misses); reworked trees after the clock stage, placement estimates: 481.1 to 589.3 ps, 91.6 ps | runs `flat-10`, `targets-11`; `tile-cts-probe-12` (`runs/skew-1.rst`) |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port, RTL and gate level; 5,139 in the core | runs `bench-bist-1`, `bist-gate-1` |
