@@ -62,6 +62,90 @@ foreach inst [$block getInsts] {
 }
 puts "$moved cells moved to the south strip"
 
+# Core reset to the south strip
+#
+# The core reset register stands in the band, and its synchronous reset
+# reaches the 520 response lane registers of the south strip across a slice
+# row. Left to the repairs, that branch ran through a string of buffers
+# along the band and the strip, and on global route it read 1,100 ps from
+# the register's clock pin to a lane register's D (tile-rebuild-6, the worst
+# 77 of its 236 failing endpoints; trial reset-branch-1: -135.5 ps, +18.3 ps
+# on placement estimates). The south loads get a branch of their own, one
+# for each polarity in the reset's tree: a BUFx12f beside the first driver
+# of that polarity, one net across the slice row and a BUFx16f at the
+# loads' centre in the strip, below which the last repairs build a tree
+# inside the strip. Buffers of the tree left without loads go. The net
+# across the row is held through both repairs, so no repeater lands over
+# the slice. In trial reset-branch-2 the same lane registers read -38.0 ps
+# on global route and the tile -51.4 ps, from the crossbar's input heads.
+set strip_top [expr {[$core yMin] + $strip}]
+set reset_trunks {}
+set first_net [dict create]
+set south [dict create]
+set tree_buffers {}
+set nets [list [list [[[$block findInst core_rst_n_reg] findITerm QN] getNet] 0]]
+while {[llength $nets]} {
+  set nets [lassign $nets entry]
+  lassign $entry net parity
+  if {![dict exists $first_net $parity]} {
+    dict set first_net $parity $net
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master kind]} {
+      lappend tree_buffers $inst
+      lappend nets [list [[$inst findITerm Y] getNet] [expr {$kind == "INV" ? 1 - $parity : $parity}]]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y < $strip_top} {
+      dict lappend south $parity $iterm
+    }
+  }
+}
+dict for {parity loads} $south {
+  set net [dict get $first_net $parity]
+  set index [llength $reset_trunks]
+  set head [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] core_rst_n_south_head$index]
+  set trunk [odb::dbNet_create $block core_rst_n_south_trunk$index]
+  set tail [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] core_rst_n_south$index]
+  set leaves [odb::dbNet_create $block core_rst_n_south_net$index]
+  [$head findITerm A] connect $net
+  [$head findITerm Y] connect $trunk
+  [$tail findITerm A] connect $trunk
+  [$tail findITerm Y] connect $leaves
+  set sum_x 0
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $leaves
+    incr sum_x [lindex [[$iterm getInst] getLocation] 0]
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $head setLocation $x $y
+  $head setPlacementStatus PLACED
+  $tail setLocation [expr {$sum_x / [llength $loads]}] $strip_y
+  $tail setPlacementStatus PLACED
+  lappend reset_trunks [$trunk getName]
+  puts "core reset: [llength $loads] south loads of polarity $parity on a branch from [$net getName]"
+}
+if {![llength $reset_trunks]} {
+  utl::error FLW 42 "core reset: no load of core_rst_n_reg in the south strip"
+}
+set removed 0
+foreach inst [lreverse $tree_buffers] {
+  set out [[$inst findITerm Y] getNet]
+  if {[llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr removed
+  }
+}
+puts "core reset: $removed buffers of its tree left without loads removed"
+
 # Ring links
 #
 # The register ring runs from slice to slice through pins that stand side by
@@ -165,6 +249,9 @@ if {[file exists $scan_stitch]} {
 # the resets reach thousands of pins across the band and strips.
 estimate_parasitics -placement
 buffer_ports
+foreach name $reset_trunks {
+  set_dont_touch [get_nets $name]
+}
 repair_design
 global_connect
 
@@ -315,6 +402,9 @@ foreach sta_net $held_nets {
 repair_design -slew_margin 45 -cap_margin 15
 foreach sta_net $held_nets {
   unset_dont_touch $sta_net
+}
+foreach name $reset_trunks {
+  unset_dont_touch [get_nets $name]
 }
 puts "slew: [llength $held_nets] crossing nets held through the last repair"
 global_connect
