@@ -64,33 +64,34 @@ an SRAM's pin edge have no via stack, and its die had grown past the
 rail ends, and drop reads 0.27% on VDD and 0.25% on VSS. The slice's
 hand-off views are published from `signoff-slice-8`.
 
-The tile's layout of the current RTL is not finished. Its latest run,
-`tile-rebuild-6` (`runs/README.rst`), starts from the slice rebuilt as
-`slice-rebuild-5`, whose netlist, parasitics and views match those of
-`signoff-slice-8` byte for byte, and from the mended ring head. Its
-placement's last repair keeps a 45% margin under the slew limit and 15%
-under the capacitance limit, with the crossing nets held, since the earlier
-route's extraction read slews up to 1.87 times the placement estimate
-(`slew-cmp-1`, trial `place-margin-1`). Global route read -101.63 ps setup,
--83.04 ps hold and 177 overflows, and every crossing net kept its M7 over
-the slices. The worst setup paths run from the core reset register through
-its buffer tree from the band to the south strip (77 endpoints) and from
-the crossbar's input heads; the hold misses are on ring head registers fed
-from `clk`, which the flow times for shift. The same run without the margin
-(`place-margin-2`) read -112.05 ps, -12.52 ps hold and 109 overflows. Its detailed route at 12 threads was clean in 5,236 s. On its own
-extraction the routed tile read -109.82 ps setup, -37.28 ps hold and 154
-pins over the slew limit (400 on the earlier route). The first session of
-the timing ECO (the clock balance on the routed wires, slew repair with the
-crossing nets held, bounded useful skew, SL cells on the setup paths of
-hold endpoints, hold cells) took it to -67.24 ps setup and +8.00 ps hold,
-with 788 hold cells and its new nets unrouted. The ECO's route session was
-under way when this round closed, so the flavour stage, the final stage, sign-off,
-flat timing, the targets check, the gate-level scan shift, the tile's
-views, its chain description, the budgets and the BIST gate-level run have
-not run on the current RTL. The run before it, on the same RTL but for the
-ring head (`tile-rebuild-3` to `tile-rebuild-5`, `runs/relayout-2.rst`),
-routed clean and read -131.56 ps setup, -32.14 ps hold and 400 slew misses
-on its own extraction; its ECO did not finish.
+The tile's layout of the current RTL is not finished. This round ran on a
+new machine, so both levels were built again from the committed files. The
+slice came out as before: `slice-rebuild-6` read the same figures at every
+stage as `slice-rebuild-5`, and the views that `make views-slice` built
+from it equal the ones that `views/MANIFEST` lists for `signoff-slice-8`
+byte for byte, but for the GDS, whose stream carries its date. The tile's
+latest run, `tile-rebuild-7` (`runs/README.rst`), is laid out on that slice
+and on the mended ring head, with one change to placement: the core reset's
+520 loads in the south strip (the response lanes' first registers) now hang
+on a branch of their own, one net across the slice row between a BUFx12f
+in the band and a BUFx16f in the strip. On global route, the earlier run
+(`tile-rebuild-6`) had its worst 77 endpoints on that reset, through a
+string of buffers along the band and the strip (1,100 ps of data). The
+trials `reset-branch-1` and `reset-branch-2`, on a proxy of the slice's
+abstract, took the tile from -135.5 to -51.4 ps at global route with the
+branch. In `tile-rebuild-7` global route read -102.31 ps setup (TNS
+-5,106.3 ps, against -8,169.8 ps in `tile-rebuild-6`), -13.48 ps hold and
+155 overflows, and every crossing net kept its M7 over the slices. The
+worst path is now inside one of the crossbar's input heads (`head_vertex`
+to `head_distance`, 1,108 ps of data between band taps). Its detailed route was
+under way when this round closed, so the timing ECO, the flavour stage,
+the final stage, sign-off, flat timing, the targets check, the gate-level
+scan shift, the tile's views, its chain description, the budgets and the
+BIST gate-level run have not run on the current RTL. The furthest that an
+earlier run on the current RTL got is `tile-rebuild-6`: clean detailed
+route in 5,236 s, -109.82 ps setup, -37.28 ps hold and 154 slew misses on
+its own extraction, and -67.24 ps and +8.00 ps after the first session of
+its timing ECO, whose route session did not finish.
 
 The tile's last layout that finished is the earlier round's `eco-slew-1`,
 made by the flow at commit 3327975 and signed off as `signoff-tile-10`, on
