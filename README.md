@@ -83,15 +83,19 @@ branch. In `tile-rebuild-7` global route read -102.31 ps setup (TNS
 -5,106.3 ps, against -8,169.8 ps in `tile-rebuild-6`), -13.48 ps hold and
 155 overflows, and every crossing net kept its M7 over the slices. The
 worst path is now inside one of the crossbar's input heads (`head_vertex`
-to `head_distance`, 1,108 ps of data between band taps). Its detailed route was
-under way when this round closed, so the timing ECO, the flavour stage,
-the final stage, sign-off, flat timing, the targets check, the gate-level
-scan shift, the tile's views, its chain description, the budgets and the
-BIST gate-level run have not run on the current RTL. The furthest that an
-earlier run on the current RTL got is `tile-rebuild-6`: clean detailed
-route in 5,236 s, -109.82 ps setup, -37.28 ps hold and 154 slew misses on
-its own extraction, and -67.24 ps and +8.00 ps after the first session of
-its timing ECO, whose route session did not finish.
+to `head_distance`, 1,108 ps of data between band taps). Its detailed route at 12
+threads was clean in 5,062 s. On its own extraction the routed tile read
+-141.84 ps setup (TNS -19,630.7 ps), -30.17 ps hold and 175 pins over the
+slew limit, and the first session of the timing ECO (clocks balanced with
+5 delay buffers, slew repair to 116 misses, 40 useful-skew buffers on 96
+leaves, 128 SL cells on the setup paths of 73 hold endpoints, 588 hold
+cells) took it to -66.21 ps setup (TNS -1,529.5 ps, against -4,800.7 ps in
+`tile-rebuild-6`) and -11.58 ps hold, with 2 hold endpoints stopped by
+setup and the new nets unrouted. The ECO's route session was under way
+when this round closed, so the flavour stage, the final stage, sign-off,
+flat timing, the targets check, the gate-level scan shift, the tile's
+views, its chain description, the budgets and the BIST gate-level run
+have not run on the current RTL.
 
 The tile's last layout that finished is the earlier round's `eco-slew-1`,
 made by the flow at commit 3327975 and signed off as `signoff-tile-10`, on
@@ -143,17 +147,17 @@ the two mends above, each with a test that fails without it.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile -101.6 ps at global route, -109.8 ps routed on its own extraction, -67.2 ps after the first ECO session with new nets unrouted, the ECO not finished. RTL before the core-state mend: tile -131.6 ps routed on its own extraction before its ECO, the ECO not finished. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-6`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -83.0 ps at global route, -37.3 ps routed, +8.0 ps after the first ECO session with new nets unrouted. RTL before the core-state mend: tile -32.1 ps routed before its ECO. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-6`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile -102.3 ps at global route, -141.8 ps routed on its own extraction, -66.2 ps after the first ECO session with new nets unrouted, the ECO not finished. RTL before the core-state mend: tile -131.6 ps routed on its own extraction before its ECO, the ECO not finished. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-7`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -13.5 ps at global route, -30.2 ps routed, -11.6 ps after the first ECO session with new nets unrouted (2 endpoints stopped by setup). RTL before the core-state mend: tile -32.1 ps routed before its ECO. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-7`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
 | clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | current RTL: not measured (no routed tile). Earlier round's layout: insertion 439.8 to 584.3 ps (meets), skew 139.8 ps with the common path credited, 144.5 ps over whole paths (misses); reworked trees after the clock stage, placement estimates: 481.1 to 589.3 ps, 91.6 ps | runs `flat-10`, `targets-11`; `tile-cts-probe-12` (`runs/skew-1.rst`) |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port, RTL and gate level; 5,139 in the core | runs `bench-bist-1`, `bist-gate-1` |
 | both 12-cycle latencies | local update 4, remote update 9, next-bucket pop 7 cycles, in list and rescan mode | end-to-end monitors over every bench run, `scripts/latency_monitors.sh` (run `latency-1`, in CI) |
 | coverage at least 90% of lines and branches | 99.7% of lines (1,782 of 1,787), 99.2% of branches (643 of 648) | `scripts/coverage.sh`, in CI |
 | slice at 52% utilization | earlier round: 51.9% after placement, core 189.648 x 179.550 um, die 191.808 x 181.710 um; current RTL: 52.1% of the same core, die 191.808 x 181.710 um (34,853 um2 in sign-off, within the 34,900 um2 goal) | runs `place-3`, `grt-2`; `slice-frozen-1`, `signoff-slice-8` |
-| tile 2:1, channels at most 12 um | 853.2 x 426.6 um (ratio 2.0000), channels 11.664 um, band 49.68 um, strips 6.21 um | `tile-rebuild-2` and `tile-rebuild-6` floorplans |
+| tile 2:1, channels at most 12 um | 853.2 x 426.6 um (ratio 2.0000), channels 11.664 um, band 49.68 um, strips 6.21 um | `tile-rebuild-2`, `tile-rebuild-6` and `tile-rebuild-7` floorplans |
 | slice cells (at most 150,000, twice the trial synthesis) | 75,533 cells after synthesis, 66,910 in the layout's count | `signoff-slice-8` |
-| top cells (at most 70,000, twice the trial synthesis) | 34,711 cells, 4,655 um2 | synthesis of `tile-rebuild-6` (the same count as `tile-rebuild-1`'s) |
+| top cells (at most 70,000, twice the trial synthesis) | 34,711 cells, 4,655 um2 | synthesis of `tile-rebuild-6` and `tile-rebuild-7` (the same count as `tile-rebuild-1`'s) |
 | SLVT at most 25% of cells | slice 0.1%, tile 3.1% | run `targets-11` (`scripts/check_targets.py`) |
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
 | IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | current RTL: slice 0.27% VDD, 0.25% VSS, DRC and LVS clean. Earlier round: slice 0.350% VDD, 0.408% VSS; tile 1.93% VDD, 2.29% VSS, LVS clean, routing rules and DRC deck clean (740 of 3,698 windows) | runs `signoff-slice-8`; `signoff-slice-5`, `signoff-tile-10` |
