@@ -15,8 +15,9 @@ The picture is the tile after placement (run `tile-place-1` in
 `runs/README.rst`, with the first 30.24 um band): slices 0 to 3 in the south
 row, 4 to 7 mirrored in the north row, the top logic in the central band and
 the port strips along the north and south edges. The slice's own placement is
-in `runs/slice_place.png`, and the routed tile of `signoff-tile-10` in
-`runs/tile_eco_slew1.png`.
+in `runs/slice_place.png`, the routed tile of `signoff-tile-10` in
+`runs/tile_eco_slew1.png`, and the routed tile of the current RTL
+(`tile-rebuild-7`, not signed off) in `runs/tile_rebuild7.png`.
 
 ## Status
 
@@ -64,8 +65,8 @@ an SRAM's pin edge have no via stack, and its die had grown past the
 rail ends, and drop reads 0.27% on VDD and 0.25% on VSS. The slice's
 hand-off views are published from `signoff-slice-8`.
 
-The tile's layout of the current RTL is not finished. This round ran on a
-new machine, so both levels were built again from the committed files. The
+The tile is laid out to GDS on the current RTL but not signed off. This
+round ran on a new machine, so both levels were built again from the committed files. The
 slice came out as before: `slice-rebuild-6` read the same figures at every
 stage as `slice-rebuild-5`, and the views that `make views-slice` built
 from it equal the ones that `views/MANIFEST` lists for `signoff-slice-8`
@@ -86,18 +87,23 @@ worst path is now inside one of the crossbar's input heads (`head_vertex`
 to `head_distance`, 1,108 ps of data between band taps). Its detailed route at 12
 threads was clean in 5,062 s. On its own extraction the routed tile read
 -141.84 ps setup (TNS -19,630.7 ps), -30.17 ps hold and 175 pins over the
-slew limit, and the first session of the timing ECO (clocks balanced with
-5 delay buffers, slew repair to 116 misses, 40 useful-skew buffers on 96
-leaves, 128 SL cells on the setup paths of 73 hold endpoints, 588 hold
-cells) took it to -66.21 ps setup (TNS -1,529.5 ps, against -4,800.7 ps in
-`tile-rebuild-6`) and -11.58 ps hold, with 2 hold endpoints stopped by
-setup and the new nets unrouted. The ECO's route session was under way
-when this round closed, so the flavour stage, the final stage, sign-off,
-flat timing, the targets check, the gate-level scan shift, the tile's
-views, its chain description, the budgets and the BIST gate-level run
-have not run on the current RTL.
+slew limit. The timing ECO (clocks balanced with 5 delay buffers, slew
+repair to 116 misses, 40 useful-skew buffers on 96 leaves, 128 SL cells on
+the setup paths of 73 hold endpoints, 588 hold cells, then the changed
+nets routed again, clean) left -66.06 ps setup (TNS -1,417.2 ps), -14.87
+ps hold and 76 slew misses on its new extraction, and the flavour stage's
+650 threshold swaps took it to +3.37 ps setup and -11.91 ps hold at FF,
+with 65 pins over the slew limit, on the flow's own timer. The one hold
+miss is a scan input (`u_bucket_ctrl.minimum[18]` SI), and the slew misses
+stand, so the layout is not expected to pass sign-off as it is; the final
+stage wrote its GDS (`runs/tile_rebuild7.png`). Sign-off, flat timing,
+the targets check (the routed skew and insertion), the gate-level scan
+shift, the tile's views with their `shift` models, its chain description,
+the budgets and the BIST gate-level run have not run on this layout, so
+the tile's views, chain description, budgets and BIST record below still
+come from the earlier round.
 
-The tile's last layout that finished is the earlier round's `eco-slew-1`,
+The tile's last layout that was signed off is the earlier round's `eco-slew-1`,
 made by the flow at commit 3327975 and signed off as `signoff-tile-10`, on
 the slice of `signoff-slice-5` (both SIGNOFF PASS; flat timing `flat-10`
 met setup, hold and insertion and missed skew at 139.8 ps against 100 ps).
@@ -147,9 +153,9 @@ the two mends above, each with a test that fails without it.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile -102.3 ps at global route, -141.8 ps routed on its own extraction, -66.2 ps after the first ECO session with new nets unrouted, the ECO not finished. RTL before the core-state mend: tile -131.6 ps routed on its own extraction before its ECO, the ECO not finished. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-7`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -13.5 ps at global route, -30.2 ps routed, -11.6 ps after the first ECO session with new nets unrouted (2 endpoints stopped by setup). RTL before the core-state mend: tile -32.1 ps routed before its ECO. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-7`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
-| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | current RTL: not measured (no routed tile). Earlier round's layout: insertion 439.8 to 584.3 ps (meets), skew 139.8 ps with the common path credited, 144.5 ps over whole paths (misses); reworked trees after the clock stage, placement estimates: 481.1 to 589.3 ps, 91.6 ps | runs `flat-10`, `targets-11`; `tile-cts-probe-12` (`runs/skew-1.rst`) |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile -102.3 ps at global route, -141.8 ps routed on its own extraction, -66.1 ps after the timing ECO's route, +3.4 ps after the flavour stage on the flow's own timer (no sign-off run). RTL before the core-state mend: tile -131.6 ps routed on its own extraction before its ECO, the ECO not finished. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-7`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -13.5 ps at global route, -30.2 ps routed, -14.9 ps after the timing ECO's route, -11.9 ps after the flavour stage on the flow's own timer (one scan input; no sign-off run). RTL before the core-state mend: tile -32.1 ps routed before its ECO. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-7`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
+| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | current RTL: not measured (flat timing has not run on `tile-rebuild-7`). Earlier round's layout: insertion 439.8 to 584.3 ps (meets), skew 139.8 ps with the common path credited, 144.5 ps over whole paths (misses); reworked trees after the clock stage, placement estimates: 481.1 to 589.3 ps, 91.6 ps | runs `flat-10`, `targets-11`; `tile-cts-probe-12` (`runs/skew-1.rst`) |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port, RTL and gate level; 5,139 in the core | runs `bench-bist-1`, `bist-gate-1` |
 | both 12-cycle latencies | local update 4, remote update 9, next-bucket pop 7 cycles, in list and rescan mode | end-to-end monitors over every bench run, `scripts/latency_monitors.sh` (run `latency-1`, in CI) |
@@ -228,21 +234,20 @@ folder). The detailed router's result depends on its thread count, so the
 routing stages are pinned in the Makefile (8 threads for the slice, 12 for the tile);
 the other stages repeat at the default of 4.
 
-Wall times of this round's rebuild, on this machine while other runs shared
-it (seconds; slice from slice-frozen-1 and slice-rebuild-4, tile from
-tile-rebuild-2 to its global route, then tile-rebuild-3 and
-tile-rebuild-4):
+Wall times of this round's rebuild on a new machine, other runs sharing
+it (seconds; slice from slice-rebuild-6 and its views, tile from
+tile-rebuild-7):
 
 | Stage | Slice | Tile |
 |---|---|---|
-| floorplan, grid | 114 | 276 |
-| placement | 1,236 | 450 |
-| clock tree (and the tile's ring tree) | 434 | 408 + 228 |
-| global route | 2,430 | 767 |
-| detailed route (slice 8 threads, tile 12) | 3,759 | 5,175 |
-| ECO, final, GDS | 290 | timing ECO: first session 1,220 (tile-rebuild-5), its route session 5,644 (tile-rebuild-4); flavours and final not yet run |
-| abstract (three corners) | 374 | |
-| views (three corners, nine SDC, three shift models) | about 1,260 | not yet run |
+| floorplan, grid | 75 | 186 |
+| placement | 767 | 264 |
+| clock tree (and the tile's ring tree) | 297 | 226 + 122 |
+| global route | 1,481 | 537 |
+| detailed route (slice 8 threads, tile 12) | 3,120 | 5,062 |
+| ECO, final, GDS | 233 | timing ECO 1,053 and its route session 3,931; flavours 570; final 11 and the GDS stream |
+| abstract (three corners) | 250 | |
+| views (three corners, nine SDC, three shift models; the sessions' sum) | 738 | not yet run |
 
 The slice's placement and clock stages ran at the default of 4 threads.
 The tile's stages before its route ran at 8 (`make final-tile THREADS=8`),
