@@ -93,10 +93,14 @@ the setup paths of 73 hold endpoints, 588 hold cells, then the changed
 nets routed again, clean) left -66.06 ps setup (TNS -1,417.2 ps), -14.87
 ps hold and 76 slew misses on its new extraction, and the flavour stage's
 650 threshold swaps took it to +3.37 ps setup and -11.91 ps hold at FF,
-with 65 pins over the slew limit, on the flow's own timer. The one hold
-miss is a scan input (`u_bucket_ctrl.minimum[18]` SI), and the slew misses
-stand, so the layout is not expected to pass sign-off as it is; the final
-stage wrote its GDS (`runs/tile_rebuild7.png`). Sign-off, flat timing,
+with 65 pins over the slew limit, on the flow's own timer. The final stage
+wrote its GDS (`runs/tile_rebuild7.png`). Sign-off's timing group alone
+(`tile-timing-11`) read the same figures and fails the layout on three
+counts: hold at one scan input (`u_bucket_ctrl.minimum[18]` SI, -11.91 ps
+at FF), data slew (65 pins over 320 ps at SS, the worst 626 ps on a copy
+of the scan enable's split buffer) and clock slew at TT (68 pins over
+60 ps, up to 75.9 ps). These need an ECO on the routed database. The
+whole sign-off run, flat timing,
 the targets check (the routed skew and insertion), the gate-level scan
 shift, the tile's views with their `shift` models, its chain description,
 the budgets and the BIST gate-level run have not run on this layout, so
@@ -153,8 +157,8 @@ the two mends above, each with a test that fails without it.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile -102.3 ps at global route, -141.8 ps routed on its own extraction, -66.1 ps after the timing ECO's route, +3.4 ps after the flavour stage on the flow's own timer (no sign-off run). RTL before the core-state mend: tile -131.6 ps routed on its own extraction before its ECO, the ECO not finished. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-7`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -13.5 ps at global route, -30.2 ps routed, -14.9 ps after the timing ECO's route, -11.9 ps after the flavour stage on the flow's own timer (one scan input; no sign-off run). RTL before the core-state mend: tile -32.1 ps routed before its ECO. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-7`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile -102.3 ps at global route, -141.8 ps routed on its own extraction, -66.1 ps after the timing ECO's route, +3.4 ps after the flavour stage, on the flow's own timer and in sign-off's timing group alone. RTL before the core-state mend: tile -131.6 ps routed on its own extraction before its ECO, the ECO not finished. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-7`, `tile-timing-11`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -13.5 ps at global route, -30.2 ps routed, -14.9 ps after the timing ECO's route, -11.9 ps after the flavour stage, on the flow's own timer and in sign-off's timing group alone (one scan input). RTL before the core-state mend: tile -32.1 ps routed before its ECO. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-7`, `tile-timing-11`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
 | clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | current RTL: not measured (flat timing has not run on `tile-rebuild-7`). Earlier round's layout: insertion 439.8 to 584.3 ps (meets), skew 139.8 ps with the common path credited, 144.5 ps over whole paths (misses); reworked trees after the clock stage, placement estimates: 481.1 to 589.3 ps, 91.6 ps | runs `flat-10`, `targets-11`; `tile-cts-probe-12` (`runs/skew-1.rst`) |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port, RTL and gate level; 5,139 in the core | runs `bench-bist-1`, `bist-gate-1` |
