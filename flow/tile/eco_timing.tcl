@@ -120,10 +120,21 @@ proc remove_input_delays {inst prefix count} {
 
 # count delay buffers after inst, with the routed net of its loads moved to
 # the last one
+#
+# The last buffer takes inst's own master where inst is a buffer. As a BUFx4
+# it drove a whole leaf's registers, and tile-timing-11 read 68 clock pins
+# over sign-off's 60 ps clock slew at TT, up to 75.9 ps, behind such chains.
 proc delay_after {inst count tag} {
   set loads [[$inst findITerm Y] getNet]
   add_delay_after $inst $count $tag
-  record_move [$loads getName] [$inst getName]:Y [$inst getName]_${tag}_[expr {$count - 1}]:Y BUFx4_ASAP7_75t_L
+  set last [[ord::get_db_block] findInst [$inst getName]_${tag}_[expr {$count - 1}]]
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    $last swapMaster [[ord::get_db] findMaster $master]
+  } else {
+    set master [[$last getMaster] getName]
+  }
+  record_move [$loads getName] [$inst getName]:Y [$last getName]:Y $master
 }
 
 unset_timing_derate

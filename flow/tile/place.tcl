@@ -323,19 +323,34 @@ puts "crossing nets: $resized drivers resized, $heads head buffers after ports"
 # se_fanout loads is split, leaves first: its loads, sorted along the
 # longer side of their box, go in groups of at most se_fanout to copies of
 # the driving buffer at the groups' centroids.
+#
+# A copy shares the buffer's input net, unless that net crosses a slice
+# row: then the copy hangs off the buffer's output. On tile-rebuild-7 the
+# copies stood at the far end of such nets, 188 um of M7 from their driver,
+# and sign-off read 65 pins over the slew limit, up to 626 ps at a copy's
+# input (tile-timing-11).
 set se_fanout 16
-set tree {}
-set nets [list [[$block findBTerm scan_en] getNet]]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  lappend tree $net
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+proc scan_enable_tree {block} {
+  set tree {}
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
     }
   }
+  return $tree
+}
+set tree [scan_enable_tree $block]
+set crossing {}
+foreach net [crossing_nets] {
+  dict set crossing [$net getName] 1
 }
 set copies 0
+set hung 0
 foreach net [lreverse $tree] {
   set driver [$net getFirstOutput]
   set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
@@ -354,12 +369,17 @@ foreach net [lreverse $tree] {
   set groups [expr {([llength $points] + $se_fanout - 1) / $se_fanout}]
   set size [expr {([llength $points] + $groups - 1) / $groups}]
   set buffer [$driver getInst]
+  set feed [[$buffer findITerm A] getNet]
+  if {[dict exists $crossing [$feed getName]]} {
+    set feed $net
+    incr hung [expr {$groups - 1}]
+  }
   for {set group 1} {$group < $groups} {incr group} {
     set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     set name [$buffer getName]_se$group
     set copy [odb::dbInst_create $block [$buffer getMaster] $name]
     set copy_net [odb::dbNet_create $block ${name}_net]
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm A] connect $feed
     [$copy findITerm Y] connect $copy_net
     set sum_x 0
     set sum_y 0
@@ -375,7 +395,61 @@ foreach net [lreverse $tree] {
     incr copies
   }
 }
-puts "scan enable: [llength $tree] nets in its tree, $copies buffers added"
+puts "scan enable: [llength $tree] nets in its tree, $copies buffers added, $hung of them after their buffer"
+
+# Scan enable across the slice rows
+#
+# A net of the tree that crosses a slice row runs about 188 um of M7 with no
+# room for a repeater, and its slew grows with each pin at the far end: on
+# placement estimates a crossing net with ten SE pins of the south strip's
+# lane registers read 398 ps (trial se-cross-1). The far pins of each zone
+# with more than one get a buffer of the driver's master at their centre,
+# so each crossing net ends in one pin.
+lassign [slice_rows] south_row north_row
+set tolerance [expr {2 * [$block getDbUnitsPerMicron]}]
+set far_heads 0
+foreach net [scan_enable_tree $block] {
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL"} {
+    continue
+  }
+  set box [$driver getBBox]
+  set home [pin_zone [expr {([$box yMin] + [$box yMax]) / 2}] $south_row $north_row $tolerance]
+  set far [dict create]
+  foreach iterm [$net getITerms] {
+    if {$iterm == $driver} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set zone [pin_zone [expr {([$box yMin] + [$box yMax]) / 2}] $south_row $north_row $tolerance]
+    if {$zone != $home} {
+      dict lappend far $zone $iterm
+    }
+  }
+  dict for {zone loads} $far {
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set name [[$driver getInst] getName]_$zone
+    set head [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    set head_net [odb::dbNet_create $block ${name}_net]
+    [$head findITerm A] connect $net
+    [$head findITerm Y] connect $head_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $head_net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $head setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $head setPlacementStatus PLACED
+    incr far_heads
+  }
+}
+puts "scan enable: $far_heads buffers at the far ends of crossing nets"
 global_connect
 
 # The last repair keeps a margin under the slew and capacitance limits. The
