@@ -120,7 +120,10 @@ Runs
        The "requeue" run then improves vertices of every bank of every slice
        a second time, from lane 0, lane 1 and the landing input, after their
        first relax queue entries have left, so that a freed entry at each of
-       the four queue positions still holds the vertex
+       the four queue positions still holds the vertex. In the "joins" run
+       lane 0 and the landing input carry the same vertex in the same cycle
+       in slices 2, 4 and 6, the landing distance lower and lane 1's higher,
+       and the target must take the landing distance
    * - ``+test=ports``
      - ring forwarding, the wait for a free ring cycle, unmapped addresses,
        read-only and writable fields, a request during another, distance reads
@@ -131,7 +134,7 @@ Runs
 Figures
 -------
 
-All twelve runs pass. They simulate 473,996 core cycles, 32 to 34 s of processor time together on this machine under load.
+All twelve runs pass. They simulate 477,893 core cycles, 44 s of processor time together on this machine under load (the bench without the "joins" run took as long at the same time).
 
 .. list-table::
    :header-rows: 1

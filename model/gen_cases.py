@@ -640,6 +640,56 @@ def landing_case():
     return case, source, delta_log2, checks
 
 
+def joins_case():
+    """Lane 0 and the landing input update one vertex in the same cycle.
+
+    Hubs in slices 2, 4 and 6 each send four targets of their own slice on
+    lane 0, each target for 64 beats, with a heavy self-loop on lane 1 whose
+    sum is above lane 0's. A relay in the next slice sends each target one
+    lower update through the crossbar about half-way through its beats, where
+    it meets a lane 0 update of the same vertex. The group must take the
+    landing distance. If it compares lane 0 with lane 1 instead, no source of
+    the group is the least and the landing distance is lost. Slices 0 and 1
+    hold no pair, because a hub in the source's slice starts about 40 cycles
+    ahead of the others and its relay's updates miss its targets. As with
+    landing's self-loop counts, the relay's lead rests on the relax and
+    crossbar rates.
+    """
+    delta_log2 = 4
+    beats = 64
+    source = tile(0, 15)
+    hubs = [tile(k, 16) for k in (2, 4, 6)]
+    relays = [tile(k + 1, 17) for k in (2, 4, 6)]
+
+    adjacency = {source: []}
+    targets = []
+    for hub, relay in zip(hubs, relays):
+        adjacency[source] += [(hub, 0), (relay, 0)]
+        k = model.slice_of(hub)
+        own = [tile(k, 300 + 5 * index) for index in range(4)]
+
+        hold = (hub, 200)
+        edges = []
+        for target in own:
+            edges += [(target, 14), hold] * beats
+        adjacency[hub] = edges
+
+        # half-way, less the crossbar's extra cycles
+        hold = (relay, 200)
+        edges = [hold, hold] * (beats // 2 - 3)
+        for index, target in enumerate(own):
+            edges += [(target, 1 + index), hold] + [hold, hold] * (beats - 1)
+        adjacency[relay] = edges
+        targets += own
+
+    vertices = [source] + hubs + relays + targets
+    case = Case("joins", 0x40000000, 0x40000000, 0x40100000, adjacency, vertices)
+    for hub in hubs:
+        if case.graph.row[hub] % 2:
+            raise AssertionError("joins: the edges of hub %d do not start on lane 0" % hub)
+    return case, source, delta_log2, vertices
+
+
 def reset_value_case():
     """A graph for a run with every register at its reset value of 0."""
     rng = Random(0x5EED0007)
@@ -739,6 +789,10 @@ def build():
     case, source, delta_log2, checks = landing_case()
     add_image(case)
     add_run("landing", case, source, delta_log2, checks, rescan_slices=0x01)
+
+    case, source, delta_log2, checks = joins_case()
+    add_image(case)
+    add_run("joins", case, source, delta_log2, checks)
 
     summary = [HEADER.replace("//", "#", 1)]
     summary.append("# run  image  source  delta_log2  reached  buckets  ideal relaxations  ERROR")

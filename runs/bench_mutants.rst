@@ -208,3 +208,113 @@ runs of this work were:
     signoff run signoff/slice.toml --only lock,design,bench,mutants -j 4 --out <folder>      # final_slice
     signoff run signoff/slice.toml --only lock,design,bench,mutants -j 4 --out <folder>      # slice_before, on a copy
     build/latency/bench +test=latency +period_ns=1.111                                       # monitors
+
+Lane 0 and the landing input on one vertex
+------------------------------------------
+
+The update unit groups its three sources (relax lanes 0 and 1, and the
+landing input for updates from other slices) by vertex and marks the one with
+the least distance of each group. The relax queue takes only the marked
+source's distance. A one-line fault in ``sssp_update.sv`` (line 120) passed
+every check that CI runs, at the tile and at the slice. It builds the landing
+input's flag from ``source_order[0]`` (lane 0 against lane 1) in place of
+``source_order[1]`` (lane 0 against the landing input)::
+
+    assign source_least[2] = source_accept[2] && (!join_02 || !source_order[0]) && (!join_12 || !source_order[2]);
+
+It matters only when lane 0 and the landing input carry the same vertex in
+the same cycle and both are accepted (``join_02``), and lane 1's distance,
+which is driven even when lane 1 is idle, orders against lane 0's otherwise
+than the landing distance does. If the landing distance is below lane 0's and
+lane 1's is not, no source of the group is marked. The queue then lowers no
+entry for the group. A queued entry of the vertex keeps its distance, and a
+new entry keeps the distance of the slot's last occupant, which the bank
+writes and appends if it is below the stored one. If lane 1 is below lane 0
+and the landing distance is not, both are marked and the entry takes the OR
+of the two distances. In the failing run below, ERROR and the counters
+passed their checks, and only a distance read back showed the fault.
+
+A probe in a scratch copy counted the ``join_02`` cycles over the twelve runs.
+There were four (``ports`` and both ``random`` tests), and in none did the two
+flags differ. No case sent a lane 0 update and a landing update of one vertex
+at the same time on purpose, and the landing group of ``requeue`` has
+vertices of its own and comes a bucket after the lanes.
+
+The new ``joins`` case is a third run of ``+test=bist_conflict``, after
+``requeue``, so the bench keeps its twelve runs. Hubs in slices 2, 4 and 6
+send four targets each on lane 0, 64 beats per target at distance 14, with a
+heavy self-loop (distance 200) on lane 1. A relay in the next slice sends each
+target one update through the crossbar (distances 1 to 4) about half-way
+through the target's beats. A first version also had a pair in slices 0 and
+1, but the hub in the source's own slice started about 40 cycles ahead of
+the others and none of its relay's updates met its targets. With the probe
+on the correct RTL, 11 of the 12 landing updates met a lane 0 update of their
+target, 17 to 64 cycles into beats that took 64 to 91 cycles. The twelfth
+came in a cycle without a lane 0 update. In each of the 11 the fault marks no
+source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Run
+     - RTL and bench
+     - Result
+   * - ``bench-mutant-46-old``
+     - fault, bench before ``joins``
+     - 16 of 16 items pass
+   * - ``bench-mutant-46``
+     - fault, with ``joins``
+     - 15 of 16, ``test=bist_conflict`` fails in ``joins`` after ``banks``
+       and ``requeue`` pass
+   * - ``bench-clean-46``
+     - correct, with ``joins``
+     - 16 of 16 pass, ``design`` 14 of 14
+   * - ``bench-clean-46-slice``
+     - correct, with ``joins``, slice configuration
+     - 15 of 15 pass
+
+The fault fails on the first target of slice 2 (local vertex 300), which
+keeps lane 0's 14::
+
+    BENCH FAIL: distance of vertex 8492 reads 0x0000000e, expected 0x00000001 (test bist_conflict, run joins, cycle 59765, time 66399000)
+
+On the correct RTL::
+
+    INFO run joins passed: 1315 cycles, 3258 relaxations (ideal 3252), peak 1719, crossbar 24, 19 distances
+
+The case takes the bench from 473,996 to 477,893 core cycles. Layout jobs
+were loading the machine, so the processor time of the twelve runs moved
+with the load more than with the case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Runs
+     - Before
+     - After
+   * - ``bench-base-46`` and ``bench-clean-46``, at different times
+     - 38.8 s
+     - 46.9 s
+   * - the same two benches, back to back
+     - 44.1 s
+     - 44.3 s
+   * - ``bench-clean-46-slice``
+     -
+     - 37.3 s
+
+The back-to-back pair is the fair comparison, and the case costs about
+0.25 s. Under that load both benches are above the 40 s that the bench may
+take. The ``mutants`` check was not repeated (the RTL and so the draw are
+unchanged), nor were coverage and the latency monitors over the new run. The
+runs were:
+
+.. code-block:: text
+
+    signoff run signoff/tile.toml --only bench -j 3 --out <folder>            # bench-base-46, on a copy before joins
+    signoff run signoff/tile.toml --only bench -j 3 --out <folder>            # bench-mutant-46-old, that copy with the fault
+    signoff run signoff/tile.toml --only bench -j 3 --out <folder>            # bench-mutant-46, a copy with joins and the fault
+    signoff run signoff/tile.toml --only lock,design -j 3 --out <folder>      # on a copy with joins
+    signoff run signoff/tile.toml --only bench -j 3 --out <folder>            # bench-clean-46, on that copy
+    signoff run signoff/slice.toml --only bench -j 2 --out <folder>           # bench-clean-46-slice

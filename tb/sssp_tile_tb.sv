@@ -1204,6 +1204,11 @@ module sssp_tile_tb;
     load_run("requeue");
     load_image("requeue");
     full_run("requeue", 200_000, 1'b0);
+
+    // lane 0 and the landing input with one vertex in the same cycle
+    load_run("joins");
+    load_image("joins");
+    full_run("joins", 100_000, 1'b0);
   endtask
 
   task automatic test_ports();
