@@ -61,7 +61,7 @@ SYNTH := flow/synth/*
 
 .PHONY: all synth-slice floorplan-slice pdn-slice place-slice cts-slice grt-slice route-slice eco-slice \
 	final-slice abstract-slice \
-	synth-tile floorplan-tile pdn-tile place-tile cts-tile ring-tile grt-tile route-tile eco-timing-tile eco-flavours-tile final-tile ci-place \
+	synth-tile floorplan-tile pdn-tile place-tile cts-tile ring-tile grt-tile route-tile eco-timing-tile eco-flavours-tile eco-close-tile final-tile ci-place \
 	check-floorplan check-floorplan-selftest FORCE
 all: place-slice place-tile
 
@@ -191,9 +191,10 @@ tile_cts := $(call digest,$(COMMON) $(CLOCK) flow/tile/cts.tcl constraints/tile_
 tile_ring := $(call digest,$(COMMON) $(CLOCK) $(ECO) flow/tile/ring_clock.tcl flow/tile/eco_clock.tcl constraints/tile_*.sdc,$(tile_cts) $(TILE_SDC))
 tile_grt := $(call digest,$(COMMON) $(ROUTE) flow/tile/grt.tcl flow/tile/channels.tcl flow/tile/crossing.tcl constraints/tile_*.sdc,$(tile_ring) $(TILE_SDC))
 tile_route := $(call digest,$(COMMON) $(ROUTE) flow/tile/route.tcl,$(tile_grt))
-tile_eco_timing := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_timing.tcl flow/tile/eco_timing_route.tcl flow/tile/channels.tcl flow/tile/crossing.tcl flow/tile/spef_repin.py constraints/tile_*.sdc,$(tile_route) $(TILE_SDC))
-tile_eco_flavours := $(call digest,$(COMMON) $(ECO) flow/tile/eco_flavours.tcl constraints/tile_*.sdc,$(tile_eco_timing) $(TILE_SDC))
-tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_flavours) sssp_tile $(slice_final))
+tile_eco_timing := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_cells.tcl flow/tile/eco_timing.tcl flow/tile/eco_timing_route.tcl flow/tile/channels.tcl flow/tile/crossing.tcl flow/tile/spef_repin.py constraints/tile_*.sdc,$(tile_route) $(TILE_SDC))
+tile_eco_flavours := $(call digest,$(COMMON) $(ECO) flow/tile/eco_cells.tcl flow/tile/eco_flavours.tcl constraints/tile_*.sdc,$(tile_eco_timing) $(TILE_SDC))
+tile_eco_close := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_cells.tcl flow/tile/eco_close.tcl flow/tile/eco_timing_route.tcl flow/tile/channels.tcl flow/tile/crossing.tcl constraints/tile_*.sdc,$(tile_eco_flavours) $(TILE_SDC))
+tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_close) sssp_tile $(slice_final))
 
 synth-tile: $(TILE_NETLIST)
 floorplan-tile: $(TILE)/1_floorplan.odb
@@ -205,6 +206,7 @@ grt-tile: $(TILE)/5_1_grt.odb
 route-tile: $(TILE)/5_2_route.odb
 eco-timing-tile: $(TILE)/5_3_timing.odb
 eco-flavours-tile: $(TILE)/5_4_flavours.odb
+eco-close-tile: $(TILE)/5_5_close.odb
 final-tile: $(TILE)/6_final.gds
 
 $(TILE)/synth/synth.v: $(call stale,$(TILE)/synth/synth.v,$(tile_synth))
@@ -262,11 +264,18 @@ $(TILE)/5_4_flavours.odb: $(call stale,$(TILE)/5_4_flavours.odb,$(tile_eco_flavo
 	$(call openroad,flow/tile/eco_flavours.tcl,$(TILE)/logs/5_4_flavours.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_eco_flavours) > $@.sha256
 
+# What the swaps leave: larger clock buffers, repeaters and hold cells,
+# found in one session on the flavour stage's layout and routed in a second
+$(TILE)/5_5_close.odb: $(call stale,$(TILE)/5_5_close.odb,$(tile_eco_close)) | $(TILE)/5_4_flavours.odb
+	$(call openroad,flow/tile/eco_close.tcl,$(TILE)/logs/5_5_close.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	$(call openroad,flow/tile/eco_timing_route.tcl,$(TILE)/logs/5_5_close_route.log,ECO_STAGE=close THREADS=$(ROUTE_THREADS) OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_eco_close) > $@.sha256
+
 # ---------------------------------------------------------------- tile, final
 
 # The slices' layout comes from their own GDS
 
-$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_4_flavours.odb $(SLICE)/6_final.gds
+$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_5_close.odb $(SLICE)/6_final.gds
 	$(call openroad,flow/tile/final.tcl,$(TILE)/logs/6_final.log,OUT=$(ROOT)/$(TILE))
 	$(call stream,$(TILE),sssp_tile,$(ROOT)/$(SLICE)/abstract/sssp_slice.lef,$(ROOT)/$(SLICE)/6_final.gds)
 	echo $(tile_final) > $@.sha256

@@ -11,6 +11,7 @@
 source $::env(ROOT)/flow/common/platform.tcl
 source $::env(ROOT)/flow/common/eco.tcl
 source $::env(ROOT)/flow/common/eco_vt.tcl
+source $::env(ROOT)/flow/tile/eco_cells.tcl
 set out_dir $::env(OUT)
 set slice_views $::env(SLICE_VIEWS)
 
@@ -37,7 +38,38 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
 report_swap_state before
+
+# Clock slew at TT
+#
+# Sign-off holds every register's clock pin to 60 ps of slew at TT, which
+# the flow's own limits do not cover, and tile-timing-11 read 68 pins over
+# it, up to 75.9 ps. The buffer that drives such a pin takes its SL twin,
+# whose edge is sharper, before the setup and hold swaps time the result.
+# clock_slew_margin keeps room for sign-off's own extraction.
+set clock_slew_limit 60.0
+set clock_slew_margin 3.0
+report_clock_slews before
+set clock_swaps [dict create]
+foreach entry [clock_slews tt [expr {$clock_slew_limit - $clock_slew_margin}]] {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [lindex $entry 0]]] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_full_name [get_cells -of_objects $driver]]
+  set twin [vt_twin [master_of $cell] SL]
+  if {$twin != "" && ![dict exists $clock_swaps $cell]} {
+    vt_swap $cell $twin
+    dict set clock_swaps $cell $twin
+  }
+}
+if {[dict size $clock_swaps] > 0} {
+  reannotate
+}
+puts "clock slew swaps: [dict size $clock_swaps] clock buffers to SL"
+report_clock_slews "after its swaps"
+
 set swaps [flavour_swaps $out_dir $setup_margin $hold_margin $hold_guard reannotate]
+set swaps [dict merge $clock_swaps $swaps]
 
 # The ring ports' budgets count from the ring_clk register that stands
 # nearest the clock's mean arrival, and the register so found differs
@@ -82,6 +114,7 @@ for {set round 1} {$round <= 4} {incr round} {
 
 write_swap_list $out_dir/reports/eco_flavours.txt $swaps
 report_swap_state after
+report_clock_slews after
 foreach corner {ss tt ff} {
   puts "corner $corner:"
   report_checks -path_delay min -corner $corner -group_path_count 5 -format end

@@ -14,6 +14,7 @@ source $::env(ROOT)/flow/common/eco.tcl
 source $::env(ROOT)/flow/tile/eco_clock.tcl
 source $::env(ROOT)/flow/tile/crossing.tcl
 source $::env(ROOT)/flow/common/eco_vt.tcl
+source $::env(ROOT)/flow/tile/eco_cells.tcl
 set out_dir $::env(OUT)
 set slice_views $::env(SLICE_VIEWS)
 
@@ -238,21 +239,7 @@ report_worst_slack -min
 # swaps serve them here.
 puts "slew: [sta::max_slew_violation_count] misses before the repair"
 restrict_cells
-set held_nets {}
-foreach net [crossing_nets] {
-  set sta_net [get_nets -quiet [$net getName]]
-  if {$sta_net != ""} {
-    lappend held_nets $sta_net
-  }
-}
-foreach sta_net $held_nets {
-  set_dont_touch $sta_net
-}
-repair_design -slew_margin 10 -cap_margin 10
-foreach sta_net $held_nets {
-  unset_dont_touch $sta_net
-}
-puts "slew: [llength $held_nets] crossing nets held through the repair"
+repair_slew_held
 reannotate
 puts "slew: [sta::max_slew_violation_count] misses after the repair, new nets unrouted"
 report_worst_slack -max
@@ -359,117 +346,14 @@ puts "useful skew: $skew_edits delay buffers on [dict size $leaf_slack] leaves"
 report_worst_slack -max
 report_worst_slack -min
 
-# Hold
-#
-# Each round gives every endpoint under hold_margin at SS, TT or FF one
-# step: its last delay cell a size up (HB1 to HB4), two sizes if it lacks
-# more than jump_deficit, or a new cell once it has HB4. A step that takes
-# the endpoint's setup slack under the smaller of its slack before the ECO
-# and setup_guard is taken back, and that endpoint gets no more.
+# Hold cells (eco_cells.tcl)
 set ladder {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set jump_deficit 12.0
-proc pin_setup_slack {name} {
-  set paths [find_timing_paths -path_delay max -to [get_pins $name]]
-  if {[llength $paths] == 0} {
-    return 1e9
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-proc iterm_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-proc insert_delay {iterm name master} {
-  set block [ord::get_db_block]
-  set net [$iterm getNet]
-  set sink [$iterm getInst]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set new_net [odb::dbNet_create $block ${name}_net]
-  $iterm disconnect
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $new_net
-  $iterm connect $new_net
-  $inst setLocation {*}[$sink getLocation]
-  $inst setPlacementStatus PLACED
-}
-proc take_out_delay {iterm name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
-  $iterm disconnect
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
-  $iterm connect $in_net
-}
-
+set hold_prefix timing_hold_
 set added 0
 set chains [dict create]
 set floors [dict create]
 set stopped [dict create]
-proc hold_rounds {first_round last_round} {
-  global block ladder chains floors stopped added hold_margin setup_guard jump_deficit
-  for {set round $first_round} {$round <= $last_round} {incr round} {
-    # the path ends are read out first, since each later search frees them
-    set ends {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
-                        -group_path_count 5000 -endpoint_path_count 1] {
-      set pin [get_property $path_end endpoint]
-      if {![$pin is_top_level_port]} {
-        lappend ends [list [sta::sta_to_db_pin $pin] [get_property $path_end slack]]
-      }
-    }
-    set steps {}
-    foreach end $ends {
-      lassign $end iterm slack
-      set name [iterm_name $iterm]
-      if {[dict exists $stopped $name]} {
-        continue
-      }
-      if {![dict exists $floors $name]} {
-        dict set floors $name [expr {min([pin_setup_slack $name], $setup_guard)}]
-      }
-      set size [expr {$hold_margin - $slack > $jump_deficit ? 2 : 1}]
-      set chain [expr {[dict exists $chains $name] ? [dict get $chains $name] : {}}]
-      set last [lindex $chain end]
-      set index [expr {$last == "" ? -1 : [lsearch $ladder [[[$block findInst $last] getMaster] getName]]}]
-      if {$index >= 0 && $index < [llength $ladder] - 1} {
-        set next [expr {min($index + $size, [llength $ladder] - 1)}]
-        [$block findInst $last] swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
-        lappend steps [list $iterm resize $last [lindex $ladder $index]]
-      } else {
-        set cell timing_hold_$added
-        incr added
-        insert_delay $iterm $cell [lindex $ladder [expr {$size - 1}]]
-        dict lappend chains $name $cell
-        lappend steps [list $iterm insert $cell {}]
-      }
-    }
-    if {[llength $steps] == 0} {
-      break
-    }
-    reannotate
-    set undone 0
-    foreach step $steps {
-      lassign $step iterm kind cell master
-      set name [iterm_name $iterm]
-      if {[pin_setup_slack $name] >= [dict get $floors $name]} {
-        continue
-      }
-      if {$kind == "resize"} {
-        [$block findInst $cell] swapMaster [[ord::get_db] findMaster $master]
-      } else {
-        take_out_delay $iterm $cell
-        dict set chains $name [lrange [dict get $chains $name] 0 end-1]
-      }
-      dict set stopped $name 1
-      incr undone
-    }
-    if {$undone > 0} {
-      reannotate
-    }
-    puts "hold round $round: [llength $steps] endpoints under $hold_margin ps, $undone steps taken back for setup; worst setup [worst max], hold [worst min]"
-  }
-}
 hold_rounds 1 12
 
 # Endpoints that setup stopped
@@ -524,43 +408,4 @@ foreach corner {ss tt ff} {
   report_checks -path_delay min -corner $corner -group_path_count 5 -format end
 }
 
-# The edits: cells removed, cells new or resized, and the pin lists of the
-# nets that changed. The supply nets' pins come from global_connect in the
-# second session.
-set removed {}
-dict for {name record} $state {
-  if {[$block findInst $name] == "NULL"} {
-    lappend removed $name
-  }
-}
-set cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set record [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {![dict exists $state $name] || [dict get $state $name] != $record} {
-    lappend cells [list $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-}
-set nets {}
-dict for {name pins} [net_signatures] {
-  if {[[$block findNet $name] getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {![dict exists $original_nets $name] || [dict get $original_nets $name] != $pins} {
-    lappend nets [list $name $pins]
-  }
-}
-set gone {}
-dict for {name pins} $original_nets {
-  if {[$block findNet $name] == "NULL"} {
-    lappend gone $name
-  }
-}
-set edits [open $out_dir/eco_timing_edits.tcl w]
-puts $edits "# Generated by flow/tile/eco_timing.tcl: the edits of the tile's timing ECO"
-puts $edits [list set edit_removed $removed]
-puts $edits [list set edit_cells $cells]
-puts $edits [list set edit_nets $nets]
-puts $edits [list set edit_gone $gone]
-close $edits
-puts "timing ECO: [llength $removed] cells removed, [llength $cells] new or resized, [llength $nets] nets changed, [llength $gone] nets gone"
+write_edits $out_dir/eco_timing_edits.tcl $state $original_nets "timing ECO"

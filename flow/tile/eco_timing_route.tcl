@@ -1,6 +1,8 @@
-# Tile timing ECO, second session: the first session's edits
-# (eco_timing.tcl) made on the routed tile as read, the new and resized
-# cells legalised, and only the changed nets routed again
+# Second session of a routed tile ECO: the first session's edits made on
+# the routed tile as read, the new and resized cells legalised, and only
+# the changed nets routed again. ECO_STAGE names the stage: timing (the
+# default, eco_timing.tcl on the route) or close (eco_close.tcl on the
+# flavour stage's layout).
 #
 # The global route runs incrementally with the tile's own routing setup
 # (channels.tcl), and the detailed router keeps every other wire.
@@ -13,7 +15,17 @@ source $::env(ROOT)/flow/tile/channels.tcl
 set out_dir $::env(OUT)
 set slice_views $::env(SLICE_VIEWS)
 
-read_db $out_dir/5_2_route.odb
+set stage timing
+if {[info exists ::env(ECO_STAGE)]} {
+  set stage $::env(ECO_STAGE)
+}
+set databases {timing {5_2_route.odb 5_3_timing.odb} close {5_4_flavours.odb 5_5_close.odb}}
+if {![dict exists $databases $stage]} {
+  utl::error FLW 91 "ECO_STAGE is $stage: it must be timing or close"
+}
+lassign [dict get $databases $stage] in_db out_db
+
+read_db $out_dir/$in_db
 read_corners {ss tt ff}
 foreach corner {ss tt ff} {
   read_liberty -corner $corner $slice_views/sssp_slice_$corner.lib
@@ -27,7 +39,14 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 tile_routing_setup
 set block [ord::get_db_block]
-source $out_dir/eco_timing_edits.tcl
+source $out_dir/eco_${stage}_edits.tcl
+
+# A stage with no edits keeps the layout as it is.
+if {[llength $edit_removed] + [llength $edit_cells] + [llength $edit_nets] + [llength $edit_gone] == 0} {
+  puts "$stage ECO: no edits, the layout is kept"
+  write_db $out_dir/$out_db
+  exit
+}
 
 remove_fillers
 set state [inst_state $block]
@@ -113,8 +132,8 @@ foreach name [dict keys $reroute] {
     $iterm connect $net
   }
 }
-puts "timing ECO: [dict size $reroute] nets to route, wires of $taken taken off, $vt_swapped cells swapped to another flavour in place"
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_timing.rpt
+puts "$stage ECO: [dict size $reroute] nets to route, wires of $taken taken off, $vt_swapped cells swapped to another flavour in place"
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_$stage.rpt
 set unguided {}
 foreach name [dict keys $reroute] {
   set net [$block findNet $name]
@@ -125,9 +144,9 @@ foreach name [dict keys $reroute] {
 if {[llength $unguided] > 0} {
   utl::error FLW 62 "[llength $unguided] changed nets have no guides: [lrange $unguided 0 9]"
 }
-lassign [crossing_guides $out_dir/reports/crossing_nets_timing.txt] crossing in_lane m7_in_gaps low_in_gaps on_m8
+lassign [crossing_guides $out_dir/reports/crossing_nets_$stage.txt] crossing in_lane m7_in_gaps low_in_gaps on_m8
 if {$m7_in_gaps + $low_in_gaps + $on_m8 > 0} {
-  utl::error FLW 41 "of $crossing crossing nets, $m7_in_gaps have M7 and $low_in_gaps lower layers in the gaps; $on_m8 nets are on M8 (reports/crossing_nets_timing.txt)"
+  utl::error FLW 41 "of $crossing crossing nets, $m7_in_gaps have M7 and $low_in_gaps lower layers in the gaps; $on_m8 nets are on M8 (reports/crossing_nets_$stage.txt)"
 }
 
 # The ECO routes that ran pin_access with M8 in range in the session of
@@ -137,13 +156,13 @@ if {$m7_in_gaps + $low_in_gaps + $on_m8 > 0} {
 # layers that pin access read, so pin access is not run here.
 set_routing_layers -signal M2-M7 -clock M6-M7
 fill_rows
-detailed_route -output_drc $out_dir/reports/5_timing_drc.rpt -droute_end_iter 64 -drc_report_iter_step 4 -verbose 1
+detailed_route -output_drc $out_dir/reports/5_${stage}_drc.rpt -droute_end_iter 64 -drc_report_iter_step 4 -verbose 1
 check_antennas
 
 # Extraction drops the router's patches, so the database is written before it.
-write_db $out_dir/5_3_timing.odb
-extract_for_timing $out_dir/eco_timing_after.spef {ss tt ff}
-puts "after the timing ECO's route:"
-report_stage eco_timing
+write_db $out_dir/$out_db
+extract_for_timing $out_dir/eco_${stage}_after.spef {ss tt ff}
+puts "after the $stage ECO's route:"
+report_stage eco_$stage
 report_worst_slack -min
 puts "slew misses [sta::max_slew_violation_count]"

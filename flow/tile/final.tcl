@@ -1,5 +1,6 @@
 # Final database, DEF and netlist of the routed tile: flow/common/final.tcl,
-# read from the tile's last ECO stage (eco_flavours.tcl) in place of 5_3_eco.odb.
+# read from the tile's last ECO stage (eco_close.tcl and its route) in place of
+# 5_3_eco.odb.
 # The common script stays as it is, since the slice's stage digests cover it.
 
 set script [open $::env(ROOT)/flow/common/final.tcl]
@@ -8,4 +9,4 @@ close $script
 if {[string first 5_3_eco.odb $text] < 0} {
   error "flow/common/final.tcl no longer reads 5_3_eco.odb"
 }
-eval [string map {5_3_eco.odb 5_4_flavours.odb} $text]
+eval [string map {5_3_eco.odb 5_5_close.odb} $text]
