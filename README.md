@@ -65,47 +65,60 @@ an SRAM's pin edge have no via stack, and its die had grown past the
 rail ends, and drop reads 0.27% on VDD and 0.25% on VSS. The slice's
 hand-off views are published from `signoff-slice-8`.
 
-The tile is laid out to GDS on the current RTL but not signed off. This
-round ran on a new machine, so both levels were built again from the committed files. The
-slice came out as before: `slice-rebuild-6` read the same figures at every
-stage as `slice-rebuild-5`, and the views that `make views-slice` built
-from it equal the ones that `views/MANIFEST` lists for `signoff-slice-8`
-byte for byte, but for the GDS, whose stream carries its date. The tile's
-latest run, `tile-rebuild-7` (`runs/README.rst`), is laid out on that slice
-and on the mended ring head, with one change to placement: the core reset's
-520 loads in the south strip (the response lanes' first registers) now hang
-on a branch of their own, one net across the slice row between a BUFx12f
-in the band and a BUFx16f in the strip. On global route, the earlier run
-(`tile-rebuild-6`) had its worst 77 endpoints on that reset, through a
-string of buffers along the band and the strip (1,100 ps of data). The
-trials `reset-branch-1` and `reset-branch-2`, on a proxy of the slice's
-abstract, took the tile from -135.5 to -51.4 ps at global route with the
-branch. In `tile-rebuild-7` global route read -102.31 ps setup (TNS
--5,106.3 ps, against -8,169.8 ps in `tile-rebuild-6`), -13.48 ps hold and
-155 overflows, and every crossing net kept its M7 over the slices. The
-worst path is now inside one of the crossbar's input heads (`head_vertex`
-to `head_distance`, 1,108 ps of data between band taps). Its detailed route at 12
-threads was clean in 5,062 s. On its own extraction the routed tile read
--141.84 ps setup (TNS -19,630.7 ps), -30.17 ps hold and 175 pins over the
-slew limit. The timing ECO (clocks balanced with 5 delay buffers, slew
-repair to 116 misses, 40 useful-skew buffers on 96 leaves, 128 SL cells on
-the setup paths of 73 hold endpoints, 588 hold cells, then the changed
-nets routed again, clean) left -66.06 ps setup (TNS -1,417.2 ps), -14.87
-ps hold and 76 slew misses on its new extraction, and the flavour stage's
-650 threshold swaps took it to +3.37 ps setup and -11.91 ps hold at FF,
-with 65 pins over the slew limit, on the flow's own timer. The final stage
-wrote its GDS (`runs/tile_rebuild7.png`). Sign-off's timing group alone
-(`tile-timing-11`) read the same figures and fails the layout on three
-counts: hold at one scan input (`u_bucket_ctrl.minimum[18]` SI, -11.91 ps
-at FF), data slew (65 pins over 320 ps at SS, the worst 626 ps on a copy
-of the scan enable's split buffer) and clock slew at TT (68 pins over
-60 ps, up to 75.9 ps). These need an ECO on the routed database. The
-whole sign-off run, flat timing,
-the targets check (the routed skew and insertion), the gate-level scan
-shift, the tile's views with their `shift` models, its chain description,
-the budgets and the BIST gate-level run have not run on this layout, so
-the tile's views, chain description, budgets and BIST record below still
-come from the earlier round.
+The tile is not signed off on the current RTL. Its last finished layout,
+`tile-rebuild-7`, reached GDS (`runs/tile_rebuild7.png`) and met setup at
++3.37 ps after the flavour stage, but sign-off's timing group on it
+(`tile-timing-11`) failed hold at one scan input (`u_bucket_ctrl.minimum[18]`
+SI, -11.91 ps at FF), data slew (65 pins over 320 ps at SS, the worst
+626 ps at the input of a scan-enable buffer) and clock slew at TT (68 pins
+over 60 ps, up to 75.9 ps). A clean-checkout `make signoff` fails the same
+three, and also the record of the cell area, since `runs/signoff.csv` still
+holds the figures of the earlier round's layout. All four stand in
+`signoff/pending` with their figures. The flow now answers them as follows
+(`runs/slew-2.rst`):
+
+- **Scan enable across the slice rows.** Placement's split of the scan
+  enable's fan-out had put copies of a buffer on that buffer's input net,
+  which crosses a slice row on 188 um of M7, so the net ended in several
+  pins at its far end. Copies now hang off the buffer's output there, and
+  every crossing scan-enable net ends in one pin. On placement estimates
+  (trial `se-cross-1`) the pins over the slew limit fell from 102 to 50.
+- **Clock slew at TT.** The timing ECO's useful-skew chains ended in a
+  BUFx4 that drove a whole leaf. The last buffer of a chain now takes the
+  leaf buffer's own master, the flavour stage gives the driver of each
+  clock pin over 57 ps at TT its SL twin, and the closing ECO sizes it up.
+- **Closing ECO** (`eco-close-tile`, after the flavour stage). On the
+  flavour stage's extraction it sizes clock buffers, repairs slew with the
+  crossing nets held and adds hold cells, and routes the changed nets
+  alone. It has run only on a placement-only copy of the tile.
+
+The layout with these changes, `tile-rebuild-8`, was built from committed
+files on a new machine (the slice again as `slice-rebuild-7`, with the
+same figures as `signoff-slice-8`). On the flow's own timer its global
+route read -64.29 ps (against -102.31 ps in `tile-rebuild-7`), the route
+-91.85 ps with 93 slew misses (175 before), the timing ECO's route
+-42.65 ps, and the flavour stage +5.42 ps setup, -6.43 ps hold, 80 slew
+misses and no clock pin over 60 ps at TT. The closing ECO's first session
+added 223 hold cells (+10.00 ps hold on unrouted new nets) and took the
+slew misses from 77 to 59, but after its route the tile read -22.70 ps
+setup, -7.80 ps hold and 76 slew misses, so the closing ECO needs a
+flavour pass after its route. The final stage and sign-off have not run on
+`tile-rebuild-8`, so it has no GDS yet.
+
+The slew misses that remain are wires, not drivers. On the route's
+extraction 48 of the 56 nets over the limit cross a slice row and end in
+one pin, mostly behind a BUFx12f or BUFx16f repeater, yet read 400 to
+580 ps: each runs its 190 um of M7 and then 100 to 150 um of M2 to M5 to
+pins that stand to the side of its column. Sizing their weaker drivers
+up changed little (93 to 85 pins in a probe). The next step is to bring the
+crossing's M7 column next to its pins, or the pins next to the column, as
+the earlier round's slew stage did with straight M7 tracks.
+
+The whole sign-off run, flat timing, the targets check (the routed skew and
+insertion), the gate-level scan shift, the tile's views with their `shift`
+models, its chain description, the budgets and the BIST gate-level run have
+not run on the current RTL's tile, so the tile's views, chain description,
+budgets and BIST record below still come from the earlier round.
 
 The tile's last layout that was signed off is the earlier round's `eco-slew-1`,
 made by the flow at commit 3327975 and signed off as `signoff-tile-10`, on
@@ -134,8 +147,8 @@ before this one:
 - **Structure ahead of the route** (`runs/tile-restructure-1.rst`). The
   strap cut, driver sizing, head buffers, scan-enable split, ring tree and
   the crossing nets' M7 come from the grid, placement, a ring stage and
-  global route, so the routed tile needs two ECO stages (`eco-timing-tile`,
-  `eco-flavours-tile`). The eight ECO stages that made `signoff-tile-10`
+  global route, so the routed tile needs three ECO stages (`eco-timing-tile`,
+  `eco-flavours-tile` and, since this round, `eco-close-tile`). The eight ECO stages that made `signoff-tile-10`
   are no longer in the flow. Their scripts are kept, outside the build and
   CI, in `flow/tile/legacy_eco/`, and they run at commit b68ca61, whose
   Makefile has their targets. On the earlier clock tree this structure routed clean but read
@@ -176,7 +189,10 @@ Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
 26) and 19 of 20 in control logic (bar 14; 104 differs only when a clear
 meets a fill pass, which no run start allows); the slice catches 28 of 30
 and 19 of 20. See
-`runs/bench_mutants.rst`. A four-state reset check in Icarus passes and is in
+`runs/bench_mutants.rst`, which also records the `joins` run: a fault in
+the update unit that built the landing input's least flag from lane 0
+against lane 1 passed every earlier run, and `joins` fails it
+(`bench-mutant-46`). A four-state reset check in Icarus passes and is in
 CI, and so is a check of the ring reset release with each synchronizer flop
 on `ring_rst_n` resolving one edge late and of every asynchronous control's
 source (`scripts/ring_release.sh`); the
@@ -205,8 +221,8 @@ The flow runs by level and stage: `make synth-slice`, `place-slice`,
 `cts-slice`, `grt-slice`, `route-slice`, `final-slice` (DEF, netlist and GDS),
 `abstract-slice` (the LEF and one Liberty view a corner for the tile), and the
 same stages for the tile, where the clock stage is followed by the ring
-tree (`ring-tile`) and the route by two ECO stages (`eco-timing-tile`,
-`eco-flavours-tile`). `make flat-cts` times both levels flat after their
+tree (`ring-tile`) and the route by three ECO stages (`eco-timing-tile`,
+`eco-flavours-tile`, `eco-close-tile`). `make flat-cts` times both levels flat after their
 clock stages on placement estimates, which is how a clock tree is judged
 before routing. `make views` writes the hand-off views of both levels into
 `build/<level>/views`; `make views RUN=<run>` (or `views-publish`) also
