@@ -453,9 +453,11 @@ accepted in the two ring cycles after the core enters reset still gets one
 response, an error, because the core side of the handshake runs on the ring
 reset and answers every request with an error while the core is in reset.
 The request, acknowledge and core-state synchronizers take their reset
-straight from ``ring_rst_n``. At every release of that reset their inputs
-equal their reset values (request and acknowledge 0; the core state 1, its
-value while the core runs), so the release changes none of them.
+straight from ``ring_rst_n``. At a release of that reset while the core
+runs, their inputs equal their reset values (request and acknowledge 0; the
+core state 1, its value while the core runs), so the release changes none of
+them. If the core is in reset then, ``core_ready`` falls an edge or two later,
+and a request gets an error response either way.
 
 Latencies
 ---------
