@@ -61,7 +61,7 @@ SYNTH := flow/synth/*
 
 .PHONY: all synth-slice floorplan-slice pdn-slice place-slice cts-slice grt-slice route-slice eco-slice \
 	final-slice abstract-slice \
-	synth-tile floorplan-tile pdn-tile place-tile cts-tile ring-tile grt-tile route-tile eco-timing-tile eco-flavours-tile eco-close-tile final-tile ci-place \
+	synth-tile floorplan-tile pdn-tile place-tile cts-tile ring-tile grt-tile route-tile eco-timing-tile eco-flavours-tile eco-close-tile eco-slew-tile eco-last-tile final-tile ci-place \
 	check-floorplan check-floorplan-selftest FORCE
 all: place-slice place-tile
 
@@ -194,7 +194,9 @@ tile_route := $(call digest,$(COMMON) $(ROUTE) flow/tile/route.tcl,$(tile_grt))
 tile_eco_timing := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_cells.tcl flow/tile/eco_timing.tcl flow/tile/eco_timing_route.tcl flow/tile/channels.tcl flow/tile/crossing.tcl flow/tile/spef_repin.py constraints/tile_*.sdc,$(tile_route) $(TILE_SDC))
 tile_eco_flavours := $(call digest,$(COMMON) $(ECO) flow/tile/eco_cells.tcl flow/tile/eco_flavours.tcl constraints/tile_*.sdc,$(tile_eco_timing) $(TILE_SDC))
 tile_eco_close := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_cells.tcl flow/tile/eco_close.tcl flow/tile/eco_timing_route.tcl flow/tile/channels.tcl flow/tile/crossing.tcl constraints/tile_*.sdc,$(tile_eco_flavours) $(TILE_SDC))
-tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_close) sssp_tile $(slice_final))
+tile_eco_slew := $(call digest,$(COMMON) $(ROUTE) flow/common/extract.tcl flow/tile/eco_slew.tcl flow/tile/m7_columns.py flow/tile/channels.tcl flow/tile/crossing.tcl constraints/tile_*.sdc,$(tile_eco_close) $(TILE_SDC))
+tile_eco_last := $(call digest,$(COMMON) $(ECO) flow/tile/eco_cells.tcl flow/tile/eco_flavours.tcl flow/tile/eco_last.tcl constraints/tile_*.sdc,$(tile_eco_slew) $(TILE_SDC))
+tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_last) sssp_tile $(slice_final))
 
 synth-tile: $(TILE_NETLIST)
 floorplan-tile: $(TILE)/1_floorplan.odb
@@ -207,6 +209,8 @@ route-tile: $(TILE)/5_2_route.odb
 eco-timing-tile: $(TILE)/5_3_timing.odb
 eco-flavours-tile: $(TILE)/5_4_flavours.odb
 eco-close-tile: $(TILE)/5_5_close.odb
+eco-slew-tile: $(TILE)/5_6_slew.odb
+eco-last-tile: $(TILE)/5_7_last.odb
 final-tile: $(TILE)/6_final.gds
 
 $(TILE)/synth/synth.v: $(call stale,$(TILE)/synth/synth.v,$(tile_synth))
@@ -271,11 +275,22 @@ $(TILE)/5_5_close.odb: $(call stale,$(TILE)/5_5_close.odb,$(tile_eco_close)) | $
 	$(call openroad,flow/tile/eco_timing_route.tcl,$(TILE)/logs/5_5_close_route.log,ECO_STAGE=close THREADS=$(ROUTE_THREADS) OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_eco_close) > $@.sha256
 
+# The crossing nets still over the slew limit, routed again on free M7
+# tracks next to their pins, in one session
+$(TILE)/5_6_slew.odb: $(call stale,$(TILE)/5_6_slew.odb,$(tile_eco_slew)) | $(TILE)/5_5_close.odb
+	$(call openroad,flow/tile/eco_slew.tcl,$(TILE)/logs/5_6_slew.log,THREADS=$(ROUTE_THREADS) OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_eco_slew) > $@.sha256
+
+# The flavour stage's swaps again, on the slew stage's layout
+$(TILE)/5_7_last.odb: $(call stale,$(TILE)/5_7_last.odb,$(tile_eco_last)) | $(TILE)/5_6_slew.odb
+	$(call openroad,flow/tile/eco_last.tcl,$(TILE)/logs/5_7_last.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_eco_last) > $@.sha256
+
 # ---------------------------------------------------------------- tile, final
 
 # The slices' layout comes from their own GDS
 
-$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_5_close.odb $(SLICE)/6_final.gds
+$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_7_last.odb $(SLICE)/6_final.gds
 	$(call openroad,flow/tile/final.tcl,$(TILE)/logs/6_final.log,OUT=$(ROOT)/$(TILE))
 	$(call stream,$(TILE),sssp_tile,$(ROOT)/$(SLICE)/abstract/sssp_slice.lef,$(ROOT)/$(SLICE)/6_final.gds)
 	echo $(tile_final) > $@.sha256

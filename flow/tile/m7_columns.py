@@ -1,12 +1,14 @@
 """Free M7 tracks for nets that cross a slice straight.
 
-Usage: m7_columns.py DEF REQUESTS CLEARANCE WINDOW GCELL
+Usage: m7_columns.py DEF REQUESTS CLEARANCE WINDOW GCELL [SPANS]
 
 DEF is the routed tile as written in the session. REQUESTS has one line a
 net: its name and its two pins' places, x1 y1 x2 y2, in database units.
 CLEARANCE is the free room that the net's wire needs on each side from any
 other M7 shape, WINDOW how far from its pins' mean x a track may lie, and
-GCELL the global-route cell's size, all in database units.
+GCELL the global-route cell's size, all in database units. SPANS, when
+given, is a comma-separated list of x0:x1 ranges in database units, and a
+track's wire must then lie wholly inside one of them.
 
 For each net, in the order given, the script picks the M7 track nearest its
 pins' mean x whose wire, from the lower pin's y to the upper pin's y, stands
@@ -14,8 +16,9 @@ CLEARANCE or more from every M7 shape in the DEF (supply straps, other
 nets' wires, patches and via pads) and from the tracks already picked, and
 that lies in a global-route column at least two columns from those of the
 nets already picked. Prints one line a net: its name, the track's x and the
-column's index. Stops with an error when a net has no such track, or on a
-DEF line of the NETS or SPECIALNETS sections that it can't read.
+column's index, or its name and two dashes when it has no such track. Stops
+with an error on a DEF line of the NETS or SPECIALNETS sections that it
+can't read.
 
 The supply nets' via arrays (generated vias, named via*) are not read: each
 stands where an M7 strap crosses another layer's strap or pin, inside the M7
@@ -125,8 +128,19 @@ def m7_shapes(path, skip):
     return shapes
 
 
-def main(path, requests, clearance, window, gcell):
+def read_spans(text):
+    spans = []
+    for item in text.split(","):
+        match = re.fullmatch(r"(-?\d+):(-?\d+)", item.strip())
+        if not match or int(match.group(1)) >= int(match.group(2)):
+            sys.exit("can't read the span '%s'" % item)
+        spans.append((int(match.group(1)), int(match.group(2))))
+    return spans
+
+
+def main(path, requests, clearance, window, gcell, spans=None):
     clearance, window, gcell = int(clearance), int(window), int(gcell)
+    spans = read_spans(spans) if spans is not None else None
     nets = []
     with open(requests) as handle:
         for line in handle:
@@ -150,6 +164,8 @@ def main(path, requests, clearance, window, gcell):
         for k in candidates:
             x = origin + k * step
             x0, x1w = x - 16, x + 16
+            if spans is not None and not any(a <= x0 and x1w <= b for a, b in spans):
+                continue
             if any(s[0] - clearance < x1w and s[1] + clearance > x0 for s in near):
                 continue
             column = x // gcell
@@ -159,7 +175,8 @@ def main(path, requests, clearance, window, gcell):
             choice = (x, column)
             break
         if choice is None:
-            sys.exit("%s: no free M7 track within %d of x %d" % (name, window, centre))
+            print(name, "-", "-")
+            continue
         x, column = choice
         picked.append((column, low, high))
         shapes.append((x - 16, x + 16, low - 16, high + 16))
@@ -167,6 +184,6 @@ def main(path, requests, clearance, window, gcell):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 6:
+    if len(sys.argv) not in (6, 7):
         sys.exit(__doc__)
     main(*sys.argv[1:])
