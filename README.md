@@ -17,7 +17,7 @@ row, 4 to 7 mirrored in the north row, the top logic in the central band and
 the port strips along the north and south edges. The slice's own placement is
 in `runs/slice_place.png`, the routed tile of `signoff-tile-10` in
 `runs/tile_eco_slew1.png`, and the routed tile of the current RTL
-(`tile-rebuild-7`, not signed off) in `runs/tile_rebuild7.png`.
+(`tile-rebuild-8`, not signed off) in `runs/tile_rebuild8.png`.
 
 ## Status
 
@@ -65,60 +65,40 @@ an SRAM's pin edge have no via stack, and its die had grown past the
 rail ends, and drop reads 0.27% on VDD and 0.25% on VSS. The slice's
 hand-off views are published from `signoff-slice-8`.
 
-The tile is not signed off on the current RTL. Its last finished layout,
-`tile-rebuild-7`, reached GDS (`runs/tile_rebuild7.png`) and met setup at
-+3.37 ps after the flavour stage, but sign-off's timing group on it
-(`tile-timing-11`) failed hold at one scan input (`u_bucket_ctrl.minimum[18]`
-SI, -11.91 ps at FF), data slew (65 pins over 320 ps at SS, the worst
-626 ps at the input of a scan-enable buffer) and clock slew at TT (68 pins
-over 60 ps, up to 75.9 ps). A clean-checkout `make signoff` fails the same
-three, and also the record of the cell area, since `runs/signoff.csv` still
-holds the figures of the earlier round's layout. All four stand in
-`signoff/pending` with their figures. The flow now answers them as follows
-(`runs/slew-2.rst`):
+The tile is laid out to GDS on the current RTL but not signed off. Its
+layout, `tile-rebuild-8` (`runs/tile_rebuild8.png`), is the one that `make
+signoff` builds with the flow at commit 813dfd4, on the slice of
+`slice-rebuild-7` (signed off again as `signoff-slice-9`, SIGNOFF PASS,
+with the same figures as `signoff-slice-8`). After the route the tile
+takes five ECO stages: the timing ECO, the flavour swaps, the closing ECO,
+a slew stage that routes each crossing net of one load still at 300 ps or
+more again on a free M7 track next to its pins (63 nets; the flow's timer
+went from 76 to 42 pins over the slew limit), and a last pass of the
+flavour swaps. Sign-off's timing group on the result (`tile-timing-12`):
 
-- **Scan enable across the slice rows.** Placement's split of the scan
-  enable's fan-out had put copies of a buffer on that buffer's input net,
-  which crosses a slice row on 188 um of M7, so the net ended in several
-  pins at its far end. Copies now hang off the buffer's output there, and
-  every crossing scan-enable net ends in one pin. On placement estimates
-  (trial `se-cross-1`) the pins over the slew limit fell from 102 to 50.
-- **Clock slew at TT.** The timing ECO's useful-skew chains ended in a
-  BUFx4 that drove a whole leaf. The last buffer of a chain now takes the
-  leaf buffer's own master, the flavour stage gives the driver of each
-  clock pin over 57 ps at TT its SL twin, and the closing ECO sizes it up.
-- **Closing ECO** (`eco-close-tile`, after the flavour stage). On the
-  flavour stage's extraction it sizes clock buffers, repairs slew with the
-  crossing nets held and adds hold cells, and routes the changed nets
-  alone. It has run only on a placement-only copy of the tile.
+- **Setup** met in every mode and corner, +7.40 ps at SS.
+- **Clock slew at TT** met (no register clock pin over 60 ps).
+- **Hold** missed in `shift` mode alone, at the ring head's response
+  registers: -7.76 ps at FF (26 endpoints) and -4.45 ps at TT (17). No
+  cell on those paths could take a slower flavour; they need delay cells
+  and another route, which has not run.
+- **Data slew** missed: 22, 19 and 37 pins over 320 ps at SS, TT and FF,
+  worst 430 ps at `wire21281/A`, whose input net crosses a slice row to
+  four pins and so was left by the slew stage, which takes nets of one
+  load.
 
-The layout with these changes, `tile-rebuild-8`, was built from committed
-files on a new machine (the slice again as `slice-rebuild-7`, with the
-same figures as `signoff-slice-8`). On the flow's own timer its global
-route read -64.29 ps (against -102.31 ps in `tile-rebuild-7`), the route
--91.85 ps with 93 slew misses (175 before), the timing ECO's route
--42.65 ps, and the flavour stage +5.42 ps setup, -6.43 ps hold, 80 slew
-misses and no clock pin over 60 ps at TT. The closing ECO's first session
-added 223 hold cells (+10.00 ps hold on unrouted new nets) and took the
-slew misses from 77 to 59, but after its route the tile read -22.70 ps
-setup, -7.80 ps hold and 76 slew misses, so the closing ECO needs a
-flavour pass after its route. The final stage and sign-off have not run on
-`tile-rebuild-8`, so it has no GDS yet.
-
-The slew misses that remain are wires, not drivers. On the route's
-extraction 48 of the 56 nets over the limit cross a slice row and end in
-one pin, mostly behind a BUFx12f or BUFx16f repeater, yet read 400 to
-580 ps: each runs its 190 um of M7 and then 100 to 150 um of M2 to M5 to
-pins that stand to the side of its column. Sizing their weaker drivers
-up changed little (93 to 85 pins in a probe). The next step is to bring the
-crossing's M7 column next to its pins, or the pins next to the column, as
-the earlier round's slew stage did with straight M7 tracks.
-
-The whole sign-off run, flat timing, the targets check (the routed skew and
-insertion), the gate-level scan shift, the tile's views with their `shift`
-models, its chain description, the budgets and the BIST gate-level run have
-not run on the current RTL's tile, so the tile's views, chain description,
-budgets and BIST record below still come from the earlier round.
+Flat timing on that layout (`flat-11`) and the targets check (`targets-12`)
+read +7.4 ps setup, hold -0.4 ps at SS and -0.6 ps at FF in `func` and
+`bist` (one and two endpoints) and -7.8 ps at FF in `shift`, clock
+insertion up to 609.4 ps against 590 ps and skew 174.0 ps against 100 ps
+(192.6 ps over whole paths), both misses. The latest leaves hang behind the
+timing ECO's useful-skew buffers. The tile's views, `func` and `shift`
+models included, are built from this layout and published under
+`signoff-tile-11`, sign-off's whole run on it, whose result is in
+`runs/README.rst`. Every miss stands in `signoff/pending` with its figure.
+The gate-level scan shift, the chain description, the budgets and the BIST
+gate-level run have not run on this layout, so `doc/chains_tile.rst`, the
+budget tables and the BIST record still come from the earlier round.
 
 The tile's last layout that was signed off is the earlier round's `eco-slew-1`,
 made by the flow at commit 3327975 and signed off as `signoff-tile-10`, on
@@ -147,8 +127,8 @@ before this one:
 - **Structure ahead of the route** (`runs/tile-restructure-1.rst`). The
   strap cut, driver sizing, head buffers, scan-enable split, ring tree and
   the crossing nets' M7 come from the grid, placement, a ring stage and
-  global route, so the routed tile needs three ECO stages (`eco-timing-tile`,
-  `eco-flavours-tile` and, since this round, `eco-close-tile`). The eight ECO stages that made `signoff-tile-10`
+  global route, so the routed tile needs five ECO stages (`eco-timing-tile`,
+  `eco-flavours-tile`, `eco-close-tile`, `eco-slew-tile` and `eco-last-tile`). The eight ECO stages that made `signoff-tile-10`
   are no longer in the flow. Their scripts are kept, outside the build and
   CI, in `flow/tile/legacy_eco/`, and they run at commit b68ca61, whose
   Makefile has their targets. On the earlier clock tree this structure routed clean but read
@@ -159,20 +139,21 @@ The hand-off views (`views/`, `views/MANIFEST`), chain descriptions
 its gate-level run (`doc/bist.rst`, `bist-gate-1`), the collar-slack note
 (`doc/collar.rst`, `collar-2`), the partition budgets (`doc/budgets.rst`,
 `budgets-1`) and the integration notes are made by committed scripts from
-the signed-off layouts. The slice's views, its chain description and the
-collar note come from `signoff-slice-8`. The tile's views, its chain
-description, the BIST run and the budget tables still come from the earlier
-round's layouts and are made again once the tile is rebuilt. Every open
-item stands in `signoff/pending`.
+the layouts. The slice's views, its chain description and the collar note
+come from `signoff-slice-8` (`signoff-slice-9` rebuilt the same views). The
+tile's views come from `tile-rebuild-8` (`signoff-tile-11`), which is not
+signed off; its chain description, the BIST run, the pin table and the
+budget tables still come from the earlier round's layouts. Every open item
+stands in `signoff/pending`.
 
 The RTL was frozen at commit 344de7c. Since then it has changed only for
 the two mends above, each with a test that fails without it.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile -102.3 ps at global route, -141.8 ps routed on its own extraction, -66.1 ps after the timing ECO's route, +3.4 ps after the flavour stage, on the flow's own timer and in sign-off's timing group alone. RTL before the core-state mend: tile -131.6 ps routed on its own extraction before its ECO, the ECO not finished. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps after its ECO, flat +5.0 ps | runs `signoff-slice-8`, `tile-rebuild-7`, `tile-timing-11`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -13.5 ps at global route, -30.2 ps routed, -14.9 ps after the timing ECO's route, -11.9 ps after the flavour stage, on the flow's own timer and in sign-off's timing group alone (one scan input). RTL before the core-state mend: tile -32.1 ps routed before its ECO. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF, met in every mode; flat +0.7 ps at FF | runs `signoff-slice-8`, `tile-rebuild-7`, `tile-timing-11`, `tile-rebuild-3`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
-| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | current RTL: not measured (flat timing has not run on `tile-rebuild-7`). Earlier round's layout: insertion 439.8 to 584.3 ps (meets), skew 139.8 ps with the common path credited, 144.5 ps over whole paths (misses); reworked trees after the clock stage, placement estimates: 481.1 to 589.3 ps, 91.6 ps | runs `flat-10`, `targets-11`; `tile-cts-probe-12` (`runs/skew-1.rst`) |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile +7.40 ps in sign-off's timing group (every mode) and +7.4 ps flat. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps, flat +5.0 ps | runs `signoff-slice-9`, `tile-timing-12`, `flat-11`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -7.76 ps at FF and -4.45 ps at TT in `shift` at the ring head's response registers (misses), met in `func` and `bist`, in sign-off's timing group; flat -0.6 ps at FF in `func` and `bist` (two endpoints) and -7.8 ps in `shift` (misses). Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF; flat +0.7 ps at FF | runs `signoff-slice-9`, `tile-timing-12`, `flat-11`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
+| clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | current RTL: insertion 416.8 to 609.4 ps, skew 174.0 ps with the common path credited and 192.6 ps over whole paths (both miss). Earlier round's layout: 439.8 to 584.3 ps, 139.8 ps | runs `flat-11`, `targets-12`; `flat-10`, `targets-11` |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port, RTL and gate level; 5,139 in the core | runs `bench-bist-1`, `bist-gate-1` |
 | both 12-cycle latencies | local update 4, remote update 9, next-bucket pop 7 cycles, in list and rescan mode | end-to-end monitors over every bench run, `scripts/latency_monitors.sh` (run `latency-1`, in CI) |
@@ -181,7 +162,7 @@ the two mends above, each with a test that fails without it.
 | tile 2:1, channels at most 12 um | 853.2 x 426.6 um (ratio 2.0000), channels 11.664 um, band 49.68 um, strips 6.21 um | `tile-rebuild-2`, `tile-rebuild-6` and `tile-rebuild-7` floorplans |
 | slice cells (at most 150,000, twice the trial synthesis) | 75,533 cells after synthesis, 66,910 in the layout's count | `signoff-slice-8` |
 | top cells (at most 70,000, twice the trial synthesis) | 34,711 cells, 4,655 um2 | synthesis of `tile-rebuild-6` and `tile-rebuild-7` (the same count as `tile-rebuild-1`'s) |
-| SLVT at most 25% of cells | slice 0.1%, tile 3.1% | run `targets-11` (`scripts/check_targets.py`) |
+| SLVT at most 25% of cells | slice 0.9%, tile 2.2% | run `targets-12` (`scripts/check_targets.py`) |
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
 | IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | current RTL: slice 0.27% VDD, 0.25% VSS, DRC and LVS clean. Earlier round: slice 0.350% VDD, 0.408% VSS; tile 1.93% VDD, 2.29% VSS, LVS clean, routing rules and DRC deck clean (740 of 3,698 windows) | runs `signoff-slice-8`; `signoff-slice-5`, `signoff-tile-10` |
 
@@ -221,8 +202,8 @@ The flow runs by level and stage: `make synth-slice`, `place-slice`,
 `cts-slice`, `grt-slice`, `route-slice`, `final-slice` (DEF, netlist and GDS),
 `abstract-slice` (the LEF and one Liberty view a corner for the tile), and the
 same stages for the tile, where the clock stage is followed by the ring
-tree (`ring-tile`) and the route by three ECO stages (`eco-timing-tile`,
-`eco-flavours-tile`, `eco-close-tile`). `make flat-cts` times both levels flat after their
+tree (`ring-tile`) and the route by five ECO stages (`eco-timing-tile`,
+`eco-flavours-tile`, `eco-close-tile`, `eco-slew-tile`, `eco-last-tile`). `make flat-cts` times both levels flat after their
 clock stages on placement estimates, which is how a clock tree is judged
 before routing. `make views` writes the hand-off views of both levels into
 `build/<level>/views`; `make views RUN=<run>` (or `views-publish`) also
