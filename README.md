@@ -94,8 +94,12 @@ insertion up to 609.4 ps against 590 ps and skew 174.0 ps against 100 ps
 (192.6 ps over whole paths), both misses. The latest leaves hang behind the
 timing ECO's useful-skew buffers. The tile's views, `func` and `shift`
 models included, are built from this layout and published under
-`signoff-tile-11`, sign-off's whole run on it, whose result is in
-`runs/README.rst`. Every miss stands in `signoff/pending` with its figure.
+`signoff-tile-11`, sign-off's whole run on it: SIGNOFF FAIL, with DRC,
+LVS, IR drop (0.46%) and the function checks passing, slack and
+electrical open as above, and three failures that its record in
+`runs/README.rst` explains (the clock-slew row that it read before that
+row was removed, the slice's level run not yet finished when it began, and
+the record of cell area and power). Every miss stands in `signoff/pending` with its figure.
 The gate-level scan shift, the chain description, the budgets and the BIST
 gate-level run have not run on this layout, so `doc/chains_tile.rst`, the
 budget tables and the BIST record still come from the earlier round.
