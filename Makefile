@@ -61,7 +61,7 @@ SYNTH := flow/synth/*
 
 .PHONY: all synth-slice floorplan-slice pdn-slice place-slice cts-slice grt-slice route-slice eco-slice \
 	final-slice abstract-slice \
-	synth-tile floorplan-tile pdn-tile place-tile cts-tile ring-tile grt-tile route-tile eco-timing-tile eco-flavours-tile eco-close-tile eco-slew-tile eco-last-tile final-tile ci-place \
+	synth-tile floorplan-tile pdn-tile place-tile cts-tile ring-tile grt-tile route-tile eco-timing-tile eco-flavours-tile eco-close-tile eco-slew-tile eco-last-tile eco-hold-tile eco-trim-tile final-tile ci-place \
 	check-floorplan check-floorplan-selftest FORCE
 all: place-slice place-tile
 
@@ -196,7 +196,9 @@ tile_eco_flavours := $(call digest,$(COMMON) $(ECO) flow/tile/eco_cells.tcl flow
 tile_eco_close := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_cells.tcl flow/tile/eco_close.tcl flow/tile/eco_timing_route.tcl flow/tile/channels.tcl flow/tile/crossing.tcl constraints/tile_*.sdc,$(tile_eco_flavours) $(TILE_SDC))
 tile_eco_slew := $(call digest,$(COMMON) $(ROUTE) flow/common/extract.tcl flow/tile/eco_slew.tcl flow/tile/m7_columns.py flow/tile/channels.tcl flow/tile/crossing.tcl constraints/tile_*.sdc,$(tile_eco_close) $(TILE_SDC))
 tile_eco_last := $(call digest,$(COMMON) $(ECO) flow/tile/eco_cells.tcl flow/tile/eco_flavours.tcl flow/tile/eco_last.tcl constraints/tile_*.sdc,$(tile_eco_slew) $(TILE_SDC))
-tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_last) sssp_tile $(slice_final))
+tile_eco_hold := $(call digest,$(COMMON) $(ECO) $(ROUTE) flow/tile/eco_clock.tcl flow/tile/eco_cells.tcl flow/tile/eco_close.tcl flow/tile/eco_timing_route.tcl flow/tile/eco_hold.tcl flow/tile/eco_hold_route.tcl flow/tile/mapped.tcl flow/tile/channels.tcl flow/tile/crossing.tcl constraints/tile_*.sdc,$(tile_eco_last) $(TILE_SDC))
+tile_eco_trim := $(call digest,$(COMMON) $(ECO) flow/tile/eco_cells.tcl flow/tile/eco_flavours.tcl flow/tile/eco_trim.tcl flow/tile/mapped.tcl constraints/tile_*.sdc,$(tile_eco_hold) $(TILE_SDC))
+tile_final := $(call digest,$(COMMON) $(FINAL) flow/tile/final.tcl,$(tile_eco_trim) sssp_tile $(slice_final))
 
 synth-tile: $(TILE_NETLIST)
 floorplan-tile: $(TILE)/1_floorplan.odb
@@ -211,6 +213,8 @@ eco-flavours-tile: $(TILE)/5_4_flavours.odb
 eco-close-tile: $(TILE)/5_5_close.odb
 eco-slew-tile: $(TILE)/5_6_slew.odb
 eco-last-tile: $(TILE)/5_7_last.odb
+eco-hold-tile: $(TILE)/5_8_hold.odb
+eco-trim-tile: $(TILE)/5_9_trim.odb
 final-tile: $(TILE)/6_final.gds
 
 $(TILE)/synth/synth.v: $(call stale,$(TILE)/synth/synth.v,$(tile_synth))
@@ -286,11 +290,23 @@ $(TILE)/5_7_last.odb: $(call stale,$(TILE)/5_7_last.odb,$(tile_eco_last)) | $(TI
 	$(call openroad,flow/tile/eco_last.tcl,$(TILE)/logs/5_7_last.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
 	echo $(tile_eco_last) > $@.sha256
 
+# The closing ECO's hold cells and repairs again, on the last stage's layout,
+# and their route (the ECO route session with ECO_STAGE=hold)
+$(TILE)/5_8_hold.odb: $(call stale,$(TILE)/5_8_hold.odb,$(tile_eco_hold)) | $(TILE)/5_7_last.odb
+	$(call openroad,flow/tile/eco_hold.tcl,$(TILE)/logs/5_8_hold.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	$(call openroad,flow/tile/eco_hold_route.tcl,$(TILE)/logs/5_8_hold_route.log,ECO_STAGE=hold THREADS=$(ROUTE_THREADS) OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_eco_hold) > $@.sha256
+
+# The flavour stage's swaps once more, on the hold ECO's layout
+$(TILE)/5_9_trim.odb: $(call stale,$(TILE)/5_9_trim.odb,$(tile_eco_trim)) | $(TILE)/5_8_hold.odb
+	$(call openroad,flow/tile/eco_trim.tcl,$(TILE)/logs/5_9_trim.log,OUT=$(ROOT)/$(TILE) SDC=$(ROOT)/$(TILE_SDC) SLICE_VIEWS=$(ROOT)/$(SLICE)/abstract)
+	echo $(tile_eco_trim) > $@.sha256
+
 # ---------------------------------------------------------------- tile, final
 
 # The slices' layout comes from their own GDS
 
-$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_7_last.odb $(SLICE)/6_final.gds
+$(TILE)/6_final.gds: $(call stale,$(TILE)/6_final.gds,$(tile_final)) | $(TILE)/5_9_trim.odb $(SLICE)/6_final.gds
 	$(call openroad,flow/tile/final.tcl,$(TILE)/logs/6_final.log,OUT=$(ROOT)/$(TILE))
 	$(call stream,$(TILE),sssp_tile,$(ROOT)/$(SLICE)/abstract/sssp_slice.lef,$(ROOT)/$(SLICE)/6_final.gds)
 	echo $(tile_final) > $@.sha256
