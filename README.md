@@ -67,40 +67,46 @@ hand-off views are published from `signoff-slice-8`.
 
 The tile is laid out to GDS on the current RTL but not signed off. Its
 layout, `tile-rebuild-8` (`runs/tile_rebuild8.png`), is the one that `make
-signoff` builds with the flow at commit 813dfd4, on the slice of
+signoff` builds with the flow at commit 3da1004, on the slice of
 `slice-rebuild-7` (signed off again as `signoff-slice-9`, SIGNOFF PASS,
 with the same figures as `signoff-slice-8`). After the route the tile
-takes five ECO stages: the timing ECO, the flavour swaps, the closing ECO,
+takes seven ECO stages: the timing ECO, the flavour swaps, the closing ECO,
 a slew stage that routes each crossing net of one load still at 300 ps or
 more again on a free M7 track next to its pins (63 nets; the flow's timer
-went from 76 to 42 pins over the slew limit), and a last pass of the
-flavour swaps. Sign-off's timing group on the result (`tile-timing-12`):
+went from 76 to 42 pins over the slew limit), a last pass of the flavour
+swaps, a hold stage that puts delay cells on the endpoints still under
+10 ps of hold (33 cells, 26 of them at the ring head's response registers,
+which missed hold by 7.76 ps in `shift` mode before it) and routes them,
+and a trim pass of the flavour swaps, which found nothing to swap. On the
+flow's own timer the result reads +7.40 ps setup, +9.94 ps hold and 38
+slew misses. Sign-off's timing group on it is `tile-timing-13`:
 
 - **Setup** met in every mode and corner, +7.40 ps at SS.
+- **Hold** met in every mode and corner, +9.94 ps at FF in `shift`
+  (-7.76 ps before the hold stage, `tile-timing-12`).
 - **Clock slew at TT** met (no register clock pin over 60 ps).
-- **Hold** missed in `shift` mode alone, at the ring head's response
-  registers: -7.76 ps at FF (26 endpoints) and -4.45 ps at TT (17). No
-  cell on those paths could take a slower flavour; they need delay cells
-  and another route, which has not run.
 - **Data slew** missed: 22, 19 and 37 pins over 320 ps at SS, TT and FF,
   worst 430 ps at `wire21281/A`, whose input net crosses a slice row to
   four pins and so was left by the slew stage, which takes nets of one
-  load.
+  load. These nets cross a slice row, where no repeater can stand.
 
-Flat timing on that layout (`flat-11`) and the targets check (`targets-12`)
-read +7.4 ps setup, hold -0.4 ps at SS and -0.6 ps at FF in `func` and
-`bist` (one and two endpoints) and -7.8 ps at FF in `shift`, clock
-insertion up to 609.4 ps against 590 ps and skew 174.0 ps against 100 ps
-(192.6 ps over whole paths), both misses. The latest leaves hang behind the
-timing ECO's useful-skew buffers. The tile's views, `func` and `shift`
-models included, are built from this layout and published under
-`signoff-tile-11`, sign-off's whole run on it: SIGNOFF FAIL, with DRC,
-LVS, IR drop (0.46%) and the function checks passing, slack and
-electrical open as above, and three failures that its record in
-`runs/README.rst` explains (the clock-slew row that it read before that
-row was removed, the slice's level run not yet finished when it began, and
-the record of cell area and power). Every miss stands in `signoff/pending` with its figure.
-The gate-level scan shift, the chain description, the budgets and the BIST
+Sign-off's whole run has not run on this layout. On the layout before the
+hold and trim stages (`signoff-tile-12`, the whole run) it read SIGNOFF
+OPEN with 28 checks passed, DRC, LVS, IR drop, clocks, levels, the power
+record and the function checks among them, and slack, electrical and the
+cell-area record open, each under its pending row; the hold stage changed
+only 33 cells and 66 nets, and its route was clean. The tile's views,
+`func` and `shift` models included, are built from the current layout and
+published under `tile-timing-13`.
+
+Flat timing (`flat-11`) and the targets check (`targets-12`) ran on the
+layout before the hold stage: +7.4 ps setup, hold -0.4 ps at SS and -0.6
+ps at FF in `func` and `bist` (one and two endpoints) and -7.8 ps at FF in
+`shift`, clock insertion up to 609.4 ps against 590 ps and skew 174.0 ps
+against 100 ps (192.6 ps over whole paths), both misses. The latest leaves
+hang behind the timing ECO's useful-skew buffers; the hold stage changed no
+clock net. Every miss stands in `signoff/pending` with its figure. The
+gate-level scan shift, the chain description, the budgets and the BIST
 gate-level run have not run on this layout, so `doc/chains_tile.rst`, the
 budget tables and the BIST record still come from the earlier round.
 
@@ -131,8 +137,9 @@ before this one:
 - **Structure ahead of the route** (`runs/tile-restructure-1.rst`). The
   strap cut, driver sizing, head buffers, scan-enable split, ring tree and
   the crossing nets' M7 come from the grid, placement, a ring stage and
-  global route, so the routed tile needs five ECO stages (`eco-timing-tile`,
-  `eco-flavours-tile`, `eco-close-tile`, `eco-slew-tile` and `eco-last-tile`). The eight ECO stages that made `signoff-tile-10`
+  global route, so the routed tile needs seven ECO stages (`eco-timing-tile`,
+  `eco-flavours-tile`, `eco-close-tile`, `eco-slew-tile`, `eco-last-tile`,
+  `eco-hold-tile` and `eco-trim-tile`). The eight ECO stages that made `signoff-tile-10`
   are no longer in the flow. Their scripts are kept, outside the build and
   CI, in `flow/tile/legacy_eco/`, and they run at commit b68ca61, whose
   Makefile has their targets. On the earlier clock tree this structure routed clean but read
@@ -145,8 +152,8 @@ its gate-level run (`doc/bist.rst`, `bist-gate-1`), the collar-slack note
 `budgets-1`) and the integration notes are made by committed scripts from
 the layouts. The slice's views, its chain description and the collar note
 come from `signoff-slice-8` (`signoff-slice-9` rebuilt the same views). The
-tile's views come from `tile-rebuild-8` (`signoff-tile-11`), which is not
-signed off; its chain description, the BIST run, the pin table and the
+tile's views come from `tile-rebuild-8` after its hold and trim stages
+(`tile-timing-13`), which is not signed off; its chain description, the BIST run, the pin table and the
 budget tables still come from the earlier round's layouts. Every open item
 stands in `signoff/pending`.
 
@@ -155,8 +162,8 @@ the two mends above, each with a test that fails without it.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile +7.40 ps in sign-off's timing group (every mode) and +7.4 ps flat. Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps, flat +5.0 ps | runs `signoff-slice-9`, `tile-timing-12`, `flat-11`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
-| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile -7.76 ps at FF and -4.45 ps at TT in `shift` at the ring head's response registers (misses), met in `func` and `bist`, in sign-off's timing group; flat -0.6 ps at FF in `func` and `bist` (two endpoints) and -7.8 ps in `shift` (misses). Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF; flat +0.7 ps at FF | runs `signoff-slice-9`, `tile-timing-12`, `flat-11`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
+| core clock 900 MHz (1.111 ns), SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | current RTL: slice +9.8 ps; tile +7.40 ps in sign-off's timing group (every mode) and +7.4 ps flat (before the hold stage). Earlier round, before the mends: slice +5.0 ps, tile +9.6 ps, flat +5.0 ps | runs `signoff-slice-9`, `tile-timing-13`, `flat-11`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` in `runs/README.rst` |
+| hold at FF, 8 ps uncertainty | current RTL: slice +5.0 ps; tile +9.94 ps at FF in sign-off's timing group, every mode met; flat, before the tile's hold stage, -0.6 ps at FF in `func` and `bist` (two endpoints) and -7.8 ps in `shift` (misses), not yet run after it. Earlier round: slice +2.8 ps; tile +0.2 ps at TT and +0.3 ps at FF; flat +0.7 ps at FF | runs `signoff-slice-9`, `tile-timing-13`, `flat-11`; `signoff-slice-5`, `signoff-tile-10`, `flat-10` |
 | clock insertion at most 590 ps, skew at most 100 ps (flat, SS) | current RTL: insertion 416.8 to 609.4 ps, skew 174.0 ps with the common path credited and 192.6 ps over whole paths (both miss). Earlier round's layout: 439.8 to 584.3 ps, 139.8 ps | runs `flat-11`, `targets-12`; `flat-10`, `targets-11` |
 | relaxations per cycle, sustained workload, at least 15.0 | 15.998 (RELAX_PEAK in the busiest 1,024-cycle window) | bench `test=workload`, sign-off bench check |
 | BIST result readable on the ring within 20,000 core cycles | 5,239 cycles ring port to ring port, RTL and gate level; 5,139 in the core | runs `bench-bist-1`, `bist-gate-1` |
@@ -168,7 +175,7 @@ the two mends above, each with a test that fails without it.
 | top cells (at most 70,000, twice the trial synthesis) | 34,711 cells, 4,655 um2 | synthesis of `tile-rebuild-6` and `tile-rebuild-7` (the same count as `tile-rebuild-1`'s) |
 | SLVT at most 25% of cells | slice 0.9%, tile 2.2% | run `targets-12` (`scripts/check_targets.py`) |
 | scan: 16 chains per slice, 8 at the top, within 10% | slice 15 of 627 flops and one of 626; top 827 and 828 | `doc/test.rst` |
-| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | current RTL: slice 0.27% VDD, 0.25% VSS, DRC and LVS clean. Earlier round: slice 0.350% VDD, 0.408% VSS; tile 1.93% VDD, 2.29% VSS, LVS clean, routing rules and DRC deck clean (740 of 3,698 windows) | runs `signoff-slice-8`; `signoff-slice-5`, `signoff-tile-10` |
+| IR drop 3% (0.5% slice, 2.5% tile), DRC, LVS | current RTL: slice 0.27% VDD, 0.25% VSS, DRC and LVS clean; tile before its hold stage 2.29% on the worse rail, LVS clean, DRC deck clean (740 of 3,698 windows), not yet run after it. Earlier round: slice 0.350% VDD, 0.408% VSS; tile 1.93% VDD, 2.29% VSS, LVS clean, routing rules and DRC deck clean (740 of 3,698 windows) | runs `signoff-slice-8`, `signoff-tile-12`; `signoff-slice-5`, `signoff-tile-10` |
 
 Mutants: the bench catches 27 of 30 drawn over all modules at the tile (bar
 26) and 19 of 20 in control logic (bar 14; 104 differs only when a clear
@@ -206,8 +213,9 @@ The flow runs by level and stage: `make synth-slice`, `place-slice`,
 `cts-slice`, `grt-slice`, `route-slice`, `final-slice` (DEF, netlist and GDS),
 `abstract-slice` (the LEF and one Liberty view a corner for the tile), and the
 same stages for the tile, where the clock stage is followed by the ring
-tree (`ring-tile`) and the route by five ECO stages (`eco-timing-tile`,
-`eco-flavours-tile`, `eco-close-tile`, `eco-slew-tile`, `eco-last-tile`). `make flat-cts` times both levels flat after their
+tree (`ring-tile`) and the route by seven ECO stages (`eco-timing-tile`,
+`eco-flavours-tile`, `eco-close-tile`, `eco-slew-tile`, `eco-last-tile`,
+`eco-hold-tile`, `eco-trim-tile`). `make flat-cts` times both levels flat after their
 clock stages on placement estimates, which is how a clock tree is judged
 before routing. `make views` writes the hand-off views of both levels into
 `build/<level>/views`; `make views RUN=<run>` (or `views-publish`) also
