@@ -90,7 +90,25 @@ slew misses. Sign-off's timing group on it is `tile-timing-13`:
   four pins and so was left by the slew stage, which takes nets of one
   load. These nets cross a slice row, where no repeater can stand.
 
-Sign-off's whole run has not run on this layout. On the layout before the
+On a new machine with an empty build folder, `make` lays both levels out
+again from committed files. The slice repeats exactly: `slice-rebuild-8`
+and its whole run `signoff-slice-10` (SIGNOFF PASS) give the same figures
+and views as before. The tile does not: `tile-rebuild-9` (commit 1d692a4)
+repeats `tile-rebuild-8`'s placement, clock and ring figures and its 183
+global-route overflows, but its timing differs from the global route on
+(-74.13 ps against -64.29 ps there; -116.49 ps and 125 slew misses against
+-91.85 ps and 93 on the route's extraction; -45.33 ps, hold -6.81 ps and
+76 slew misses after the timing ECO's route), while a second run of its
+global route on the same machine repeats its figures
+(`tile-grt-repeat-1`). So the tile that `make signoff` builds on another
+machine need not be `tile-rebuild-8`: the figures here and in
+`signoff/pending` are `tile-rebuild-8`'s. After its flavour stage
+`tile-rebuild-9` read +5.98 ps setup, +2.62 ps hold and 60 slew misses on
+the flow's own timer; its closing ECO's route was running when this round
+closed, and its later stages, its final stage and sign-off have not run on
+it.
+
+Sign-off's whole run has not run on `tile-rebuild-8`'s final layout. On the layout before the
 hold and trim stages (`signoff-tile-12`, the whole run) it read SIGNOFF
 OPEN with 28 checks passed, DRC, LVS, IR drop, clocks, levels, the power
 record and the function checks among them, and slack, electrical and the
@@ -245,7 +263,11 @@ to its database, so a run that stops resumes where it stopped: run `make
 signoff` again with the same `build/` (which may be a link to a cache
 folder). The detailed router's result depends on its thread count, so the
 routing stages are pinned in the Makefile (8 threads for the slice, 12 for the tile);
-the other stages repeat at the default of 4.
+the other stages repeat at the default of 4. Across machines the slice
+repeats exactly (`slice-rebuild-8`), but the tile does not: from its global
+route on, `tile-rebuild-9` read other timing than `tile-rebuild-8`, though
+its global route repeats on one machine (`tile-grt-repeat-1`); the cause
+is not found.
 
 Wall times of this round's rebuild on a new machine, other runs sharing
 it (seconds; slice from slice-rebuild-6 and its views, tile from
